@@ -819,7 +819,10 @@ and the bank output register, so it cannot come before cycle 6, and the header l
 
 The path in cycle 3 runs from the tile-table data register in the middle of the block to the
 address pins of the edge banks in the north band without a register. It is the longest wire of
-the read chain and is checked in the placed timing report.
+the read chain and is checked in the placed timing report. The even or odd tile-table word is
+selected by a copy of the tile parity that list_reader loads in cycle 2, because the request
+register's bit 0 also drives the tile-table enables, the bank select and the header, and its
+buffer tree cost 2.1 ns of that cycle on the first routed layout.
 
 Later entries
 -------------

@@ -65,6 +65,7 @@ module list_reader (
     logic [8:0]   tile;
     logic         invalid;
 
+    logic         table_odd;
     logic [31:0]  table_word;
     logic [7:0]   head;
     logic [3:0]   fill;
@@ -205,7 +206,13 @@ module list_reader (
     assign tt_rd_parity = tile[0];
     assign tt_rd_addr   = tile[8:1];
 
-    assign table_word = tile[0] ? tt_rd_data_odd : tt_rd_data_even;
+    // The word select is a copy of the tile parity, so that the request
+    // register's fan-out stays off the cycle-3 path to the edge banks.
+    always_ff @(posedge reader_clk) begin
+        table_odd <= tile[0];
+    end
+
+    assign table_word = table_odd ? tt_rd_data_odd : tt_rd_data_even;
     assign head       = table_word[7:0];
     assign fill       = table_word[19:16];
     assign list_empty = invalid || fill == 4'd0;
