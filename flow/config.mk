@@ -85,6 +85,11 @@ export GPL_ROUTABILITY_DRIVEN  = 1
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL         = $(FLOW_SCRIPTS)/place_repair.tcl
 export HOLD_SLACK_MARGIN       = 0.05
+
+# Antenna diodes and routed wires add load after global route, which left
+# 56 slew and 41 capacitance misses on the first routed layout.
+export SLEW_MARGIN             = 20
+export CAP_MARGIN              = 20
 export TNS_END_PERCENT         = 100
 export SKIP_REPORT_METRICS    ?= 0
 
@@ -110,6 +115,7 @@ export CLOCK_ROUTING_LAYERS   = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 50 -verbose
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_eco.tcl
 
 # Antenna repair with a ratio margin runs in route.tcl, in place of the stock
 # repair, which has none. The router's own repair stays as a last resort.

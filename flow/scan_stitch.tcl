@@ -169,7 +169,22 @@ foreach flops $chains {
     utl::error FLW 933 "scan chain $chain ends on a synchronizer's first stage"
   }
 
+  # scan_in has no load when buffer_ports runs, so it gets its buffer here,
+  # at the pin, as every other input has one.
   set previous [port_load_net "scan_in\[$chain\]"]
+  set in_bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$previous eq [$in_bterm getNet]} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm X] connect $previous
+    set pin_box [$in_bterm getBBox]
+    set core_box [$block getCoreArea]
+    set x [expr {min(max([$pin_box xMin], [$core_box xMin]), [$core_box xMax] - 10000)}]
+    set y [expr {min(max([$pin_box yMin], [$core_box yMin]), [$core_box yMax] - 10000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
   foreach inst $flops {
     reconnect [$inst findITerm SCE] $enable_net
     reconnect [$inst findITerm SCD] $previous

@@ -13,13 +13,21 @@ FLOW_OBJECTS  = $(FLOW_WORK)/objects/ihp-sg13g2/erodium_bin/base
 # ----------------------------------------------------------------------------
 # As for the earlier stages, a changed routing hook removes the routed and
 # finished databases.
-ROUTE_SCRIPTS = $(addprefix $(FLOW_DIR)/,pre_route.tcl route.tcl)
+CTS_SCRIPTS   = $(addprefix $(FLOW_DIR)/,cts.tcl post_cts.tcl)
+ROUTE_SCRIPTS = $(addprefix $(FLOW_DIR)/,pre_route.tcl route.tcl route_eco.tcl)
 
-$(FLOW_RESULTS)/route.scripts: $(ROUTE_SCRIPTS) $(FLOW_RESULTS)/place.scripts
+$(FLOW_RESULTS)/cts.scripts: $(CTS_SCRIPTS) $(FLOW_RESULTS)/place.scripts
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	touch $@
+
+$(FLOW_RESULTS)/route.scripts: $(ROUTE_SCRIPTS) $(FLOW_RESULTS)/cts.scripts
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	touch $@
 
-.PHONY: route finish
+.PHONY: cts route finish
+
+cts: $(FLOW_RESULTS)/cts.scripts
+	$(ORFS) cts
 
 route: $(FLOW_RESULTS)/route.scripts
 	$(ORFS) route
@@ -45,7 +53,7 @@ signoff:
 
 signoff-build:
 	$(MAKE) --no-print-directory place
-	$(ORFS) cts
+	$(MAKE) --no-print-directory cts
 	$(MAKE) --no-print-directory finish
 
 signoff-run:
