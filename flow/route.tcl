@@ -16,37 +16,31 @@ if {$top_layer ne $::env(MAX_ROUTING_LAYER)} {
 # ----------------------------------------------------------------------------
 # Overflow
 # ----------------------------------------------------------------------------
-# Global routing writes a report only where it overflows, and the last one
-# written holds the state that detailed routing starts from. pre_route.tcl
-# removes older ones, so no report at all means no overflow.
-proc route_overflow {} {
-  set latest ""
-  foreach name {congestion congestion_post_repair_design congestion_post_repair_timing congestion_post_recover_power} {
-    set path $::env(REPORTS_DIR)/$name.rpt
-    if {[file exists $path]} { set latest $path }
-  }
-  if {$latest eq ""} {
-    return [list 0 0 "no report written"]
-  }
+# The resizer's own incremental routes write congestion.rpt as well, so a
+# report left by an earlier step says nothing of the final state. An empty
+# incremental route checks the whole design again, stops on any overflow
+# unless it is allowed, and writes its own report only where it overflows.
+proc check_route_overflow {step} {
+  set path $::env(REPORTS_DIR)/congestion_check_$step.rpt
+  file delete -force $path
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $path {*}$::route_congestion_args
 
   set overflow 0
   set gcells 0
-  set report [open $latest]
-  while {[gets $report line] >= 0} {
-    if {[regexp {overflow:\s*(-?\d+)} $line -> amount]} {
-      incr overflow $amount
-      incr gcells
+  if {[file exists $path]} {
+    set report [open $path]
+    while {[gets $report line] >= 0} {
+      if {[regexp {overflow:\s*(-?\d+)} $line -> amount]} {
+        incr overflow $amount
+        incr gcells
+      }
     }
+    close $report
   }
-  close $report
-  return [list $overflow $gcells [file tail $latest]]
-}
-
-proc check_route_overflow {step} {
-  lassign [route_overflow] overflow gcells report
-  puts "ROUTE overflow $step $overflow in $gcells gcells ($report)"
+  puts "ROUTE overflow $step $overflow in $gcells gcells"
   if {$overflow > 0 && $::route_congestion_args eq ""} {
-    error "global route ends with $overflow overflow in $gcells gcells, see $report"
+    error "global route ends with $overflow overflow in $gcells gcells, see [file tail $path]"
   }
 }
 
@@ -72,10 +66,7 @@ check_placement -verbose
 set antenna_after [check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log]
 puts "ROUTE antenna nets after repair $antenna_after"
 
-# The diodes reroute their nets into the latest report. An incremental route
-# without -allow_congestion also stops on any overflow.
-global_route -start_incremental
-global_route -end_incremental {*}$::route_congestion_args
+# The diodes reroute their nets.
 check_route_overflow antenna
 
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -4,34 +4,38 @@
 
 # The routed wires and the antenna diodes add load that global routing did
 # not see. Slew, capacitance, hold and setup are repaired once more on
-# OpenRCX parasitics, and only the nets of new and resized cells are routed
-# again. Sign-off scales the extracted capacitance by 1.12 at the slow
-# corner and by 0.88 at the fast one, which the margins below cover.
+# extracted parasitics, scaled as sign-off scales them, and only the nets of
+# new and resized cells are routed again.
 set eco_slew_margin  20
 set eco_cap_margin   20
-set eco_setup_margin 0.10
+set eco_setup_margin 0.05
 set eco_hold_margin  0.08
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 set block [ord::get_db_block]
+set ::eco_script_dir [file dirname [file normalize [info script]]]
 
 proc eco_extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
+  set odb $::env(RESULTS_DIR)/$name.odb
+  orfs_write_db $odb
+  set ::env(EXTRACT_ODB)    $odb
+  set ::env(EXTRACT_PREFIX) $::env(RESULTS_DIR)/$name
+  exec $::env(OPENROAD_EXE) -no_init -exit -threads 1 $::eco_script_dir/extract.tcl \
+    >& $::env(LOG_DIR)/5_2_$name.extract.log
+  read_spef -corner slow $::env(RESULTS_DIR)/${name}_slow.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/${name}_fast.spef
 }
 
 proc eco_report {step} {
   set slew [sta::max_slew_violation_count]
   set cap  [sta::max_capacitance_violation_count]
-  puts [format "ECO %-7s setup %.3f ns, hold %.3f ns, slew %d, capacitance %d" $step \
-    [worst_slack -max] [worst_slack -min] $slew $cap]
+  puts [format "ECO %-7s setup %.3f ns, hold slow %.3f ns, hold fast %.3f ns, slew %d, capacitance %d" \
+    $step [worst_slack -max -corner slow] [worst_slack -min -corner slow] \
+    [worst_slack -min -corner fast] $slew $cap]
 }
 
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
 eco_extract 5_2_route_unrepaired
 eco_report before
 
@@ -92,9 +96,11 @@ puts "ECO nets routed again $rerouted"
 global_route -end_incremental
 detailed_route {*}$::all_args
 
-# The stage's own loop repairs antennas only before this hook runs.
+# Rerouted long nets break antenna rules again, and the stage's own repair
+# loop has run before this hook. Diodes placed on the global route instead
+# blocked a neighbour's pin access (DRT-1231) in a trial on the first route.
 set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+while {[check_antennas] && $antenna_rounds < 5} {
   repair_antennas
   detailed_route {*}$::all_args
   incr antenna_rounds

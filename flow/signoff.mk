@@ -80,3 +80,9 @@ signoff-clock:
 
 signoff-floorplan:
 	$(call flow_check,check_floorplan.tcl,check_floorplan_final,6_final.odb,CHECK_LEGAL=1)
+
+# Feed-point table for the [power] section of the sign-off configuration
+.PHONY: feed-points
+
+feed-points:
+	FEED_ODB=$(FLOW_RESULTS)/2_floorplan.odb openroad -no_init -exit $(FLOW_DIR)/feed_points.tcl
