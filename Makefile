@@ -17,7 +17,7 @@ help:
 	@echo "make test       landing checks (what CI runs)"
 	@echo "make model      Murphi models of the append protocol and pipeline"
 	@echo "make cases      regenerate tests/cases from the reference model"
-	@echo "make function   sign-off function checks: design, bench, mutants"
+	@echo "make function   sign-off function checks: design, bench, mutants, coverage"
 	@echo "make place      flow through detailed placement"
 	@echo "make signoff    every sign-off check from a clean build"
 
@@ -44,7 +44,7 @@ bench:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 xcheck:
 	XCHECK_OUT=build/xcheck tests/xcheck/run.sh

@@ -150,7 +150,12 @@ if {[dict size $spef]} {
 # Clock sinks
 # ----------------------------------------------------------------------------
 # Walk each tree from its port through buffers, inverters and clock gates. Any
-# other load is a sink, and a macro's pin is an SRAM clock pin.
+# other load is a sink, and a macro's pin is an SRAM clock pin. Antenna diodes
+# on a clock net are neither sinks nor loads, as sign-off counts them.
+proc antenna_cell {inst} {
+  return [string match sg13g2_antenna* [[$inst getMaster] getName]]
+}
+
 proc tree_cell {inst} {
   set name [[$inst getMaster] getName]
   return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name] || [string match *lgcp* $name]}]
@@ -167,7 +172,7 @@ proc clock_tree {port} {
     set nets [lrange $nets 1 end]
     set loads 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { incr loads }
+      if {[$iterm isInputSignal] && ![antenna_cell [$iterm getInst]]} { incr loads }
     }
     if {$loads > 8} { lappend crowded [list [$net getName] $loads] }
     foreach iterm [$net getITerms] {
@@ -177,7 +182,7 @@ proc clock_tree {port} {
         lappend tree_pins $name
         continue
       }
-      if {![$iterm isInputSignal]} continue
+      if {![$iterm isInputSignal] || [antenna_cell $inst]} continue
       if {[tree_cell $inst]} {
         lappend tree_pins $name
         foreach output [$inst getITerms] {

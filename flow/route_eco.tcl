@@ -26,88 +26,105 @@ proc eco_extract {name} {
 }
 
 proc eco_report {step} {
-  set slew [sta::max_slew_violation_count]
-  set cap  [sta::max_capacitance_violation_count]
+  set setup     [worst_slack -max -corner slow]
+  set hold_slow [worst_slack -min -corner slow]
+  set hold_fast [worst_slack -min -corner fast]
+  set slew      [sta::max_slew_violation_count]
+  set cap       [sta::max_capacitance_violation_count]
   puts [format "ECO %-7s setup %.3f ns, hold slow %.3f ns, hold fast %.3f ns, slew %d, capacitance %d" \
-    $step [worst_slack -max -corner slow] [worst_slack -min -corner slow] \
-    [worst_slack -min -corner fast] $slew $cap]
+    $step $setup $hold_slow $hold_fast $slew $cap]
+  return [expr {$setup >= 0 && $hold_slow >= 0 && $hold_fast >= 0 && $slew == 0 && $cap == 0}]
 }
 
-# ----------------------------------------------------------------------------
-# Extraction
-# ----------------------------------------------------------------------------
-eco_extract 5_2_route_unrepaired
-eco_report before
+# A second round repairs what the first left, mostly new buffers whose
+# nets the resizer could only estimate without wires.
+set extracted 5_2_route_unrepaired
+for {set round 1} {$round <= 2} {incr round} {
 
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+  # --------------------------------------------------------------------------
+  # Extraction
+  # --------------------------------------------------------------------------
+  eco_extract $extracted
+  if {[eco_report "round$round"]} break
 
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
-global_route -start_incremental
-
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -verbose
-
-# ----------------------------------------------------------------------------
-# Placement of new and resized cells
-# ----------------------------------------------------------------------------
-# Every other cell is locked, so that routed neighbours stay where they are.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  # --------------------------------------------------------------------------
+  # Repair
+  # --------------------------------------------------------------------------
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-}
-puts "ECO new or resized cells [llength $changed]"
 
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-global_connect
+  # The resizer sizes a new net without its wire, and in the first clean build
+  # a second round strung sg13g2_buf_1 repeaters along a 400 fF bank address
+  # net (2 ns). The two weakest buffers are left out here.
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
+  set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  global_route -start_incremental
 
-# ----------------------------------------------------------------------------
-# Routing of changed nets
-# ----------------------------------------------------------------------------
-set rerouted 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -verbose
+
+  # --------------------------------------------------------------------------
+  # Placement of new and resized cells
+  # --------------------------------------------------------------------------
+  # Every other cell is locked, so that routed neighbours stay where they are.
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-puts "ECO nets routed again $rerouted"
+  puts "ECO round $round new or resized cells [llength $changed]"
 
-global_route -end_incremental
-detailed_route {*}$::all_args
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  global_connect
 
-# Rerouted long nets break antenna rules again, and the stage's own repair
-# loop has run before this hook. Diodes placed on the global route instead
-# blocked a neighbour's pin access (DRT-1231) in a trial on the first route.
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 5} {
-  repair_antennas
+  # --------------------------------------------------------------------------
+  # Routing of changed nets
+  # --------------------------------------------------------------------------
+  set rerouted 0
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
+    }
+  }
+  puts "ECO round $round nets routed again $rerouted"
+
+  global_route -end_incremental
   detailed_route {*}$::all_args
-  incr antenna_rounds
+
+  # Rerouted long nets break antenna rules again, and the stage's own repair
+  # loop has run before this hook. Diodes placed on the global route instead
+  # blocked a neighbour's pin access (DRT-1231) in a trial on the first route.
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < 5} {
+    repair_antennas
+    detailed_route {*}$::all_args
+    incr antenna_rounds
+  }
+
+  set extracted 5_2_route_repaired_$round
 }
 
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
-eco_extract 5_2_route_repaired
-eco_report after
+if {$round > 2} {
+  eco_extract $extracted
+  eco_report after
+}

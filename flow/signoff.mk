@@ -57,7 +57,7 @@ signoff-build:
 	$(MAKE) --no-print-directory finish
 
 signoff-run:
-	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)
+	signoff run $(CONFIG) -j $(JOBS) --record --out $(SIGNOFF_OUT)
 
 signoff-scan:
 	$(MAKE) --no-print-directory scan-sim SCAN_INPUT=$(FINAL_ODB)
@@ -86,3 +86,10 @@ signoff-floorplan:
 
 feed-points:
 	FEED_ODB=$(FLOW_RESULTS)/2_floorplan.odb openroad -no_init -exit $(FLOW_DIR)/feed_points.tcl
+
+# Picture of the final GDS (runs/routed_base.png)
+.PHONY: route-image
+
+route-image:
+	IMAGE_GDS=$(FLOW_RESULTS)/6_final.gds IMAGE_PNG=runs/routed_base.png klayout -zz -r $(FLOW_DIR)/layout_gds_image.py
+	test -s runs/routed_base.png
