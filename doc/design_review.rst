@@ -207,5 +207,33 @@ answered.
        the status snapshot
      - C
 
-The covering runs of findings 7, 8, 10, 11 and 12 work on the layout. They are planned and come
-with the floorplan, placement, clock tree and sign-off stages.
+Findings 7, 8, 10, 11 and 12 are covered by runs on the layout. The following table gives the
+run of each and what it showed in the first clean sign-off run (runs/signoff_first.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Finding
+     - Run
+     - Result
+   * - 7
+     - Floorplan check script on the final base layout, Rev B floorplan and global placement
+     - Base passes (50.0% start, 53.2% of the core with macros once routed). Rev B passes its
+       checks through global placement (52.1% start, 53.2% placed); its landed utilization
+       is not yet measured, because Rev B has not been routed.
+   * - 8
+     - Floorplan check script (channel widths by pin side, macro orientation, lane channel)
+     - Passes on the final base layout. The lane channel is 495.8 um in the base and 423.8 um
+       in the Rev B floorplan.
+   * - 10
+     - Sign-off setup at the slow corner with scan, OCV and uncertainty
+     - The worst lane path from stage S0 to S1 has +1.380 ns of slack.
+   * - 11
+     - Clock report on the routed layout at every corner, SRAM pins included
+     - gclk insertion is at most 2.452 ns at slow, within 3.0 ns. Skew is 0.732 ns, over the
+       0.6 ns limit, and stands in signoff/pending.
+   * - 12
+     - Sign-off hold at every corner, hold cells in the run table
+     - Hold is met at every corner (+0.046 ns at fast). The flow put in 1,338 hold cells at the
+       clock tree, 149 at global route and about 300 after routing.

@@ -21,3 +21,7 @@ place,0.216,0.000,,,,2462348,60889,e70cf69,run 8; run B with setup repair on tri
 place,0.216,0.000,,,,2462344,60889,e70cf69,run B and run 9 (flow placement); 161 um channel; lane channel 496 um; checks place-check and early sign-off pass; scripts uncommitted
 cts_grt_trial,-0.328,-0.959,-0.147,0,,2545228,66188,e70cf69,run B/9 with the present tree scripts; overflow 0 after 10 and 50 iterations; worst path list_reader tile[0] to bank 7 A_WEN; no repair at global route
 place_gp_revb,,,,,,,,e70cf69,Rev B of run 9 scripts through global placement; channel 165.1 um; lane channel 423.8 um; start 52.1%; 53.2% placed; checks pass
+place,0.057,0.000,,,,,,6804828,first clean make signoff; list_reader table_odd register; scan_in buffers; SLEW_MARGIN and CAP_MARGIN 20; 49461 synthesized cells
+cts,0.098,0.000,0.050,,,,,6804828,first clean make signoff; 1338 hold buffers; gclk registers 1.751 to 2.080 ns at the tree stage
+grt,-0.500,-0.800,,0,,,65563,6804828,first clean make signoff; 149 hold buffers and 63 repair buffers at global route; 183 antenna nets repaired to 0
+route,-0.577,-0.577,0.046,0,0,1012829,66088,6804828,first clean make signoff after the post-route repair (2 rounds; 366 cells changed); sign-off figures; 12 slew and 6 capacitance misses; DRC and LVS pass; IR drop 0.24%
