@@ -19,8 +19,9 @@ doc/design_review.rst.
 
 The design is **not signed off**. The first clean `make signoff` run (commit 6804828, RTL of
 commit 1d89285) reached GDS and a full verdict in both modes, SIGNOFF FAIL, with 26 checks
-passed and the misses listed in signoff/pending (runs/signoff_first.rst). Figures below name
-the run that made them.
+passed (runs/signoff_first.rst). The route stage was then run again with a stronger post-route
+repair (commit 5457435), which met setup and hold (runs/route_rerun.rst). The misses that stand
+are listed in signoff/pending. Figures below name the run that made them.
 
 | Item | State |
 |---|---|
@@ -32,7 +33,7 @@ the run that made them.
 | Scan | 8 chains stitched; scan flush passes on the final database |
 | Clock tree | insertion within 3.0 ns; skew 0.732 ns at slow, over 0.6 ns (pending) |
 | Routing and GDS | no overflow, no router violation, DRC and LVS pass, antennas pass |
-| Post-route repair | scripted in flow/route_eco.tcl; one setup miss of -0.577 ns and 12 slew and 6 capacitance misses left (pending) |
+| Post-route repair | scripted in flow/route_eco.tcl; with commit 5457435 setup and hold are met, 4 slew and 4 capacitance misses left (pending) |
 | Power and IR drop | 46.5 mW on the workload, IR drop 0.24% |
 | Equivalence, gate simulation | pass on the synthesized and final netlists |
 | RTL proof (`rtl`) | 192 registers of u_affine_transform not proved (pending) |
@@ -47,15 +48,15 @@ The following table sets the specification's targets against the latest measured
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Graphics clock (gclk) | 8.695 ns | setup -0.577 ns on 1 endpoint at slow (func); +2.054 typical, +2.986 fast | first clean sign-off run, commit 6804828 |
+| Graphics clock (gclk) | 8.695 ns | met at every corner in both modes; -0.577 ns on 1 endpoint at slow in the first clean run | route stage again with commit 5457435, runs/route_rerun.rst; first clean run, commit 6804828 |
 | Fabric clock (fclk) | 12.5 ns | met (included in the figure above) | same run |
 | Hold | no negative slack, slow and fast | +0.174 slow, +0.115 typical, +0.046 ns fast, both modes | same run |
 | Setup uncertainty | 0.26 ns gclk, 0.38 ns fclk | in constraints/func.sdc; sign-off `sdc` passes | same run |
 | Port budgets | 3.5, 3.9, 6.25, 4.3 ns | in constraints/func.sdc through `at_mean_arrival`; `sdc` and `clocks` pass | same run |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 12 slew and 6 capacitance misses at slow; fanout and port buffers pass | same run |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | 4 slew and 4 capacitance misses at slow, 1 at typical (12 and 6 in the first clean run); fanout and port buffers pass | runs/route_rerun.rst |
 | Cells | about 32,000 planned, 64,000 ceiling | 49,461 synthesized, 66,088 placed | same run |
 | Outline | about 1.6:1, 50% starting utilization | core 2768.64 x 1731.24 um, 50.0% start, 53.2% routed with macros | same run |
-| Clock insertion, skew | 3.0 ns, 0.6 ns | gclk 2.452 ns, skew 0.732 ns at slow, SRAM pins included | clock report on the same run |
+| Clock insertion, skew | 3.0 ns, 0.6 ns | gclk 2.437 ns, skew 0.719 ns at slow, SRAM pins included (2.452 and 0.732 in the first clean run) | clock report, runs/route_rerun.rst |
 | IR drop | 3% per rail | 0.24% (2.9 mV) at 46.5 mW, feed points from an assumed 200 um top-level strap pitch | same run |
 | Steps per lane cycle | at least 1.0 | 1.000 | bench run workload |
 | Entries per cycle | at least 2.0 | 2.000 | bench run workload |
@@ -75,10 +76,11 @@ holds 13 SRAMs, not 15, because the second lane's two stack SRAMs are absent.
   the setup miss and the slew and capacitance misses left by the post-route repair, the 192
   registers of u_affine_transform that the `rtl` proof pairs with the wrong RTL bits or that
   differ (not yet settled), the missing run record, and the gclk skew of 0.732 ns.
-- The post-route repair now leaves out sg13g2_buf_1 and buf_2. A run of the route stage with
-  that change, from the same global route, read setup +0.097 ns and 4 slew and 4 capacitance
-  misses in the flow's own extraction (runs/route_eco.rst). It has not been through a whole
-  sign-off run, so the figures above are still those of the first run.
+- The post-route repair now leaves out sg13g2_buf_1 and buf_2. The route stage was run again
+  with that change from the first clean run's global route, not from a clean build, and
+  sign-off was run on it for the checks that the layout decides and the decks
+  (runs/route_rerun.rst). Setup and hold are met there. A clean `make signoff` with the
+  committed flow has not been run since.
 - Three mutation survivors stay: FRAME_COUNT bit 28 (2^28 frames are out of reach), the reset
   of the read FIFO count (the minimum reset length always clears it, so no legal test shows it),
   and the status snapshot hold condition (only a delayed simulation or a crossing check can see
