@@ -46,6 +46,14 @@ removed. The table compares the two layouts (sign-off's figures).
      - 2.452 and 0.732
      - 2.437 and 0.719
 
+The scan flush passed on this layout's final database (``SCAN PASS (73 s)``, eight chains
+shifting in order), and the clock report failed on skew only:
+
+.. code-block:: text
+
+   CLOCK gclk func  slow all       sinks  7106  min  1.718  mean  1.914  max  2.437  skew  0.719
+   FAIL: func: gclk skew 0.719 ns at slow exceeds 0.600 ns
+
 Not run on this layout: lock, design, bench, coverage, mutants and the run record, which do
 not depend on it. The deck run (drc, lvs, rtl, sdc, constrained, exceptions, macros,
 crossings, size) is given below where it ended before this record was committed.
