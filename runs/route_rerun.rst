@@ -54,6 +54,14 @@ shifting in order), and the clock report failed on skew only:
    CLOCK gclk func  slow all       sinks  7106  min  1.718  mean  1.914  max  2.437  skew  0.719
    FAIL: func: gclk skew 0.719 ns at slow exceeds 0.600 ns
 
+The second run, on the decks and the netlist checks, ended as follows:
+
+.. code-block:: text
+
+   PASS  size, crossings, macros, constrained, exceptions, sdc
+   OPEN  rtl          fail registers: 192 of 7357 registers' next states differ from the RTL
+   PASS  lvs          13 of 13 items passed, 675 s
+   PASS  drc          3 of 3 items passed, 3409 s (density was not checked)
+
 Not run on this layout: lock, design, bench, coverage, mutants and the run record, which do
-not depend on it. The deck run (drc, lvs, rtl, sdc, constrained, exceptions, macros,
-crossings, size) is given below where it ended before this record was committed.
+not depend on it.

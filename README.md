@@ -20,7 +20,8 @@ doc/design_review.rst.
 The design is **not signed off**. The first clean `make signoff` run (commit 6804828, RTL of
 commit 1d89285) reached GDS and a full verdict in both modes, SIGNOFF FAIL, with 26 checks
 passed (runs/signoff_first.rst). The route stage was then run again with a stronger post-route
-repair (commit 5457435), which met setup and hold (runs/route_rerun.rst). The misses that stand
+repair (commit 5457435), which met setup and hold, with DRC and LVS passing on its GDS
+(runs/route_rerun.rst). The misses that stand
 are listed in signoff/pending. Figures below name the run that made them.
 
 | Item | State |
