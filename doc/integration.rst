@@ -1,0 +1,800 @@
+=======================
+Erodium-BIN Integration
+=======================
+
+.. sectnum::
+   :suffix: .
+
+Block
+=====
+
+Erodium-BIN (module erodium_bin) is the curve flattener and tile edge binner of the vector GPU.
+It takes path segments from the path decoder at its west edge, gives tile lists to the
+rasterizer at its north edge and is configured over AHB-Lite at its south edge. It is one flat
+block in IHP SG13G2 with 13 SRAMs, clocked at 115 MHz on the graphics clock gclk and at 80 MHz on
+the asynchronous fabric clock fclk. Its function, ports and registers are given in the
+Erodium-BIN Specification and the Erodium-BIN Interface.
+
+The main properties of the block are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Module
+     - erodium_bin, NUM_LANES = 1
+   * - Revisions
+     - Base, and Rev B with the same netlist in an outline 4% lower
+   * - Kit and supply
+     - IHP SG13G2, VDD 1.20 V nominal (corners 1.08 V slow, 1.32 V fast)
+   * - Clocks
+     - gclk 8.695 ns, fclk 12.5 ns, both 25 MHz in scan shift
+   * - Macros
+     - 13 SRAMs: 8 of 512x64, 2 of 64x64 and 1 of 512x16 single-port, 2 of 256x32 two-port
+   * - Metal
+     - Signals on Metal2 to Metal5, supply pins on TopMetal1, TopMetal2 free for the top level
+   * - Signal pins
+     - 334, Metal3 on the west and east edges, Metal4 on the north and south edges
+
+Outline
+-------
+
+The origin is the south-west corner of the die in both revisions. The core margin of 10 um is
+rounded to whole sites (21 x 0.48 um) and whole rows (3 x 3.78 um). Rev B keeps the base's
+width and its south edge and removes 4% of the core height along the north edge, rounded to
+whole rows (458 x 0.96 = 439.7, so 440 rows of 3.78 um). Rev B must be built with the base's
+final core size, so that its width equals the base's exactly. Rev B has been taken through
+floorplan and global placement only, so its figures are those of a floorplan. The outlines are
+given in the following table, read by flow/pin_table.tcl from the databases named in section 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Revision
+     - Die (um)
+     - Core (um)
+     - Core lower left (um)
+     - Core upper right (um)
+   * - Base
+     - 2789.28 x 1753.92
+     - 2769.12 x 1731.24
+     - (10.08, 11.34)
+     - (2779.20, 1742.58)
+   * - Rev B
+     - 2789.28 x 1685.88
+     - 2769.12 x 1663.20
+     - (10.08, 11.34)
+     - (2779.20, 1674.54)
+
+Pins
+----
+
+Pins are placed by the flow from port queries, by interface. Every signal pin is 0.2 um wide and
+reaches 1.0 um into the die across its edge. Positions are pin centres, in x along the north and
+south edges and in y along the west and east edges. Pins snap to the routing tracks, so the
+steps between neighbouring bits vary slightly, and the pitch column gives their mean. A bus is in
+bit order along its edge, from bit 0 at the lowest position. The read port lies over the two
+inner gaps of the north bank row, so rd_data is split between them.
+
+In Rev B the west, south and east pins keep their layer and position. The north pins keep their
+layer, order and x position and move down with the north edge, to y = 1685.88 um.
+
+The pin map of both revisions is given in the following table. It was written by
+flow/pin_table.tcl from two databases: for the base, the final database of the route stage run
+again (commit 5457435, run record Route stage again with the stronger repair buffers), and for
+Rev B, a floorplan of the first clean sign-off run's synthesized netlist made with
+BLOCK_HEIGHT_SCALE = 0.96 and BLOCK_CORE_SIZE = 2769.12 1731.24. The script compares every pin of
+Rev B with the base and lists any pin that breaks the rule above in the Rev B column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 6 7 9 28 8 12
+
+   * - Interface
+     - Port
+     - Direction
+     - Edge
+     - Layer
+     - Base position (um)
+     - Pitch (um)
+     - Rev B
+   * - Segment stream
+     - seg_data[143:0]
+     - in
+     - west
+     - Metal3
+     - 259.98 to 860.58
+     - 4.20
+     - same
+   * -
+     - seg_ready
+     - out
+     - west
+     - Metal3
+     - 864.78
+     -
+     - same
+   * -
+     - seg_valid
+     - in
+     - west
+     - Metal3
+     - 868.98
+     -
+     - same
+   * - Read port
+     - rd_data[63:0]
+     - out
+     - north
+     - Metal4
+     - 909.60 to 991.20 (bits 0 to 38), 1798.08 to 1849.44 (bits 39 to 63)
+     - 2.14, 2.15
+     - same x, on the new edge
+   * -
+     - rd_data_last
+     - out
+     - north
+     - Metal4
+     - 1851.84
+     -
+     - same x, on the new edge
+   * -
+     - rd_data_ready
+     - in
+     - north
+     - Metal4
+     - 1853.76
+     -
+     - same x, on the new edge
+   * -
+     - rd_data_valid
+     - out
+     - north
+     - Metal4
+     - 1856.16
+     -
+     - same x, on the new edge
+   * -
+     - rd_req_ready
+     - out
+     - north
+     - Metal4
+     - 1858.08
+     -
+     - same x, on the new edge
+   * -
+     - rd_req_tile[8:0]
+     - in
+     - north
+     - Metal4
+     - 1860.48 to 1877.76
+     - 2.16
+     - same x, on the new edge
+   * -
+     - rd_req_valid
+     - in
+     - north
+     - Metal4
+     - 1879.68
+     -
+     - same x, on the new edge
+   * - AHB-Lite
+     - ahb_haddr[11:0]
+     - in
+     - south
+     - Metal4
+     - 2179.68 to 2245.44
+     - 5.98
+     - same
+   * -
+     - ahb_hrdata[31:0]
+     - out
+     - south
+     - Metal4
+     - 2251.68 to 2437.44
+     - 5.99
+     - same
+   * -
+     - ahb_hready
+     - in
+     - south
+     - Metal4
+     - 2443.68
+     -
+     - same
+   * -
+     - ahb_hreadyout
+     - out
+     - south
+     - Metal4
+     - 2449.44
+     -
+     - same
+   * -
+     - ahb_hresp
+     - out
+     - south
+     - Metal4
+     - 2455.68
+     -
+     - same
+   * -
+     - ahb_hsel
+     - in
+     - south
+     - Metal4
+     - 2461.44
+     -
+     - same
+   * -
+     - ahb_hsize[2:0]
+     - in
+     - south
+     - Metal4
+     - 2467.68 to 2479.68
+     - 6.00
+     - same
+   * -
+     - ahb_htrans[1:0]
+     - in
+     - south
+     - Metal4
+     - 2485.44 to 2491.68
+     - 6.24
+     - same
+   * -
+     - ahb_hwdata[31:0]
+     - in
+     - south
+     - Metal4
+     - 2497.44 to 2683.68
+     - 6.01
+     - same
+   * -
+     - ahb_hwrite
+     - in
+     - south
+     - Metal4
+     - 2689.44
+     -
+     - same
+   * - Done and interrupt
+     - done
+     - out
+     - east
+     - Metal3
+     - 259.98
+     -
+     - same
+   * -
+     - irq
+     - out
+     - east
+     - Metal3
+     - 268.38
+     -
+     - same
+   * - Clocks and resets
+     - gclk
+     - in
+     - south
+     - Metal4
+     - 1394.88
+     -
+     - same
+   * -
+     - grst_n
+     - in
+     - south
+     - Metal4
+     - 1406.88
+     -
+     - same
+   * -
+     - fclk
+     - in
+     - south
+     - Metal4
+     - 2167.68
+     -
+     - same
+   * -
+     - frst_n
+     - in
+     - south
+     - Metal4
+     - 2173.44
+     -
+     - same
+   * - Test
+     - scan_en
+     - in
+     - east
+     - Metal3
+     - 276.78
+     -
+     - same
+   * -
+     - scan_in[7:0]
+     - in
+     - east
+     - Metal3
+     - 285.18 to 343.98
+     - 8.40
+     - same
+   * -
+     - scan_out[7:0]
+     - out
+     - east
+     - Metal3
+     - 352.38 to 411.18
+     - 8.40
+     - same
+   * -
+     - test_mode
+     - in
+     - east
+     - Metal3
+     - 419.58
+     -
+     - same
+
+The script is run as follows, and its output replaces the three generated tables of this
+document.
+
+::
+
+   PIN_TABLE_BASE=<base 6_final.odb> PIN_TABLE_REVB=<Rev B database> \
+   PIN_TABLE_OUT=<file.rst> openroad -no_init -exit flow/pin_table.tcl
+
+Power
+=====
+
+Supply pins
+-----------
+
+The block's grid has Metal1 rails along the cell rows, Metal5 straps over the SRAMs and vertical
+TopMetal1 straps over the whole core. The TopMetal1 straps are the supply pins VDD and VSS, and
+TopMetal2 is left to the top level. The supply pins are given in the following table, from the
+same script and databases as the pin map. The short VDD piece lies above the gclk pin, between
+the two tile-table SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 10 7 8 18 8 16 19
+
+   * - Net
+     - Revision
+     - Layer
+     - Straps
+     - Width (um)
+     - Strap x (um)
+     - Pitch (um)
+     - Strap y (um)
+     - Other pieces
+   * - VDD
+     - Base
+     - TopMetal1
+     - 36
+     - 2.20
+     - 61.48 to 2707.48
+     - 75.60
+     - 11.12 to 1742.80
+     - x 1394.54, y 11.12 to 159.39
+   * - VDD
+     - Rev B
+     - TopMetal1
+     - 36
+     - 2.20
+     - 61.48 to 2707.48
+     - 75.60
+     - 11.12 to 1674.76
+     - x 1394.54, y 11.12 to 159.39
+   * - VSS
+     - Base
+     - TopMetal1
+     - 37
+     - 2.20
+     - 23.68 to 2745.28
+     - 75.60
+     - 10.71 to 1743.21
+     - none
+   * - VSS
+     - Rev B
+     - TopMetal1
+     - 37
+     - 2.20
+     - 23.68 to 2745.28
+     - 75.60
+     - 10.71 to 1675.17
+     - none
+
+Feed points and IR drop
+-----------------------
+
+The IR-drop figure assumes that the top level feeds the block from horizontal TopMetal2 straps of
+VDD and VSS every 200 um from y = 100 um, with a via to every TopMetal1 supply pin that they cross.
+Each crossing is one ideal source, 325 for VDD and 333 for VSS in the base. flow/feed_points.tcl
+computes these points for the [power] section of the sign-off configuration. The model puts both
+nets on the same lines, so the VDD and VSS straps of each pair must lie close together. The top
+level must meet this pitch and offset or feed the block more densely. In Rev B the same lines give
+eight rows of feed points, from y = 100 to 1500 um.
+
+The 3% limit of the specification is the block's share of the static drop, from the feed points
+to the cells. The drop of the top-level grid up to the feed points is outside it. The figures are
+given in the following table. They come from the first clean sign-off run (commit 6804828,
+run record First clean sign-off run), and the route stage run again gave the same figures to the
+digits shown. They will be replaced by the final run's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 12 32
+
+   * - Figure
+     - Value
+     - Limit
+     - Run
+   * - Power on the workload, func, typical
+     - 46.5 mW
+     -
+     - First clean sign-off run, 6804828
+   * - Static IR drop, VSS (worst net)
+     - 0.24% (2.9 mV)
+     - 3%
+     - First clean sign-off run, 6804828
+   * - Static IR drop, VDD
+     - 0.11% (1.4 mV)
+     - 3%
+     - First clean sign-off run, 6804828
+   * - Feed points, VDD and VSS
+     - 325 and 333
+     -
+     - First clean sign-off run, 6804828
+
+Rev B has no IR-drop figure yet.
+
+Clocks
+======
+
+Clock sources
+-------------
+
+Each clock tree starts at its clock pin on the south edge, and the top level drives nothing else
+of the tree. The clock pins are given in the following table.
+
+=====  ==========  ======  ================  =========================================
+Clock  Pin         Layer   x (um)            Tree
+=====  ==========  ======  ================  =========================================
+gclk   gclk        Metal4  1394.88           Trunk to the core centre, four quadrants
+fclk   fclk        Metal4  2167.68           Local tree of the fabric domain
+=====  ==========  ======  ================  =========================================
+
+The SDC models each clock pin as driven by an sg13g2_buf_4, with a 50% duty cycle. The two
+clocks are asynchronous to each other, and every crossing between them is synchronized inside the
+block.
+
+Clock table
+-----------
+
+The insertion delay is the late arrival of the rising edge at every clock sink, counted from the
+clock pin, and the skew is the maximum less the minimum. The sinks are the register clock pins
+and the 15 SRAM clock pins (the two tile-table SRAMs have two each). The following table comes
+from flow/clock_report.tcl on the final database of the route stage run again (commit 5457435).
+The func and shift modes give the same figures. The table will be
+replaced by the clock table that the views of the final run contain (section 7).
+
+=====  =======  =========  =====  ============  =========  ============  =========
+Clock  Corner   Sinks      Count  Minimum (ns)  Mean (ns)  Maximum (ns)  Skew (ns)
+=====  =======  =========  =====  ============  =========  ============  =========
+gclk   slow     all        7106   1.718         1.914      2.437         0.719
+gclk   slow     SRAM pins  15     1.815         2.011      2.228         0.412
+gclk   typical  all        7106   1.083         1.215      1.556         0.473
+gclk   typical  SRAM pins  15     1.129         1.267      1.443         0.313
+gclk   fast     all        7106   0.724         0.817      1.045         0.321
+gclk   fast     SRAM pins  15     0.756         0.852      0.989         0.233
+fclk   slow     all        287    0.758         0.771      0.786         0.027
+fclk   typical  all        287    0.472         0.480      0.488         0.017
+fclk   fast     all        287    0.314         0.320      0.326         0.012
+=====  =======  =========  =====  ============  =========  ============  =========
+
+The specification limits the gclk tree at the slow corner to 3.0 ns of insertion and 0.6 ns of
+skew. The skew of 0.719 ns misses that limit and is on the project's pending list. The worst
+clock-pin slew at the typical corner is 0.060 ns on gclk and 0.037 ns on fclk.
+
+Port budgets
+============
+
+Budgets
+-------
+
+Every port budget is an input or output delay outside the block, counted from the mean arrival
+of its clock at the block's registers (section 4.3), not from the clock pin. The func budgets are
+given in the following table, from the func constraints. The minimum delay is 0 ns everywhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 30 26 12
+
+   * - Interface
+     - Edge
+     - Clock
+     - Inputs
+     - Outputs
+     - Maximum (ns)
+   * - Segment stream
+     - west
+     - gclk
+     - seg_valid, seg_data
+     - seg_ready
+     - 3.5
+   * - Read port
+     - north
+     - gclk
+     - rd_req_valid, rd_req_tile, rd_data_ready
+     - rd_req_ready, rd_data_valid, rd_data, rd_data_last
+     - 3.9
+   * - AHB-Lite
+     - south
+     - fclk
+     - ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hwdata, ahb_hready, frst_n
+     - ahb_hreadyout, ahb_hresp, ahb_hrdata
+     - 6.25
+   * - Done and interrupt
+     - east
+     - gclk
+     -
+     - done, irq
+     - 4.3
+   * - Test, chains 0 to 6
+     - east
+     - gclk
+     - test_mode, scan_en, scan_in[6:0]
+     - scan_out[6:0]
+     - 4.35
+   * - Test, chain 7
+     - east
+     - fclk
+     - scan_in[7]
+     - scan_out[7]
+     - 6.25
+   * - Graphics reset
+     - south
+     - none
+     - grst_n
+     -
+     - asynchronous
+
+For an input, the other side's path from its clock to the pin must take at most the maximum and
+at least 0 ns. For an output, the path from the pin to the receiving register, with its setup
+time, must take at most the maximum, and the receiver's hold time must be covered by that path's
+own delay. In shift every port has half the shift period, 20 ns, with the resets held at 1.
+
+Environment
+-----------
+
+The block is closed with the clock margins and port loads given in the following table, and the
+top level must stay within them.
+
+==================  ============================================================
+Item                Value
+==================  ============================================================
+Setup uncertainty   0.26 ns on gclk, 0.38 ns on fclk
+Hold uncertainty    0.05 ns on both clocks
+Derate              5% early and late, on cells and nets
+Input driver        sg13g2_buf_4 on every input, clock pins included
+Output load         20 fF on every output
+==================  ============================================================
+
+Clock jitter beyond the setup uncertainty is not covered by the block's timing. A driver weaker than
+an sg13g2_buf_4 or a load above 20 fF slows the port's transition beyond what was timed.
+
+Reference arrival
+-----------------
+
+The budgets count from the mean arrival of each clock at the block's registers, SRAM pins
+excluded, taken midway between early and late arrival. The path decoder's, the rasterizer's and
+the fabric's interface registers must therefore be clocked with the same insertion from the
+common source as the block's mean, which is the arrival at the block's clock pin plus the figure
+in the following table. Any difference between the two adds to or takes from the budget, and the
+top level must time it. The spread is the largest distance of a register at a port from the mean,
+which sign-off holds within 0.5 ns. The figures are sign-off's on the route stage run again.
+
+=======  ==================  ==================  ==================  ==================
+Corner   gclk mean (ns)      gclk spread (ns)    fclk mean (ns)      fclk spread (ns)
+=======  ==================  ==================  ==================  ==================
+slow     1.822               0.461               0.734               0.014
+typical  1.157               0.284               0.457               0.008
+fast     0.778               0.178               0.305               0.006
+=======  ==================  ==================  ==================  ==================
+
+Resets
+======
+
+Rules
+-----
+
+The block has one reset for each clock domain. Both are active low and may be asserted at any
+time. Their release rules differ, as given in the following table. frst_n follows the AHB-Lite
+rule for HRESETn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - Reset
+     - Domain
+     - Release
+     - Timing at the pin
+   * - grst_n
+     - gclk
+     - Asynchronous. The output of a two-flop synchronizer inside the block rises at the second
+       or third rising gclk edge after grst_n rises
+     - None. The release needs no relation to any clock
+   * - frst_n
+     - fclk
+     - Synchronous to fclk, by the system's reset controller. The fabric logic uses frst_n
+       directly, without a synchronizer
+     - A synchronous input of the AHB-Lite interface, 6.25 ns maximum and 0 ns minimum against
+       fclk (section 4.1)
+
+Each reset also reaches the other domain through a two-flop synchronizer there, which resets
+that domain's side of the clock crossings.
+
+Length and order
+----------------
+
+Each reset must be held low for at least 4 fclk cycles (50 ns) with both clocks running. The
+reason is given in the Erodium-BIN Specification, section 10.4. The resets may be asserted
+together, one at a time or overlapping in any way, and one domain may be reset while the other
+runs. At power-on both resets must stay low until both clocks run, and then for at least 50 ns.
+
+What each reset clears
+----------------------
+
+The state that each reset clears and keeps is given in the following table. The SRAMs keep their
+contents through either reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - grst_n
+     - Every graphics unit. The phase returns to RESET, seg_ready, rd_req_ready, rd_data_valid,
+       done, irq and both pending bits fall, an answer in progress stops without rd_data_last, a
+       configuration copy in progress is aborted, and FRAME_COUNT and the status counters return
+       to 0. The lists of the frame are lost
+     - The fabric registers (CONTROL, TOLERANCE, VIEWPORT). AHB-Lite transfers are served
+       throughout
+   * - frst_n
+     - The fabric registers, to CONTROL 0, TOLERANCE 4 and VIEWPORT 30 x 12. irq falls because
+       the enables are 0, and the fabric copies of the status read 0 until the snapshot restarts.
+       A configuration copy that overlaps the reset is discarded and repeated after the release,
+       with seg_ready low until then, and an IRQ_CLEAR on its way to the graphics domain can be lost
+     - The graphics frame, which continues on its configuration, and both pending bits
+
+While frst_n is low no AHB-Lite transfer is accepted. ahb_hreadyout stays 1 and ahb_hresp OKAY,
+writes are ignored and reads return 0.
+
+After the release
+-----------------
+
+After grst_n rises the graphics logic leaves reset at the third or fourth rising gclk edge. It
+then clears the tile table for 180 cycles, waits for the first beat and takes a new
+configuration copy, so seg_ready stays low until then. After frst_n rises every AHB-Lite transfer
+is served, from the address phase sampled at the first rising fclk edge after the release on.
+
+Test
+====
+
+Scan
+----
+
+Scan is full, and every flop is a scan flop. The flow stitches eight chains in placement order after
+global placement. Chains 0 to 6 hold the graphics flops and chain 7 the fabric flops, so no chain
+crosses clocks. The RTL ties scan_out to 0, and the sign-off configuration declares the chains as
+inserted by the layout, so the RTL is compared with the layout at scan_en = 0 and test_mode = 0. The
+test ports are given in the following table.
+
+=============  =========  ===================================================================
+Port           Direction  Function
+=============  =========  ===================================================================
+test_mode      in         1 in shift. The reset pins then bypass their synchronizers
+scan_en        in         1 in shift. Scan enable of every flop and test enable of every clock
+                          gate, so every gated clock runs
+scan_in[7:0]   in         Chain inputs, bit n to chain n
+scan_out[7:0]  out        Chain outputs, bit n from chain n
+=============  =========  ===================================================================
+
+Shift runs at 25 MHz on both clocks with grst_n and frst_n held at 1. The chain lengths of the first
+clean build are given in the following table, and they change with the netlist. The longest chain
+sets the shift to 1,013 cycles, 40.5 us at 25 MHz. The flow writes the order of every chain to
+scan_chains.txt in its reports. The scan flush of the final database of the route stage run again
+shifted all eight chains in order.
+
+=======  =====  ==========
+Chain    Clock  Flops
+=======  =====  ==========
+0 to 6   gclk   1,013 each
+7        fclk   287
+=======  =====  ==========
+
+SRAM test pins
+--------------
+
+The SRAM wrappers tie the test pins of all 13 macros to constants, as given in the following
+table. No BIST pin of an SRAM reaches a block port, so the arrays can be tested only through the
+block's function, and scan does not reach them.
+
+=============================================================  ==========
+SRAM pins                                                      Tie
+=============================================================  ==========
+BIST_EN, BIST_CLK, BIST_MEN, BIST_WEN, BIST_REN                0
+BIST_ADDR, BIST_DIN, BIST_BM                                   All zeros
+DLY                                                            1
+BM of a write port                                             All ones
+BM, DIN and WEN of the two-port SRAM's read port               0
+REN of the two-port SRAM's write port                          0
+=============================================================  ==========
+
+Views
+=====
+
+The hand-off views are written by ``make views`` for the base and by
+``make views REVISION=revb`` for Rev B, from the final databases of the revision. The LEF and
+Liberty views are committed under views/ with their generator named, and the rest are written to
+the build folder. The views of one revision are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 22 18
+
+   * - View
+     - Contents
+     - Location
+     - Target
+   * - GDS
+     - Final layout with the SRAM layouts merged
+     - Build folder
+     - ``make views``
+   * - LEF abstract
+     - Outline, pins and supply pins, obstructions on Metal1 to Metal5 and TopMetal1,
+       TopMetal2 free
+     - views/, committed
+     - ``make views``
+   * - Liberty
+     - Timing model at slow, typical and fast
+     - views/, committed
+     - ``make views``
+   * - Netlist
+     - Final Verilog netlist
+     - Build folder
+     - ``make views``
+   * - SPEF
+     - Parasitics at slow, typical and fast
+     - Build folder
+     - ``make views``
+   * - SDC
+     - Constraints of the func and shift modes
+     - Build folder
+     - ``make views``
+   * - Clock table
+     - Insertion delay and skew of gclk and fclk per corner and mode, SRAM pins included
+     - Build folder
+     - ``make views``
+
+Each Liberty view is written in a session with its own corner only, from an SDC without
+set_driving_cell. With several corners loaded every view would take the slow clock-to-output, so
+the fast view would hide hold misses at the top level. A driving cell in the SDC would be counted
+into every arc, and the top level adds its own drivers instead. The SDCs source the sign-off tool's
+sdc.tcl for their port budgets, so they can be read only where that file is installed.
+
+Every figure of this document that depends on the layout (outline, pins, clock table, reference
+arrival, IR drop, chain lengths) comes from the run that the project README names in its status
+section. The figures will be replaced by those of the final sign-off run of each revision, and its
+clock table view then replaces section 3.2.
