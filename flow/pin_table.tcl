@@ -136,7 +136,7 @@ set groups {
   {Test}               {^(test_mode|scan_en|scan_in|scan_out)}
 }
 
-# Buses with their bits, in the order of their first pin along the edge
+# Bits of each bus
 set buses {}
 foreach name $names {
   lassign [bus_of $name] bus bit
