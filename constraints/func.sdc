@@ -70,6 +70,12 @@ set_input_delay  {*}$fabric -min 0.0  $bus_inputs
 set_output_delay {*}$fabric -max 6.25 $bus_outputs
 set_output_delay {*}$fabric -min 0.0  $bus_outputs
 
+# frst_n is the bus's HRESETn. The system's reset controller releases it on an
+# fclk edge, so it takes the bus's input budget, and recovery and removal are
+# timed at every fabric flop that it resets.
+set_input_delay  {*}$fabric -max 6.25 [get_ports frst_n]
+set_input_delay  {*}$fabric -min 0.0  [get_ports frst_n]
+
 # ----------------------------------------------------------------------------
 # Test ports (east, half the period of their chain's clock)
 # ----------------------------------------------------------------------------
@@ -89,24 +95,24 @@ set_output_delay {*}$fabric -max $fabric_half [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[7]}]
 
 # ----------------------------------------------------------------------------
-# Asynchronous resets
+# Graphics reset (asynchronous)
 # ----------------------------------------------------------------------------
 set_input_delay {*}$graphics 0.0 [get_ports grst_n]
-set_input_delay {*}$fabric   0.0 [get_ports frst_n]
 
-# grst_n and frst_n are asserted without a clock and released through a
-# two-flop synchronizer in each domain. Their wires are bounded to one graphics
-# period so that assertion reaches every flop within a cycle.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports {grst_n frst_n}]
+# grst_n is asserted without a clock and released through a two-flop
+# synchronizer in each domain. Its wire is bounded to one graphics period so
+# that assertion reaches every flop within a cycle.
+set_max_delay 8.695 -ignore_clock_latency -from [get_ports grst_n]
 # Assertion is asynchronous and release is synchronized, so no hold check.
-set_false_path -hold -from [get_ports {grst_n frst_n}]
+set_false_path -hold -from [get_ports grst_n]
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings
 # ----------------------------------------------------------------------------
 # gclk and fclk are asynchronous. Every crossing enters a two-flop synchronizer
 # or is held stable by a synchronized handshake, so each path is bounded to the
-# shorter period.
+# shorter period. The fabric-to-graphics bound also covers frst_n at the
+# graphics copy of the fabric reset, which is a two-flop synchronizer.
 set_max_delay 8.695 -ignore_clock_latency -from [get_clocks gclk] -to [get_clocks fclk]
 # Asynchronous crossing, synchronized at the receiver: no hold check.
 set_false_path -hold -from [get_clocks gclk] -to [get_clocks fclk]

@@ -22,8 +22,8 @@ set_timing_derate -late  1.05 -net_delay
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Shift bypasses the reset synchronizers, opens every clock gate and selects
-# the scan input of every flop.
+# Shift bypasses the graphics reset synchronizer, opens every clock gate and
+# selects the scan input of every flop.
 set_case_analysis 1 [get_ports {test_mode scan_en}]
 # The tester holds both resets inactive while the chains shift.
 set_case_analysis 1 [get_ports {grst_n frst_n}]

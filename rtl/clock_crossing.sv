@@ -5,7 +5,6 @@ module clock_crossing (
     input  logic        gclk,
     input  logic        grst_n_sync,
     input  logic        fclk,
-    input  logic        frst_n_sync,
     input  logic        grst_n,
     input  logic        frst_n,
 
@@ -109,8 +108,8 @@ module clock_crossing (
         end
     end
 
-    always_ff @(posedge fclk or negedge frst_n_sync) begin
-        if (!frst_n_sync) begin
+    always_ff @(posedge fclk or negedge frst_n) begin
+        if (!frst_n) begin
             graphics_running <= 1'b0;
         end else begin
             graphics_running <= graphics_running_sync;
@@ -217,13 +216,13 @@ module clock_crossing (
         .WIDTH (1)
     ) u_copy_req_sync (
         .clk   (fclk),
-        .rst_n (frst_n_sync),
+        .rst_n (frst_n),
         .d     (copy_req),
         .q     (copy_req_sync)
     );
 
-    always_ff @(posedge fclk or negedge frst_n_sync) begin
-        if (!frst_n_sync) begin
+    always_ff @(posedge fclk or negedge frst_n) begin
+        if (!frst_n) begin
             copy_ack <= 1'b0;
         end else begin
             copy_ack <= copy_req_sync && graphics_running;
@@ -281,13 +280,13 @@ module clock_crossing (
         .WIDTH (1)
     ) u_status_req_sync (
         .clk   (fclk),
-        .rst_n (frst_n_sync),
+        .rst_n (frst_n),
         .d     (status_req),
         .q     (status_req_sync)
     );
 
-    always_ff @(posedge fclk or negedge frst_n_sync) begin
-        if (!frst_n_sync) begin
+    always_ff @(posedge fclk or negedge frst_n) begin
+        if (!frst_n) begin
             status_ack <= 1'b0;
             {status_phase, status_done, status_overflow, status_pend_done, status_pend_ovf,
              status_frame_count, status_lane_steps, status_lane_cycles, status_entry_count,
@@ -312,8 +311,8 @@ module clock_crossing (
     logic [1:0] clear_sync;
     logic [1:0] clear_seen;
 
-    always_ff @(posedge fclk or negedge frst_n_sync) begin
-        if (!frst_n_sync) begin
+    always_ff @(posedge fclk or negedge frst_n) begin
+        if (!frst_n) begin
             clear_toggle <= 2'b00;
         end else if (!graphics_running) begin
             clear_toggle <= 2'b00;

@@ -48,7 +48,6 @@ module erodium_bin #(
     // Signals
     // ========================================================================
     logic                       grst_n_sync;
-    logic                       frst_n_sync;
 
     // segment_input to affine_transform
     logic                       accept_enable;
@@ -196,12 +195,9 @@ module erodium_bin #(
         .rst_n_out (grst_n_sync)
     );
 
-    reset_synchronizer u_fabric_reset_sync (
-        .clk       (fclk),
-        .rst_n_in  (frst_n),
-        .test_mode (test_mode),
-        .rst_n_out (frst_n_sync)
-    );
+    // frst_n resets the fabric flops directly, with no synchronizer. The system
+    // releases it on an fclk edge, as AHB-Lite releases HRESETn, and the SDC
+    // times that release, so the address phase at the next edge is served.
 
     // ========================================================================
     // Segment path
@@ -514,7 +510,6 @@ module erodium_bin #(
         .gclk                  (gclk),
         .grst_n_sync           (grst_n_sync),
         .fclk                  (fclk),
-        .frst_n_sync           (frst_n_sync),
         .grst_n                (grst_n),
         .frst_n                (frst_n),
         .config_request        (config_request),
@@ -562,7 +557,7 @@ module erodium_bin #(
     // ========================================================================
     ahb_registers u_ahb_registers (
         .clk                 (fclk),
-        .rst_n               (frst_n_sync),
+        .rst_n               (frst_n),
         .hsel                (ahb_hsel),
         .haddr               (ahb_haddr),
         .htrans              (ahb_htrans),
