@@ -12,6 +12,7 @@ module erodium_bin_xcheck_tb;
     localparam real FCLK_HALF      = 6.25;
     localparam int  RESET_FCLKS    = 4;
     localparam int  WATCH_GCLKS    = 150;
+    localparam real RELEASE_LATEST = 6.25;
 
     logic         gclk;
     logic         fclk;
@@ -20,8 +21,15 @@ module erodium_bin_xcheck_tb;
     logic         test_mode;
     logic         scan_en;
     logic         watching;
+    logic         bus_known;
     int           failures;
     int           samples;
+
+    logic         ahb_hsel;
+    logic [11:0]  ahb_haddr;
+    logic [1:0]   ahb_htrans;
+    logic         ahb_hwrite;
+    logic         ahb_hready;
 
     wire  [7:0]   scan_out;
     wire          seg_ready;
@@ -57,13 +65,13 @@ module erodium_bin_xcheck_tb;
         .rd_data_ready (1'bx),
         .rd_data       (rd_data),
         .rd_data_last  (rd_data_last),
-        .ahb_hsel      (1'bx),
-        .ahb_haddr     (12'bx),
-        .ahb_htrans    (2'bx),
-        .ahb_hwrite    (1'bx),
+        .ahb_hsel      (ahb_hsel),
+        .ahb_haddr     (ahb_haddr),
+        .ahb_htrans    (ahb_htrans),
+        .ahb_hwrite    (ahb_hwrite),
         .ahb_hsize     (3'bx),
         .ahb_hwdata    (32'bx),
-        .ahb_hready    (1'bx),
+        .ahb_hready    (ahb_hready),
         .ahb_hreadyout (ahb_hreadyout),
         .ahb_hresp     (ahb_hresp),
         .ahb_hrdata    (ahb_hrdata),
@@ -124,6 +132,9 @@ module erodium_bin_xcheck_tb;
         if (watching) begin
             check_fabric_outputs();
         end
+        if (watching && bus_known) begin
+            check_output("ahb_hrdata", ^ahb_hrdata);
+        end
     end
 
     // ========================================================================
@@ -137,15 +148,60 @@ module erodium_bin_xcheck_tb;
         repeat (count) @(posedge gclk);
     endtask
 
+    task automatic bus_unknown();
+        ahb_hsel   = 1'bx;
+        ahb_haddr  = 12'bx;
+        ahb_htrans = 2'bx;
+        ahb_hwrite = 1'bx;
+        ahb_hready = 1'bx;
+    endtask
+
+    task automatic bus_idle();
+        ahb_hsel   = 1'b0;
+        ahb_haddr  = 12'h000;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+        ahb_hready = 1'b1;
+    endtask
+
+    // A read of TOLERANCE in the address phase at the first fclk edge after
+    // the release, then idle. The data phase must give a known word.
+    task automatic first_read_after_release();
+        ahb_hsel   <= 1'b1;
+        ahb_haddr  <= 12'h008;
+        ahb_htrans <= 2'b10;
+        @(posedge fclk);
+        ahb_hsel   <= 1'b0;
+        ahb_htrans <= 2'b00;
+    endtask
+
+    // Released as the system's reset controller does it, a delay after an fclk
+    // edge. With no delay the release is a nonblocking update of that edge, so
+    // the edge itself still sees the reset.
+    task automatic fabric_reset_released_at(input real delay);
+        frst_n = 1'b0;
+        wait_fclks(RESET_FCLKS);
+        if (delay == 0.0) begin
+            frst_n <= 1'b1;
+        end else begin
+            #(delay);
+            frst_n = 1'b1;
+        end
+        first_read_after_release();
+        wait_fclks(6);
+    endtask
+
     initial begin
         $timeformat(-9, 1, " ns", 0);
         failures  = 0;
         samples   = 0;
         watching  = 1'b0;
+        bus_known = 1'b0;
         test_mode = 1'b0;
         scan_en   = 1'b0;
         grst_n    = 1'b0;
         frst_n    = 1'b0;
+        bus_unknown();
 
         // both resets at the minimum length, outputs watched from the second fclk
         wait_fclks(2);
@@ -164,6 +220,20 @@ module erodium_bin_xcheck_tb;
         #0.6;
         frst_n = 1'b1;
         wait_gclks(60);
+
+        // fabric resets released on an fclk edge, at the earliest and latest
+        // times of the port budget, with the bus known from the assertion on
+        @(negedge fclk);
+        bus_idle();
+        @(posedge fclk);
+        #0.8;
+        bus_known = 1'b1;
+        fabric_reset_released_at(0.0);
+        fabric_reset_released_at(RELEASE_LATEST);
+        bus_known = 1'b0;
+        @(negedge fclk);
+        bus_unknown();
+        wait_gclks(20);
 
         // graphics reset alone
         #1.1;
