@@ -13,7 +13,9 @@ concrete cases through it, and the fixed plan was reviewed a second time in the 
 finding of high severity gives wrong data or a hang at the ports. One of medium severity misses a
 target or would fail a check unless the plan changes. The findings of the first review (1 to 12)
 and of the second (A to C) are given in the following table, with the fix adopted and the
-testbench run or the flow run that covers each.
+testbench run or the flow run that covers each. Finding D was raised after the RTL freeze, when
+the first fclk cycles after a fabric reset were held against the rule that no port accepts a
+transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -148,15 +150,29 @@ testbench run or the flow run that covers each.
        fabric reset stays inactive for the synchronizer's full latency after the capture, and
        otherwise it is discarded and the copy repeated after the fabric reset ends.
      - reset_sweep (each kind of reset started in each cycle of the copy)
+   * - D
+     - A write of TOLERANCE whose address phase was sampled at the first or second rising fclk
+       edge after frst_n rose completed with ahb_hreadyout 1 and OKAY but changed no register,
+       because the fabric registers were still held by their two-flop reset synchronizer. The
+       next frame then ran on the old tolerance.
+     - high
+     - frst_n follows the AHB-Lite rule for HRESETn. It is asserted asynchronously and released
+       synchronously to fclk, and it resets the fabric registers directly. Its release is timed
+       as an AHB-Lite input, with recovery and removal checks at the fabric flops. Only the
+       graphics copy of the fabric reset keeps a two-flop synchronizer, so the capture check of
+       finding C is unchanged.
+     - reset_first_cycles (first address phase at the first to the fourth fclk edge after
+       frst_n rises, alone and with grst_n released around it)
 
 Coverage status
 ===============
 
-The covering runs of findings 1 to 6, 9 and A to C are runs of the top-level testbench, which
-compares every frame with the reference model. The eleven runs are given in the following table.
+The covering runs of findings 1 to 6, 9 and A to D are runs of the top-level testbench, which
+compares every frame with the reference model. The twelve runs are given in the following table.
 All of them pass on the RTL as it stands, and the sign-off bench check that runs them reports
-PASS. The sign-off mutation check also passes. Six mutants survive it, and each is being
-answered.
+PASS. The sign-off coverage and mutation checks also pass. Three mutants survive, in bit 28 of
+FRAME_COUNT, in the reset of the read FIFO count and in the hold condition of the status
+snapshot.
 
 .. list-table::
    :header-rows: 1
@@ -206,6 +222,11 @@ answered.
      - Each kind of reset started in each gclk cycle of the configuration copy, and resets over
        the status snapshot
      - C
+   * - reset_first_cycles
+     - Reads and writes with the first address phase at the first to the fourth fclk edge after
+       frst_n rises, with frst_n alone and with grst_n released from three gclk cycles before
+       frst_n to three after, and a frame on the values written
+     - D
 
 Findings 7, 8, 10, 11 and 12 are covered by runs on the layout. The following table gives the
 run of each and what it showed in the first clean sign-off run (runs/signoff_first.rst).

@@ -45,15 +45,15 @@ the block after the setup uncertainty. In shift every port has half the shift pe
 and the scan ports have half their clock's period in both modes. Every input is driven by an
 sg13g2_buf_4 and every output is loaded with 20 fF.
 
-=======================  ======  =====  ===========  ===========  ==================
-Interface                Edge    Clock  Input (ns)   Output (ns)  Left inside (ns)
-=======================  ======  =====  ===========  ===========  ==================
-Segment stream (seg_*)   west    gclk   3.5          3.5          4.94
-Read port (rd_*)         north   gclk   3.9          3.9          4.54
-AHB-Lite (ahb_*)         south   fclk   6.25         6.25         5.87
-done, irq                east    gclk                4.3          4.14
-scan_in, scan_out        east    both   50%          50%
-=======================  ======  =====  ===========  ===========  ==================
+=========================  ======  =====  ===========  ===========  ==================
+Interface                  Edge    Clock  Input (ns)   Output (ns)  Left inside (ns)
+=========================  ======  =====  ===========  ===========  ==================
+Segment stream (seg_*)     west    gclk   3.5          3.5          4.94
+Read port (rd_*)           north   gclk   3.9          3.9          4.54
+AHB-Lite (ahb_*, frst_n)   south   fclk   6.25         6.25         5.87
+done, irq                  east    gclk                4.3          4.14
+scan_in, scan_out          east    both   50%          50%
+=========================  ======  =====  ===========  ===========  ==================
 
 Every output comes from a register (seg_ready, rd_req_ready, rd_data_valid, rd_data,
 rd_data_last, done, irq, ahb_hreadyout, ahb_hresp, ahb_hrdata). Every data input goes to a
@@ -136,8 +136,8 @@ Port       Direction  Width  Edge    Description
 gclk       in         1      south   Graphics clock, pin at the middle of the edge
 grst_n     in         1      south   Graphics reset, active low, asynchronous assertion
 fclk       in         1      south   Fabric clock
-frst_n     in         1      south   Fabric reset, active low, asynchronous assertion
-test_mode  in         1      east    1 in shift, bypasses the reset synchronizers
+frst_n     in         1      south   Fabric reset (HRESETn), active low, released on fclk
+test_mode  in         1      east    1 in shift, bypasses the graphics reset synchronizer
 scan_en    in         1      east    1 in shift, scan enable and clock-gate test enable
 scan_in    in         8      east    Chains 0 to 6 on gclk, chain 7 on fclk
 scan_out   out        8      east    Chains 0 to 6 on gclk, chain 7 on fclk
@@ -303,10 +303,14 @@ Resets
 Length
 ------
 
-grst_n and frst_n are active low and asserted asynchronously. Each must be held low for at least
-4 fclk cycles (50 ns), with both clocks running. The reasons are given in the Erodium-BIN
-Specification, section 10.4. A reset of one domain leaves the other domain running, and the two
-may also be asserted together or overlap in any way.
+grst_n and frst_n are active low and asserted asynchronously. grst_n may also be released at any
+time. frst_n follows the AHB-Lite rule for HRESETn and is released synchronously to fclk by the
+system's reset controller. Its rising edge is timed like the other AHB-Lite inputs (section 3.1),
+so it must arrive at most 6.25 ns after the rising fclk edge that launches it and must not change
+before that edge. Each reset must be held low for at least 4 fclk cycles (50 ns), with both
+clocks running. The reasons are given in the Erodium-BIN Specification, section 10.4. A reset of
+one domain leaves the other domain running, and the two may also be asserted together or overlap
+in any way.
 
 During a reset
 --------------
@@ -348,10 +352,11 @@ of section 6.3.
 First cycle after a reset
 -------------------------
 
-Each reset port reaches the logic of its domain through a two-flop reset synchronizer. Its
-output rises just after the second rising edge of the domain's clock after the port rises, or
-just after the third when the first flop samples the port edge late, so the logic first leaves
-its reset state at the third or the fourth rising edge. The behaviour of each port for an access
+grst_n reaches the graphics logic through a two-flop reset synchronizer. Its output rises just
+after the second rising gclk edge after grst_n rises, or just after the third when the first flop
+samples the port edge late, so the graphics logic first leaves its reset state at the third or the
+fourth rising edge. frst_n resets the fabric logic directly, which therefore leaves its reset
+state at the first rising fclk edge after frst_n rises. The behaviour of each port for an access
 offered in the first cycle after the port rises is given in the following table. A stream beat or
 read request is held until it is taken. An AHB-Lite transfer is not held, because ahb_hreadyout
 is 1 throughout.
@@ -375,11 +380,10 @@ is 1 throughout.
      - irq stays low until IE_DONE or IE_OVF is set again
    * - AHB-Lite
      - Transfers served. STATUS shows phase RESET or CLEAR within the lag of section 6.3
-     - An address phase sampled at the first or second rising fclk edge after frst_n rises is
-       ignored as in reset. ahb_hreadyout is 1 and ahb_hresp OKAY, a write changes no register
-       and a read returns 0 in its data phase. One sampled at the third edge is ignored or
-       served, depending on where frst_n rose against fclk, and from the fourth edge on every
-       transfer is served
+     - Every transfer whose address phase is sampled at or after the first rising fclk edge
+       after frst_n rises is served. The registers read their reset values until written, and
+       STATUS, FRAME_COUNT, the counters and BLOCKS read 0 until the first refresh of their copy
+       (section 6.3)
 
 Requests that meet
 ==================

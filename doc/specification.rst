@@ -840,13 +840,19 @@ Resets
 Structure
 ---------
 
-grst_n resets the graphics domain and frst_n the fabric domain. Both are active low. Each port
-asynchronously resets a two-flop reset synchronizer in its own domain and a second one in the
-other domain, the cross copy. A synchronizer releases at the second rising edge of its own clock
+grst_n resets the graphics domain and frst_n the fabric domain. Both are active low and asserted
+asynchronously. grst_n may be released at any time. It resets a two-flop reset synchronizer in the
+graphics domain, and a second one in the fabric domain, the cross copy. frst_n is the HRESETn of
+the AHB-Lite port and follows its rule. The system's reset controller releases it synchronously
+to fclk, within the AHB-Lite input budget (Erodium-BIN Interface, section 3.1), and the release is
+timed by recovery and removal checks at the fabric flops. frst_n is therefore the asynchronous
+reset of every fabric flop, with no synchronizer, and only its cross copy in the graphics domain
+is a two-flop synchronizer. A synchronizer releases at the second rising edge of its own clock
 after the port rises, or at the third when its first sample resolves late. In the shift mode
-(test_mode = 1) the synchronizers are bypassed and the ports reach the flops directly. Every
-control flop (valid bits, counters, pointers, state machines) has an asynchronous reset. Wide
-datapath registers without reset are guarded by valid bits, and the SRAMs keep their contents.
+(test_mode = 1) the graphics synchronizer is bypassed and grst_n reaches the flops directly, as
+frst_n always does. Every control flop (valid bits, counters, pointers, state machines) has an
+asynchronous reset. Wide datapath registers without reset are guarded by valid bits, and the
+SRAMs keep their contents.
 
 Graphics reset alone
 --------------------
@@ -882,9 +888,11 @@ once. All valid bits, queue pointers and state machines clear together, so no pi
 clock edge to empty, and every register without reset is ignored because its valid bit is
 clear.
 
-Release needs clocks. A synchronizer holds its output low until the second rising edge of its
-own clock after the port rises, so each domain, and each cross copy, stays in reset one to two
-of its cycles longer than the port.
+Release needs clocks. The fabric domain leaves reset at the first rising fclk edge after frst_n
+rises, so every AHB-Lite transfer whose address phase is sampled at that edge or later is served.
+A synchronizer holds its output low until the second rising edge of its own clock after the port
+rises, so the graphics domain and each cross copy stay in reset one to two of their cycles longer
+than the port.
 
 The handshakes set the length. A reset changes at an arbitrary time what one side of a crossing
 shows the other (copy_req, copy_ack, the status toggles and the interrupt-clear toggles). The
@@ -895,7 +903,11 @@ change then came just before that edge. On the fabric side the delay is at most
 side must hold its reset values still, so that the other side loads reset values rather than
 values in motion (the status snapshot is the widest such load), and so that both sides are at
 rest when the reset ends. 50 ns covers the slower 37.5 ns with one fclk cycle of margin. At gclk
-it spans 5.75 cycles against the 3 that a graphics synchronizer needs.
+it spans 5.75 cycles against the 3 that a graphics synchronizer needs. Because no synchronizer
+stretches the fabric reset, the fabric domain is in reset exactly as long as frst_n is low, and
+the fabric side holds its reset values for only the 4 fclk cycles of the port. They still cover
+the 26.1 ns in which the graphics side can act on the fabric's change, so the minimum stays at 4
+fclk cycles for both ports.
 
 The configuration check follows from the same figures. A fabric reset can disturb a capture
 only until the staging register is loaded, which happens at most three gclk cycles after the
@@ -918,7 +930,7 @@ The block has two modes, given in the following table.
 Mode   test_mode  scan_en  Use
 =====  =========  =======  ====================================================================
 func   0          0        Normal operation at 115 MHz (gclk) and 80 MHz (fclk)
-shift  1          1        Scan shift at 25 MHz on both clocks, reset synchronizers bypassed
+shift  1          1        Scan shift at 25 MHz on both clocks, graphics reset synchronizer off
 =====  =========  =======  ====================================================================
 
 Scan is full, and every flop is a scan flop. The flow stitches eight chains by placement. Chains

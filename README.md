@@ -28,7 +28,7 @@ are listed in signoff/pending. Figures below name the run that made them.
 |---|---|
 | Specification, interface, review table | written; findings 7, 8, 10, 11 and 12 have their layout runs |
 | Reference model, frame cases, Murphi models | written; Murphi models pass (`make model`, outside CI) |
-| RTL, all units, `NUM_LANES` = 1 | **frozen at commit 1d89285**; bench passes |
+| RTL, all units, `NUM_LANES` = 1 | first frozen at commit 1d89285; freeze **declared again at the commit that makes frst_n follow the AHB-Lite reset rule**, because AHB writes in the first two fclk cycles after frst_n rose were lost (review finding D); bench passes |
 | Testbench, 11 runs | pass; mutants and coverage meet their bars; coverage runs in CI from the freeze on |
 | Constraints, func and shift | written; sign-off `sdc`, `constrained` and `exceptions` pass |
 | Scan | 8 chains stitched; scan flush passes on the final database |
@@ -82,14 +82,16 @@ holds 13 SRAMs, not 15, because the second lane's two stack SRAMs are absent.
   sign-off was run on it for the checks that the layout decides and the decks
   (runs/route_rerun.rst). Setup and hold are met there. A clean `make signoff` with the
   committed flow has not been run since.
+- The layout, timing and sign-off figures above come from the RTL of commit 1d89285. The RTL
+  in which frst_n follows the AHB-Lite reset rule has been synthesized and placed through
+  resizing, where `crossings` passes and an early run passes `sdc`, `constrained` and
+  `exceptions`. It has not been routed or signed off.
 - Three mutation survivors stay: FRAME_COUNT bit 28 (2^28 frames are out of reach), the reset
   of the read FIFO count (the minimum reset length always clears it, so no legal test shows it),
   and the status snapshot hold condition (only a delayed simulation or a crossing check can see
   it). The mutation bars are met.
 - The two throughput figures meet their goals by construction of their counters. The entries
   figure rests on 125 cycles of the workload in which both append queues were busy.
-- An AHB transfer in the first two fclk cycles after frst_n rises is ignored while hreadyout is 1
-  (doc/interface.rst, section on resets).
 - The IR-drop feed points come from flow/feed_points.tcl with an assumed 200 um pitch of the top
   level's TopMetal2 straps, which the top-level owner must confirm. The kit's stricter antenna
   deck and DRC density were not run.
