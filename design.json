@@ -50,7 +50,8 @@
       "+test=release_during_answer",
       "+test=config_midframe",
       "+test=resets",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=reset_first_cycles"
     ]
   },
   "spec": "doc/specification.rst",

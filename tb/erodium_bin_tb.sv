@@ -390,8 +390,10 @@ module erodium_bin_tb;
     // Port monitor, fabric side
     // ========================================================================
     bit fabric_monitor_on = 1'b0;
+    int fabric_edges      = 0;
 
     always @(posedge fclk) begin
+        fabric_edges = frst_n ? fabric_edges + 1 : 0;
         if (fabric_monitor_on) begin
             if (ahb_hreadyout !== 1'b1)
                 fail("ahb_hreadyout low, expected 1 in every cycle");
@@ -451,6 +453,36 @@ module erodium_bin_tb;
             @(negedge fclk);
             ahb_idle();
             data = ahb_hrdata;
+        endtask
+
+        // Back-to-back transfers, the first address phase driven at once, so
+        // call it at a falling edge. ahb_hready follows ahb_hreadyout as in a
+        // system with this slave alone, and a low ahb_hreadyout holds the data
+        // phase and the next address phase.
+        task automatic ahb_pipeline(input logic [11:0] address[$], input bit write[$], input logic [31:0] write_data[$],
+                                    output logic [31:0] read_data[$]);
+            int waits;
+            read_data.delete();
+            ahb_address(address[0], write[0], 3'd2);
+            for (int i = 0; i < address.size(); i++) begin
+                @(negedge fclk);
+                if (i + 1 < address.size())
+                    ahb_address(address[i + 1], write[i + 1], 3'd2);
+                else
+                    ahb_idle();
+                if (write[i])
+                    ahb_hwdata_drive = write_data[i];
+                waits = 0;
+                while (ahb_hreadyout !== 1'b1 && waits < 16) begin
+                    ahb_hready_drive = 1'b0;
+                    @(negedge fclk);
+                    waits++;
+                end
+                ahb_hready_drive = 1'b1;
+                if (ahb_hreadyout !== 1'b1)
+                    fail($sformatf("AHB 0x%03h: transfer still held with ahb_hreadyout low after %0d cycles", address[i], waits));
+                read_data.push_back(write[i] ? 32'd0 : ahb_hrdata);
+            end
         endtask
 
         task automatic ahb_check(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected, input string what);
@@ -926,7 +958,8 @@ module erodium_bin_tb;
         // the frame exactly, or -1 after reporting the mismatches against the
         // first candidate.
         task automatic match_frame(input frame_case candidates[$], input string what, input bit all_tiles, output int found);
-            int order[$];
+            int    order[$];
+            string others;
             found = -1;
             if (all_tiles) begin
                 shuffled_tiles(order);
@@ -949,8 +982,12 @@ module erodium_bin_tb;
                 $display("%s: the frame matches no allowed configuration, mismatches against %s follow",
                          what, candidates[0].name);
                 void'(compare_frame(candidates[0], 1'b1));
-                fail($sformatf("%s: frame does not match %s%s", what, candidates[0].name,
-                               candidates.size() > 1 ? $sformatf(" or %s", candidates[1].name) : ""));
+                // Both arms of a ?: on strings are evaluated by Verilator,
+                // so the second name is read only when it exists.
+                others = "";
+                if (candidates.size() > 1)
+                    others = $sformatf(" or %s", candidates[1].name);
+                fail($sformatf("%s: frame does not match %s%s", what, candidates[0].name, others));
             end else begin
                 pass_check();
             end
@@ -977,10 +1014,18 @@ module erodium_bin_tb;
             grst_n_drive = 1'b1;
         endtask
 
+        // frst_n is released like HRESETn, just after a rising fclk edge, so a
+        // fabric reset runs on to the first edge after its length.
+        task automatic fabric_release();
+            @(posedge fclk);
+            #(RELEASE_DELAY_NS);
+            frst_n_drive = 1'b1;
+        endtask
+
         task automatic fabric_reset(input real length_ns);
             frst_n_drive = 1'b0;
             #(length_ns);
-            frst_n_drive = 1'b1;
+            fabric_release();
         endtask
 
         task automatic both_resets(input real length_ns);
@@ -988,7 +1033,7 @@ module erodium_bin_tb;
             frst_n_drive = 1'b0;
             #(length_ns);
             grst_n_drive = 1'b1;
-            frst_n_drive = 1'b1;
+            fabric_release();
         endtask
 
         task automatic power_on_reset();
@@ -999,7 +1044,7 @@ module erodium_bin_tb;
             monitor_on        = 1'b1;
             fabric_monitor_on = 1'b1;
             #(100.0 + $urandom_range(20));
-            frst_n_drive = 1'b1;
+            fabric_release();
             #($urandom_range(20));
             grst_n_drive = 1'b1;
             gcycles(4);
@@ -1727,8 +1772,7 @@ module erodium_bin_tb;
 
         // AHB access in the first cycle after the fabric reset ends. The address
         // phase is held through the reset, so the first edge after the release
-        // samples it. hreadyout stays high in reset, so the access is either
-        // ignored (the fabric side is still in its synchronizer's reset) or done.
+        // samples it, and the access must be served.
         task automatic first_cycle_ahb_after_fabric_reset(input bit write, input logic [31:0] value);
             logic [31:0] data;
             @(negedge frst_n_drive);
@@ -1744,20 +1788,13 @@ module erodium_bin_tb;
             if (write) begin
                 @(negedge fclk);
                 ahb_read(REG_TOLERANCE, data);
-                if ((data & TOLERANCE_MASK) != TOLERANCE_RESET && (data & TOLERANCE_MASK) != (value & TOLERANCE_MASK))
-                    fail($sformatf("TOLERANCE written in the first cycle after a fabric reset: expected 0x%0h (ignored) or 0x%0h, got 0x%0h",
-                                   TOLERANCE_RESET, value & TOLERANCE_MASK, data & TOLERANCE_MASK));
-                else
-                    pass_check();
+                expect_equal("TOLERANCE written in the first cycle after a fabric reset",
+                             value & TOLERANCE_MASK, data & TOLERANCE_MASK);
             end else begin
-                if (data != ID_VALUE && data != 0)
-                    fail($sformatf("ID read in the first cycle after a fabric reset: expected 0x%08h or 0 (ignored), got 0x%08h",
-                                   ID_VALUE, data));
-                else
-                    pass_check();
+                expect_equal("ID read in the first cycle after a fabric reset", ID_VALUE, data);
             end
 
-            // from the fourth fabric cycle after the release every access is served
+            // a second write, well after the release
             ahb_write(REG_TOLERANCE, value);
             ahb_check(REG_TOLERANCE, TOLERANCE_MASK, value, "TOLERANCE written after a fabric reset");
             ahb_write(REG_TOLERANCE, TOLERANCE_RESET);
@@ -1965,24 +2002,16 @@ module erodium_bin_tb;
                 end
             end
 
-            // With test_mode high the resets bypass their synchronizers, so a
-            // write in the first fabric cycle after the release must be served.
-            // test_mode changes only while both resets are held.
+            // A frame in test mode, with a write in the first fabric cycle after
+            // the release. test_mode changes only while both resets are held.
             grst_n_drive = 1'b0;
             frst_n_drive = 1'b0;
             #(RESET_MINIMUM_NS / 2.0);
             test_mode_drive = 1'b1;
             #(RESET_MINIMUM_NS);
-            @(negedge fclk);
-            ahb_address(REG_TOLERANCE, 1'b1, 3'd2);
-            #(2.0);
-            frst_n_drive = 1'b1;
             grst_n_drive = 1'b1;
-            @(posedge fclk);
-            #(1.0);
-            ahb_idle();
-            ahb_hwdata_drive = CONFIG_A_TOLERANCE;
-            @(negedge fclk);
+            fabric_release();
+            ahb_write(REG_TOLERANCE, CONFIG_A_TOLERANCE);
             ahb_write(REG_VIEWPORT, CONFIG_A_VIEWPORT);
             ahb_check(REG_TOLERANCE, TOLERANCE_MASK, CONFIG_A_TOLERANCE,
                       "TOLERANCE written in the first cycle after a fabric reset in test mode");
@@ -1994,7 +2023,7 @@ module erodium_bin_tb;
             test_mode_drive = 1'b0;
             #(RESET_MINIMUM_NS);
             grst_n_drive = 1'b1;
-            frst_n_drive = 1'b1;
+            fabric_release();
             check_register_reset_values("after leaving test mode");
             run_probe(probe_reset, "frame after leaving test mode");
         endtask
@@ -2122,6 +2151,138 @@ module erodium_bin_tb;
             run_probe(probe_a, "frame after graphics resets over the snapshot");
         endtask
 
+        // ====================================================================
+        // Test: reset_first_cycles
+        // ====================================================================
+        // Transfers start at the first to the fourth rising fclk edge after
+        // frst_n rises, with frst_n alone and with grst_n released from three
+        // gclk cycles before frst_n to three after, in half cycles.
+
+        // The tolerances lie in four bands of the probe frame's bends, so every
+        // first edge flattens tile (0,0) its own way.
+        int first_tolerance_base [4] = '{17, 31, 61, 121};
+
+        function automatic logic [31:0] first_cycles_tolerance(input int first_edge, input int step);
+            return 32'(first_tolerance_base[first_edge - 1] + step % 13);
+        endfunction
+
+        function automatic logic [31:0] first_cycles_viewport(input int first_edge, input int step);
+            int columns;
+            int rows;
+            columns = 4 * first_edge + step % 4 + 1;
+            rows    = first_edge + 2 + step % 3;
+            return {20'd0, 4'(rows), 3'd0, 5'(columns)};
+        endfunction
+
+        // Asserts frst_n (and grst_n with graphics set) at a random point,
+        // releases frst_n just after a rising fclk edge and grst_n offset_ns
+        // from it, and runs the transfers with the first address phase at
+        // first_edge.
+        task automatic first_cycles_reset(input int first_edge, input bit graphics, input real offset_ns,
+                                          input logic [11:0] address[$], input bit write[$],
+                                          input logic [31:0] write_data[$], output logic [31:0] read_data[$],
+                                          input string what);
+            gcycles($urandom_range(12));
+            #($urandom_range(9));
+            frst_n_drive = 1'b0;
+            if (graphics)
+                grst_n_drive = 1'b0;
+            #(RESET_MINIMUM_NS + $urandom_range(10));
+
+            // frst_n rises just after the third rising edge from here
+            @(posedge fclk);
+            fork
+                begin
+                    repeat (2)
+                        @(posedge fclk);
+                    fabric_release();
+                    repeat (first_edge)
+                        @(negedge fclk);
+                    if (fabric_edges != first_edge - 1)
+                        fail($sformatf("%s: bench timing, first address phase at edge %0d after the release",
+                                       what, fabric_edges + 1));
+                    ahb_pipeline(address, write, write_data, read_data);
+                end
+                if (graphics) begin
+                    #(3.0 * FCLK_PERIOD + RELEASE_DELAY_NS + offset_ns);
+                    grst_n_drive = 1'b1;
+                end
+            join
+        endtask
+
+        // ID and the reset values of TOLERANCE and VIEWPORT
+        task automatic first_cycles_reads(input int first_edge, input string what);
+            logic [11:0] address[$]    = '{REG_ID, REG_VIEWPORT, REG_TOLERANCE};
+            bit          write[$]      = '{1'b0, 1'b0, 1'b0};
+            logic [31:0] write_data[$] = '{32'd0, 32'd0, 32'd0};
+            logic [31:0] read_data[$];
+            first_cycles_reset(first_edge, 1'b0, 0.0, address, write, write_data, read_data, what);
+            expect_equal($sformatf("%s: ID read at edge %0d", what, first_edge), ID_VALUE, read_data[0]);
+            expect_equal($sformatf("%s: VIEWPORT read at edge %0d", what, first_edge + 1),
+                         VIEWPORT_RESET, read_data[1] & VIEWPORT_MASK);
+            expect_equal($sformatf("%s: TOLERANCE read at edge %0d", what, first_edge + 2),
+                         TOLERANCE_RESET, read_data[2] & TOLERANCE_MASK);
+        endtask
+
+        // TOLERANCE and VIEWPORT written, then read back. The frame that follows
+        // runs on the values read, so that a lost write is reported once.
+        task automatic first_cycles_writes(input int first_edge, input logic [31:0] tolerance, input logic [31:0] viewport,
+                                           input bit graphics, input real offset_ns, input string what,
+                                           output frame_case probe);
+            logic [11:0] address[$]    = '{REG_TOLERANCE, REG_VIEWPORT, REG_TOLERANCE, REG_VIEWPORT};
+            bit          write[$]      = '{1'b1, 1'b1, 1'b0, 1'b0};
+            logic [31:0] write_data[$];
+            logic [31:0] read_data[$];
+            write_data = '{tolerance, viewport, 32'd0, 32'd0};
+            first_cycles_reset(first_edge, graphics, offset_ns, address, write, write_data, read_data, what);
+            expect_equal($sformatf("%s: TOLERANCE written at edge %0d, read back", what, first_edge),
+                         tolerance & TOLERANCE_MASK, read_data[2] & TOLERANCE_MASK);
+            expect_equal($sformatf("%s: VIEWPORT written at edge %0d, read back", what, first_edge + 1),
+                         viewport_stored(viewport) & VIEWPORT_MASK, read_data[3] & VIEWPORT_MASK);
+            probe = probe_case(read_data[2] & TOLERANCE_MASK, read_data[3] & VIEWPORT_MASK);
+        endtask
+
+        task automatic test_reset_first_cycles();
+            frame_case   probe;
+            logic [31:0] tolerance;
+            logic [31:0] viewport;
+            real         offset_ns;
+            string       what;
+            int          step;
+            stream_gap_pct  = 0;
+            read_ready_mode = 0;
+
+            // frst_n alone: the graphics side keeps its frame count and runs
+            // a frame on the values written
+            for (int first_edge = 1; first_edge <= 4; first_edge++) begin
+                what      = $sformatf("frst_n alone, first edge %0d", first_edge);
+                tolerance = first_cycles_tolerance(first_edge, 0);
+                viewport  = first_cycles_viewport(first_edge, 0);
+                first_cycles_reads(first_edge, what);
+                first_cycles_writes(first_edge, tolerance, viewport, 1'b0, 0.0, what, probe);
+                ahb_check(REG_FRAME_COUNT, '1, frames_done, {what, ": FRAME_COUNT"});
+                run_probe(probe, {what, ": frame on the values written"}, 1'b0);
+            end
+
+            // both resets: the graphics side clears, counts from 0 again and
+            // runs a frame on the values written
+            step = 1;
+            for (int first_edge = 1; first_edge <= 4; first_edge++) begin
+                for (int half = -6; half <= 6; half++) begin
+                    offset_ns = half * gclk_period / 2.0;
+                    what      = $sformatf("grst_n %0.2f ns after frst_n, first edge %0d", offset_ns, first_edge);
+                    tolerance = first_cycles_tolerance(first_edge, step);
+                    viewport  = first_cycles_viewport(first_edge, step);
+                    first_cycles_writes(first_edge, tolerance, viewport, 1'b1, offset_ns, what, probe);
+                    gcycles(CLEAR_CYCLES + 20);
+                    check_status(PHASE_WAIT, 1'b0, 1'b0, 1'b0, what);
+                    ahb_check(REG_FRAME_COUNT, '1, 0, {what, ": FRAME_COUNT"});
+                    run_probe(probe, {what, ": frame on the values written"}, 1'b0);
+                    step++;
+                end
+            end
+        endtask
+
     endclass
 
     // ========================================================================
@@ -2148,6 +2309,7 @@ module erodium_bin_tb;
             "config_midframe":       sequences.test_config_midframe();
             "resets":                sequences.test_resets();
             "reset_sweep":           sequences.test_reset_sweep();
+            "reset_first_cycles":    sequences.test_reset_first_cycles();
             default:                 fail($sformatf("unknown test %s", test_name));
         endcase
         sequences.gcycles(20);
