@@ -1,0 +1,76 @@
+#!/usr/bin/env bash
+# ============================================================================
+# check_views_faults.sh : the view check against damaged views
+# ============================================================================
+# Arguments: views folder, then the arguments of check_views.py after --views.
+# Each fault gets a copy of the folder (links, and the damaged file written
+# anew) and must end in VIEWS FAIL.
+set -uo pipefail
+
+views=$(realpath "$1")
+shift
+here=$(dirname "$0")
+python=${VIEWS_PYTHON:-python3}
+status=0
+
+run_fault() {
+    local name=$1
+    local damaged=$2
+    local text=$3
+    shift 3
+    local folder="${views}_fault_${name}"
+    rm -rf "$folder"
+    mkdir -p "$folder"
+    for file in "$views"/erodium_bin*; do
+        ln -s "$file" "$folder/$(basename "$file")"
+    done
+    rm "$folder/$damaged"
+    mv "$text" "$folder/$damaged"
+    if cmp -s "$folder/$damaged" "$views/$damaged"; then
+        echo "FAULT $name: the damaged $damaged equals the original"
+        status=1
+        return
+    fi
+    "$python" "$here/check_views.py" --views "$folder" --scratch "$folder/check" "$@" >"$folder.log" 2>&1
+    grep '^FAIL:' "$folder.log" | head -n 3 | sed "s/^/FAULT $name: /"
+    if [ "$(tail -n 1 "$folder.log")" = "VIEWS FAIL" ]; then
+        echo "FAULT $name caught"
+    else
+        echo "FAULT $name missed (see $folder.log)"
+        status=1
+    fi
+}
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+text=$(mktemp)
+sed '/^  PIN seg_valid$/,/^  END seg_valid$/d' "$views/erodium_bin.lef" >"$text"
+run_fault lef_pin_removed erodium_bin.lef "$text" "$@"
+
+# The first shape of rd_data_valid moves east by two Metal3 pitches
+text=$(mktemp)
+awk '/^  PIN rd_data_valid$/ { moving = 1 }
+     moving && $1 == "RECT" { $2 += 0.96; $4 += 0.96; $0 = "        " $0; moving = 0 }
+     { print }' "$views/erodium_bin.lef" >"$text"
+run_fault lef_pin_moved erodium_bin.lef "$text" "$@"
+
+text=$(mktemp)
+sed '/pin("rd_data_valid")/,/direction/ s/direction : output;/direction : input;/' "$views/erodium_bin_slow.lib" >"$text"
+run_fault liberty_direction erodium_bin_slow.lib "$text" "$@"
+
+# The setup constraint of seg_valid (rising input) grows by 5%
+text=$(mktemp)
+awk '/pin\("seg_valid"\)/ { inside = 1 }
+     inside && /timing_type : setup_rising/ { setup = 1 }
+     setup && /values\(/ { match($0, /"[^"]*"/); value = substr($0, RSTART + 1, RLENGTH - 2)
+                           sub(/"[^"]*"/, sprintf("\"%.5f\"", value * 1.05)); setup = 0; inside = 0 }
+     { print }' "$views/erodium_bin_typ.lib" >"$text"
+run_fault liberty_setup_5pct erodium_bin_typ.lib "$text" "$@"
+
+if [ $status -eq 0 ]; then
+    echo "FAULTS PASS"
+else
+    echo "FAULTS FAIL"
+fi
+exit $status

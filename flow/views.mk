@@ -1,0 +1,133 @@
+# ============================================================================
+# views.mk : hand-off views of a finished revision and their check
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Revision
+# ----------------------------------------------------------------------------
+# The base takes the flow's work folder and the sign-off run of make signoff.
+# Rev B has its own work folder and sign-off run; every path can be given on
+# the command line (make views REVISION=revb VIEWS_WORK=...).
+REVISION ?= base
+
+ifeq ($(REVISION),base)
+VIEWS_WORK    ?= $(FLOW_WORK)
+VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)
+else
+VIEWS_WORK    ?= $(abspath build/flow_$(REVISION))
+VIEWS_SIGNOFF ?= build/signoff/erodium_bin_$(REVISION)
+endif
+VIEWS_VARIANT ?= base
+VIEWS_RESULTS  = $(VIEWS_WORK)/results/ihp-sg13g2/erodium_bin/$(VIEWS_VARIANT)
+VIEWS_ODB      = $(VIEWS_RESULTS)/6_final.odb
+VIEWS_OUT     ?= build/views/$(REVISION)
+VIEWS_LOGS     = $(VIEWS_OUT)/logs
+VIEWS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+
+# Library lists and platform folder as the flow's configuration sets them,
+# asked once a run
+VIEWS_QUERY = MAKEFLAGS= MAKELEVEL= make --no-print-directory -s -C $(FLOW_HOME) \
+              DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(VIEWS_WORK)
+views_value = $(shell $(VIEWS_QUERY) print-$(1) | sed 's/^[^:]*: //')
+
+VIEWS_SLOW_LIBS = $(eval VIEWS_SLOW_LIBS := $(call views_value,SLOW_LIB_FILES))$(VIEWS_SLOW_LIBS)
+VIEWS_TYP_LIBS  = $(eval VIEWS_TYP_LIBS := $(call views_value,TYP_LIB_FILES))$(VIEWS_TYP_LIBS)
+VIEWS_FAST_LIBS = $(eval VIEWS_FAST_LIBS := $(call views_value,FAST_LIB_FILES))$(VIEWS_FAST_LIBS)
+VIEWS_PLATFORM  = $(eval VIEWS_PLATFORM := $(call views_value,PLATFORM_DIR))$(VIEWS_PLATFORM)
+
+VIEWS_ENV = SLOW_LIB_FILES="$(VIEWS_SLOW_LIBS)" TYP_LIB_FILES="$(VIEWS_TYP_LIBS)" \
+            FAST_LIB_FILES="$(VIEWS_FAST_LIBS)" PLATFORM_DIR="$(VIEWS_PLATFORM)"
+
+OPENROAD_ONE = openroad -no_init -no_splash -threads 1 -exit
+
+# ----------------------------------------------------------------------------
+# Layout, abstract and netlist
+# ----------------------------------------------------------------------------
+$(VIEWS_OUT)/erodium_bin.gds: $(VIEWS_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_OUT)/erodium_bin.lef $(VIEWS_OUT)/erodium_bin.v &: $(VIEWS_ODB) $(FLOW_DIR)/views.tcl
+	mkdir -p $(VIEWS_LOGS)
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$(abspath $(VIEWS_OUT))/erodium_bin.lef \
+	  VIEWS_NETLIST=$(abspath $(VIEWS_OUT))/erodium_bin.v \
+	  $(OPENROAD_ONE) $(FLOW_DIR)/views.tcl > $(VIEWS_LOGS)/views.log 2>&1
+	test -s $(VIEWS_OUT)/erodium_bin.lef
+	test -s $(VIEWS_OUT)/erodium_bin.v
+
+$(VIEWS_OUT)/erodium_bin_%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Parasitics and timing models, one corner each
+# ----------------------------------------------------------------------------
+# The parasitics are sign-off's own, extracted with its via resistances and
+# its capacitance scaling (1.12 slow, 0.88 fast), and check_views.py fails
+# unless that sign-off run judged this very database.
+define views_corner
+$(VIEWS_OUT)/erodium_bin_$(1).spef: $(VIEWS_SIGNOFF)/parasitics/$(3).spef
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS_OUT)/erodium_bin_$(1).lib: $(VIEWS_ODB) $(VIEWS_OUT)/erodium_bin_$(1).spef \
+                                   $(FLOW_DIR)/timing_model.tcl constraints/func.sdc
+	mkdir -p $(VIEWS_LOGS)
+	VIEWS_CORNER=$(1) VIEWS_LIBS="$$(VIEWS_$(2)_LIBS)" \
+	  VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(abspath $(VIEWS_OUT))/erodium_bin_$(1).spef \
+	  VIEWS_SDC=$(abspath constraints/func.sdc) VIEWS_LIB=$$(abspath $$@) \
+	  $(OPENROAD_ONE) $(FLOW_DIR)/timing_model.tcl > $(VIEWS_LOGS)/liberty_$(1).log 2>&1
+	test -s $$@
+endef
+
+$(eval $(call views_corner,slow,SLOW,slow_1p08V_125C))
+$(eval $(call views_corner,typ,TYP,typ_1p20V_25C))
+$(eval $(call views_corner,fast,FAST,fast_1p32V_m40C))
+
+# ----------------------------------------------------------------------------
+# Clock table
+# ----------------------------------------------------------------------------
+# The project's clock report gives the figures; its verdict is signoff-clock's
+# business, so only a missing row fails here.
+VIEWS_SPEFS = $(foreach corner,slow typ fast,$(VIEWS_OUT)/erodium_bin_$(corner).spef)
+
+$(VIEWS_OUT)/erodium_bin_clocks.csv: $(VIEWS_ODB) $(VIEWS_SPEFS) $(FLOW_DIR)/clock_report.tcl \
+                                     $(FLOW_DIR)/clock_table.py constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(VIEWS_LOGS)
+	$(VIEWS_ENV) CLOCK_REPORT_ODB=$(VIEWS_ODB) \
+	  CLOCK_REPORT_SPEF_SLOW=$(abspath $(VIEWS_OUT))/erodium_bin_slow.spef \
+	  CLOCK_REPORT_SPEF_TYP=$(abspath $(VIEWS_OUT))/erodium_bin_typ.spef \
+	  CLOCK_REPORT_SPEF_FAST=$(abspath $(VIEWS_OUT))/erodium_bin_fast.spef \
+	  $(OPENROAD_ONE) $(FLOW_DIR)/clock_report.tcl > $(VIEWS_LOGS)/clock_report.log 2>&1 || true
+	python3 $(FLOW_DIR)/clock_table.py $(VIEWS_LOGS)/clock_report.log $@
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+VIEWS_FILES = $(addprefix $(VIEWS_OUT)/erodium_bin,.gds .lef .v _func.sdc _shift.sdc _clocks.csv \
+                $(foreach corner,slow typ fast,_$(corner).lib _$(corner).spef))
+
+.PHONY: views views-check views-check-faults views-install
+
+views: $(VIEWS_FILES)
+	$(MAKE) --no-print-directory views-check
+
+views-check:
+	rm -f $(VIEWS_LOGS)/check_views.log
+	mkdir -p $(VIEWS_LOGS)
+	$(VIEWS_ENV) timeout 3600 $(VIEWS_PYTHON) $(FLOW_DIR)/check_views.py --views $(VIEWS_OUT) \
+	  --odb $(VIEWS_ODB) --signoff $(VIEWS_SIGNOFF) --scratch $(VIEWS_OUT)/check \
+	  2>&1 | tee $(VIEWS_LOGS)/check_views.log
+	tail -n 1 $(VIEWS_LOGS)/check_views.log | grep -qx 'VIEWS PASS'
+
+# The check must fail on each damaged copy of the views
+views-check-faults:
+	mkdir -p $(VIEWS_LOGS)
+	$(VIEWS_ENV) VIEWS_PYTHON=$(VIEWS_PYTHON) timeout 7200 $(FLOW_DIR)/check_views_faults.sh $(VIEWS_OUT) \
+	  --odb $(VIEWS_ODB) --signoff $(VIEWS_SIGNOFF) 2>&1 | tee $(VIEWS_LOGS)/check_views_faults.log
+	tail -n 1 $(VIEWS_LOGS)/check_views_faults.log | grep -qx 'FAULTS PASS'
+
+# The LEF and Liberty to commit under views/, for the rebuilt check of sign-off
+views-install: views
+	mkdir -p views/$(REVISION)
+	cp $(VIEWS_OUT)/erodium_bin.lef $(foreach corner,slow typ fast,$(VIEWS_OUT)/erodium_bin_$(corner).lib) views/$(REVISION)/
