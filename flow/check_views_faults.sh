@@ -48,7 +48,7 @@ text=$(mktemp)
 sed '/^  PIN seg_valid$/,/^  END seg_valid$/d' "$views/erodium_bin.lef" >"$text"
 run_fault lef_pin_removed erodium_bin.lef "$text" "$@"
 
-# The first shape of rd_data_valid moves east by two Metal3 pitches
+# The first shape of rd_data_valid moves east by 0.96 um
 text=$(mktemp)
 awk '/^  PIN rd_data_valid$/ { moving = 1 }
      moving && $1 == "RECT" { $2 += 0.96; $4 += 0.96; $0 = "        " $0; moving = 0 }

@@ -71,6 +71,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 regsub {(\n  nom_voltage\s*:[^\n]*\n)} $text "\\1$supplies" text
 
+# The writer leaves the semicolon off the cell's area, which strict readers
+# refuse.
+regsub {(\n\s*area : [0-9.]+) *\n} $text "\\1;\n" text
+
 set handle [open $::env(VIEWS_LIB) w]
 puts -nonewline $handle $text
 close $handle
