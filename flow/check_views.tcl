@@ -27,19 +27,20 @@ proc probe_arcs {probes input_delay} {
                       -path_delay max -group_path_count 1 -endpoint_path_count 1]
         }
       }
-      if {![llength $ends]} {
-        puts [format "ARC %-6s %-16s %-4s %-4s none" $kind $port $clock $edge]
-        continue
+
+      set value none
+      if {[llength $ends]} {
+        set end     [lindex $ends 0]
+        set slack   [sta::time_sta_ui [$end slack]]
+        set arrival [sta::time_sta_ui [$end data_arrival_time]]
+        switch $kind {
+          setup  { set value [format %.5f [expr {$period - $slack - $input_delay}]] }
+          hold   { set value [format %.5f [expr {$input_delay - $slack}]] }
+          output { set value [format %.5f $arrival] }
+        }
       }
-      set end     [lindex $ends 0]
-      set slack   [sta::time_sta_ui [$end slack]]
-      set arrival [sta::time_sta_ui [$end data_arrival_time]]
-      switch $kind {
-        setup  { set value [expr {$period - $slack - $input_delay}] }
-        hold   { set value [expr {$input_delay - $slack}] }
-        output { set value $arrival }
-      }
-      puts [format "ARC %-6s %-16s %-4s %-4s %.5f" $kind $port $clock $edge $value]
+      puts [format "ARC %-6s %-16s %-4s %-4s %s" $kind $port $clock $edge $value]
+
       switch $kind {
         setup - hold { unset_input_delay -clock $clock [get_ports $port] }
         output       { unset_output_delay -clock $clock [get_ports $port] }

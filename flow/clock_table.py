@@ -28,7 +28,7 @@ if missing:
         print(f"Error: the clock report has no {clock} row for mode {mode} at corner {corner}")
     sys.exit(1)
 
-# Sinks are register clock pins and SRAM clock pins; 'all' holds both.
+# Sinks are register and SRAM clock pins, and the group 'all' holds both
 with open(table, "w") as handle:
     handle.write("clock,mode,corner,group,sinks,min_ns,mean_ns,max_ns,skew_ns\n")
     for clock in CLOCKS:

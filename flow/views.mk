@@ -6,23 +6,24 @@
 # Revision
 # ----------------------------------------------------------------------------
 # The base takes the flow's work folder and the sign-off run of make signoff.
-# Rev B has its own work folder and sign-off run; every path can be given on
+# Rev B has its own work folder and sign-off run. Every path can be given on
 # the command line (make views REVISION=revb VIEWS_WORK=...).
 REVISION ?= base
 
 ifeq ($(REVISION),base)
-VIEWS_WORK    ?= $(FLOW_WORK)
-VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)
+VIEWS_WORK        ?= $(FLOW_WORK)
+VIEWS_SIGNOFF     ?= $(SIGNOFF_OUT)
 else
-VIEWS_WORK    ?= $(abspath build/flow_$(REVISION))
-VIEWS_SIGNOFF ?= build/signoff/erodium_bin_$(REVISION)
+VIEWS_WORK        ?= $(abspath build/flow_$(REVISION))
+VIEWS_SIGNOFF     ?= build/signoff/erodium_bin_$(REVISION)
 endif
-VIEWS_VARIANT ?= base
-VIEWS_RESULTS  = $(VIEWS_WORK)/results/ihp-sg13g2/erodium_bin/$(VIEWS_VARIANT)
-VIEWS_ODB      = $(VIEWS_RESULTS)/6_final.odb
-VIEWS_OUT     ?= build/views/$(REVISION)
-VIEWS_LOGS     = $(VIEWS_OUT)/logs
-VIEWS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+VIEWS_VARIANT     ?= base
+VIEWS_CONSTRAINTS ?= constraints
+VIEWS_OUT         ?= build/views/$(REVISION)
+VIEWS_PYTHON      ?= $(or $(PYTHON_EXE),python3)
+VIEWS_RESULTS      = $(VIEWS_WORK)/results/ihp-sg13g2/erodium_bin/$(VIEWS_VARIANT)
+VIEWS_ODB          = $(VIEWS_RESULTS)/6_final.odb
+VIEWS_LOGS         = $(VIEWS_OUT)/logs
 
 # Library lists and platform folder as the flow's configuration sets them,
 # asked once a run
@@ -55,7 +56,7 @@ $(VIEWS_OUT)/erodium_bin.lef $(VIEWS_OUT)/erodium_bin.v &: $(VIEWS_ODB) $(FLOW_D
 	test -s $(VIEWS_OUT)/erodium_bin.lef
 	test -s $(VIEWS_OUT)/erodium_bin.v
 
-$(VIEWS_OUT)/erodium_bin_%.sdc: constraints/%.sdc
+$(VIEWS_OUT)/erodium_bin_%.sdc: $(VIEWS_CONSTRAINTS)/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -71,11 +72,11 @@ $(VIEWS_OUT)/erodium_bin_$(1).spef: $(VIEWS_SIGNOFF)/parasitics/$(3).spef
 	cp $$< $$@
 
 $(VIEWS_OUT)/erodium_bin_$(1).lib: $(VIEWS_ODB) $(VIEWS_OUT)/erodium_bin_$(1).spef \
-                                   $(FLOW_DIR)/timing_model.tcl constraints/func.sdc
+                                   $(FLOW_DIR)/timing_model.tcl $(VIEWS_CONSTRAINTS)/func.sdc
 	mkdir -p $(VIEWS_LOGS)
 	VIEWS_CORNER=$(1) VIEWS_LIBS="$$(VIEWS_$(2)_LIBS)" \
 	  VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(abspath $(VIEWS_OUT))/erodium_bin_$(1).spef \
-	  VIEWS_SDC=$(abspath constraints/func.sdc) VIEWS_LIB=$$(abspath $$@) \
+	  VIEWS_SDC=$(abspath $(VIEWS_CONSTRAINTS)/func.sdc) VIEWS_LIB=$$(abspath $$@) \
 	  $(OPENROAD_ONE) $(FLOW_DIR)/timing_model.tcl > $(VIEWS_LOGS)/liberty_$(1).log 2>&1
 	test -s $$@
 endef
@@ -87,8 +88,8 @@ $(eval $(call views_corner,fast,FAST,fast_1p32V_m40C))
 # ----------------------------------------------------------------------------
 # Clock table
 # ----------------------------------------------------------------------------
-# The project's clock report gives the figures; its verdict is signoff-clock's
-# business, so only a missing row fails here.
+# The project's clock report gives the figures. Its verdict belongs to make
+# signoff-clock, so only a missing row fails here.
 VIEWS_SPEFS = $(foreach corner,slow typ fast,$(VIEWS_OUT)/erodium_bin_$(corner).spef)
 
 $(VIEWS_OUT)/erodium_bin_clocks.csv: $(VIEWS_ODB) $(VIEWS_SPEFS) $(FLOW_DIR)/clock_report.tcl \
@@ -116,7 +117,7 @@ views-check:
 	rm -f $(VIEWS_LOGS)/check_views.log
 	mkdir -p $(VIEWS_LOGS)
 	$(VIEWS_ENV) timeout 3600 $(VIEWS_PYTHON) $(FLOW_DIR)/check_views.py --views $(VIEWS_OUT) \
-	  --odb $(VIEWS_ODB) --signoff $(VIEWS_SIGNOFF) --scratch $(VIEWS_OUT)/check \
+	  --odb $(VIEWS_ODB) --signoff $(VIEWS_SIGNOFF) --constraints $(VIEWS_CONSTRAINTS) --scratch $(VIEWS_OUT)/check \
 	  2>&1 | tee $(VIEWS_LOGS)/check_views.log
 	tail -n 1 $(VIEWS_LOGS)/check_views.log | grep -qx 'VIEWS PASS'
 
@@ -124,7 +125,8 @@ views-check:
 views-check-faults:
 	mkdir -p $(VIEWS_LOGS)
 	$(VIEWS_ENV) VIEWS_PYTHON=$(VIEWS_PYTHON) timeout 7200 $(FLOW_DIR)/check_views_faults.sh $(VIEWS_OUT) \
-	  --odb $(VIEWS_ODB) --signoff $(VIEWS_SIGNOFF) 2>&1 | tee $(VIEWS_LOGS)/check_views_faults.log
+	  --odb $(VIEWS_ODB) --signoff $(VIEWS_SIGNOFF) --constraints $(VIEWS_CONSTRAINTS) \
+	  2>&1 | tee $(VIEWS_LOGS)/check_views_faults.log
 	tail -n 1 $(VIEWS_LOGS)/check_views_faults.log | grep -qx 'FAULTS PASS'
 
 # The LEF and Liberty to commit under views/, for the rebuilt check of sign-off
