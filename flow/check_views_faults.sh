@@ -68,6 +68,12 @@ awk '/pin\("seg_valid"\)/ { inside = 1 }
      { print }' "$views/erodium_bin_typ.lib" >"$text"
 run_fault liberty_setup_5pct erodium_bin_typ.lib "$text" "$@"
 
+# The slow model stands as the fast one, as a session with both corners
+# loaded would give its clock-to-output arcs
+text=$(mktemp)
+sed 's/erodium_bin_slow/erodium_bin_fast/' "$views/erodium_bin_slow.lib" >"$text"
+run_fault liberty_slow_as_fast erodium_bin_fast.lib "$text" "$@"
+
 if [ $status -eq 0 ]; then
     echo "FAULTS PASS"
 else
