@@ -28,9 +28,7 @@ foreach net [$block getNets] {
   }
 }
 
-set outline [format "%g %g %g %g" \
-  [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
-  [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+set outline [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
 set obstruction "  OBS\n"
 foreach layer $blocked {
   append obstruction "    LAYER $layer ;\n     RECT  $outline ;\n"
