@@ -15,7 +15,12 @@ target or would fail a check unless the plan changes. The findings of the first 
 and of the second (A to C) are given in the following table, with the fix adopted and the
 testbench run or the flow run that covers each. Finding D was raised after the RTL freeze, when
 the first fclk cycles after a fabric reset were held against the rule that no port accepts a
-transfer while the logic behind it is in reset.
+transfer while the logic behind it is in reset. Findings E to K came from a review of the reset
+sections of the specification and the interface against the requirements after finding D. Each
+was a fault of the text, which described the copies of each reset in the other domain as
+asynchronous resets of control flops. The RTL uses them as running flags that gate the
+crossings, and it already behaves as the corrected text describes, so none of them changed the
+design.
 
 .. list-table::
    :header-rows: 1
@@ -163,16 +168,84 @@ transfer while the logic behind it is in reset.
        finding C is unchanged.
      - reset_first_cycles (first address phase at the first to the fourth fclk edge after
        frst_n rises, alone and with grst_n released around it)
+   * - E
+     - The copies of grst_n in the fabric domain and of frst_n in the graphics domain were
+       described as asynchronous resets of control flops, and shift mode bypasses only the
+       graphics reset synchronizer. Read so, a 0 shifted into the second flop of the fabric copy
+       of grst_n would reset the fabric flops for one shift cycle and corrupt chain 7.
+     - high
+     - Text corrected to the RTL. The copies are the running flags graphics_running and
+       fabric_running, which gate the crossings as data and reset no flop. Only grst_n_sync,
+       frst_n and grst_n drive reset pins, the one flop among their sources is bypassed in test
+       mode, and the tester holds both resets high while shifting (specification, sections 10.1
+       and 11).
+     - Scan flush (tests/scan) with both resets held high, resets (test mode)
+   * - F
+     - STATUS, FRAME_COUNT, the counters and BLOCKS were to read 0 from the third fclk edge after
+       grst_n falls, but the only mechanism given was the status toggle changing at the reset.
+       With the toggle already at its reset value nothing is loaded, and stale values are read
+       for the whole reset.
+     - medium
+     - Text corrected to the RTL. While graphics_running is low the fabric side sets its status
+       copies to 0 at every fclk edge, whatever the toggles. The flag falls at the first fclk
+       edge after grst_n falls, so the copies are 0 from the second edge and a read sampled at the
+       third returns 0, one edge later when grst_n falls just before the first edge.
+     - resets (status read from the stated fclk edge during a graphics reset, with the status
+       toggle in either state)
+   * - G
+     - After an odd number of IRQ_CLEAR writes the fabric clear toggle is 1. A fabric reset
+       returns it to 0, which the graphics side would take as a clear, so pend_done would fall
+       and an interrupt would be lost.
+     - medium
+     - Text corrected to the RTL. The graphics side gives a clear pulse only while fabric_running
+       is high. The flag falls at the first or second gclk edge after frst_n falls, before the
+       toggle edge can give a pulse at the third, and the edge is absorbed before the flag rises
+       again. An IRQ_CLEAR written after the release is never masked.
+     - resets (pend_done kept across a fabric reset after an odd number of IRQ_CLEAR writes)
+   * - H
+     - The third-edge figure of finding F rested on the toggle, whose first synchronizer sample
+       can resolve late. The specification also allowed three periods for a late sample in one
+       place and counted four edges in another.
+     - low
+     - Edge counts restated from the running flag, as in finding F. A change through a two-flop
+       synchronizer is acted on at the third edge, or the fourth when the first sample resolves
+       late, within three periods either way, and the staging load is given the same way.
+     - resets, reset_sweep (resets over the status snapshot)
+   * - I
+     - The graphics copy of frst_n was said to assert asynchronously in one place, and in another
+       to fall at the first gclk edge after frst_n falls and stay low for at least 58.7 ns. An
+       asynchronous fall is not sure to be seen at the first edge, and the figure did not follow
+       from the description.
+     - low
+     - Text corrected to the RTL. fabric_running falls at the first or second gclk edge after
+       frst_n falls and rises at the third or fourth after frst_n rises, so a 50 ns reset keeps
+       it low for at least 6 gclk cycles (52.2 ns). That still covers at least the last three of
+       the four hold samples of the configuration copy, so the check of finding C stands.
+     - reset_sweep (each kind of reset started in each gclk cycle of the configuration copy)
+   * - J
+     - The cross copies were said to reset every control flop. Read so, a fabric reset would
+       abort the graphics frame, against the rule that the frame continues on its configuration.
+     - low
+     - The specification now gives the flops that each reset net drives and what each running
+       flag acts on. fabric_running acts only on the configuration copy and the clear pulses,
+       and graphics_running only on the status copies, the clear toggles and copy_ack.
+     - config_midframe (a reset of either domain during a frame), resets
+   * - K
+     - In test mode grst_n bypasses its synchronizer, and a release at an arbitrary time can miss
+       the recovery time of the graphics flops at 25 MHz. The clock gates were also not stated to
+       pass the clock in shift.
+     - low
+     - The tester holds both resets high while shifting, as the shift constraints assume, and in
+       test mode releases grst_n at most 20 ns after a rising gclk edge, the shift-mode input
+       timing. The clock gates already had their test enable on scan_en in section 11, and the
+       mode table now says that they are open in shift.
+     - Scan flush (tests/scan, clock gates opened by scan_en), resets (test mode)
 
 Coverage status
 ===============
 
-The covering runs of findings 1 to 6, 9 and A to D are runs of the top-level testbench, which
+The covering runs of findings 1 to 6, 9 and A to K are runs of the top-level testbench, which
 compares every frame with the reference model. The twelve runs are given in the following table.
-All of them pass on the RTL as it stands, and the sign-off bench check that runs them reports
-PASS. The sign-off coverage and mutation checks also pass. Three mutants survive, in bit 28 of
-FRAME_COUNT, in the reset of the read FIFO count and in the hold condition of the status
-snapshot.
 
 .. list-table::
    :header-rows: 1
@@ -212,21 +285,39 @@ snapshot.
    * - config_midframe
      - Configuration writes during a frame and just before the first beat, and a reset of
        either domain during a frame
-     - 6, B
+     - 6, B, J
    * - resets
      - Resets of either domain and both in mid-stream, during answers and during AHB traffic,
        at the minimum length from a random state, an access in the first cycle after each
-       reset, and test mode
-     - 6
+       reset, and test mode. Status reads during a graphics reset with the status toggle in
+       either state, and a fabric reset after an odd number of IRQ_CLEAR writes
+     - 6, E to H, J, K
    * - reset_sweep
      - Each kind of reset started in each gclk cycle of the configuration copy, and resets over
        the status snapshot
-     - C
+     - C, H, I
    * - reset_first_cycles
      - Reads and writes with the first address phase at the first to the fourth fclk edge after
        frst_n rises, with frst_n alone and with grst_n released from three gclk cycles before
        frst_n to three after, and a frame on the values written
      - D
+
+The twelve runs pass on the RTL as it stands, and the sign-off bench check that runs them reports
+PASS. The sign-off coverage and mutation checks of the same sign-off run also pass, with 28 of
+30 mutants (93.3%) and 19 of 20 control mutants (95.0%) caught. The three survivors are given in
+the following list, each with the reason that no legal test kills it.
+
+- Mutant 20 (clock_crossing.sv) holds bit 28 of the fabric copy of FRAME_COUNT at 0, and 2^28
+  frames are out of reach.
+- Mutant 27 (list_reader.sv) drops the reset of the read FIFO count, which the minimum reset
+  length always clears, so no legal test shows it.
+- Mutant 105 (clock_crossing.sv) inverts the hold condition of the status snapshot, which only a
+  delayed simulation or a crossing check can see.
+
+Findings E and K are also covered by the scan flush, which shifts every chain with test_mode and
+scan_en high and both resets held high. It passed on the routed base layout of the route stage
+run again, whose RTL predates the release of frst_n on fclk but has the same running flags. It
+has not been run on the current RTL, which has not been routed.
 
 Findings 7, 8, 10, 11 and 12 are covered by runs on the layout. The following table gives the
 run of each and what it showed in the first clean sign-off run (runs/signoff_first.rst).

@@ -312,6 +312,10 @@ clocks running. The reasons are given in the Erodium-BIN Specification, section 
 one domain leaves the other domain running, and the two may also be asserted together or overlap
 in any way.
 
+In shift both resets are held high. In test mode grst_n reaches the graphics flops without its
+synchronizer, so it is released like a shift-mode input, at most 20 ns after a rising gclk edge
+(section 3.1), and frst_n at most 20 ns after a rising fclk edge.
+
 During a reset
 --------------
 
@@ -338,9 +342,11 @@ the following table while each reset is asserted.
      - done unchanged. irq falls because CONTROL returns to 0, and the pending bits keep their
        values
    * - AHB-Lite
-     - Transfers served. STATUS, FRAME_COUNT, the counters and BLOCKS read 0 in a read whose
-       address phase is sampled at the third rising fclk edge after grst_n falls or later. An
-       IRQ_CLEAR has no effect
+     - Transfers served. STATUS, FRAME_COUNT, the counters and BLOCKS read 0 in every read
+       whose address phase is sampled at the third rising fclk edge after grst_n falls or later,
+       whatever the status transfer was doing. When grst_n falls just before a rising fclk edge,
+       that edge may be missed, and 0 is then read from the fourth edge on. An IRQ_CLEAR has no
+       effect
      - No transfer accepted. Writes are ignored, reads return 0, ahb_hreadyout stays 1 and
        ahb_hresp OKAY. The registers return to their reset values
 
@@ -436,7 +442,8 @@ resource, or states that their order is free.
      - The transfer is abandoned and the snapshot restarts after the reset. Status reads follow
        the rules of section 8.2
    * - A fabric reset while an IRQ_CLEAR is on its way to the graphics domain
-     - The clear may be lost. The reset never clears a pending bit
+     - The clear may be lost. The reset never clears a pending bit, whatever number of
+       IRQ_CLEAR writes came before it, and an IRQ_CLEAR written after frst_n rises takes effect
    * - A beat offered after END_FRAME
      - Held until the next frame's BINNING, after the read port has been released and the
        next configuration copy has been taken

@@ -85,7 +85,7 @@ following table in the order that a segment passes through them.
      - AHB-Lite slave in the fabric domain, configuration and status registers
      - one transfer per fclk cycle
    * - clock_crossing
-     - Reset copies, configuration copy, status snapshot, interrupt enables and clears
+     - Running flags, configuration copy, status snapshot, interrupt enables and clears
      - one configuration copy per frame, status refreshed continuously
 
 segment_input
@@ -198,10 +198,11 @@ following table.
    * - Crossing
      - Direction
      - Method
-   * - Reset copies
+   * - Running flags
      - both
-     - Each domain has a copy of the other's reset port, asserted asynchronously and released
-       by two flops of its own clock
+     - Each domain has a flag that the other's reset port clears asynchronously, released by
+       two flops of its own clock and registered once more. It gates the other crossings and
+       resets no flop (section 10.1)
    * - Configuration copy
      - fabric to graphics
      - Four-phase request and acknowledge with snapshot and staging registers, once per frame
@@ -716,20 +717,21 @@ been committed. The copy runs in the following steps.
    TOLERANCE and VIEWPORT and raises copy_ack.
 3. The graphics side sees copy_ack through its synchronizer, loads a staging register from the
    snapshot and holds for four gclk cycles.
-4. If the graphics copy of the fabric reset was inactive in each of the four hold cycles, the
-   staging register is committed to the active configuration. If not, it is discarded, and the
-   copy is repeated from step 1 once copy_ack has fallen and the fabric domain is out of reset.
+4. If fabric_running, the graphics copy of the fabric reset, was high in each of the four hold
+   cycles, the staging register is committed to the active configuration. If not, it is
+   discarded, and the copy is repeated from step 1 once copy_ack has fallen and fabric_running
+   is high again.
 5. The graphics side drops copy_req at the end of the hold, and the fabric side then drops
    copy_ack.
 
 A fabric reset during the capture can leave a mix of old, reset and metastable bits in the
-snapshot and so in the staging register. The graphics copy of the fabric reset is the two-flop
+snapshot and so in the staging register. fabric_running is the output of a two-flop
 synchronizer followed by one more flop, which gives the graphics logic a copy that changes only
 at a clock edge. The hold therefore spans the two synchronizer flops, the extra flop and the
 capture cycle, so every fabric reset that overlaps the capture shows in the check (section
-10.4), and such a capture is never committed. A graphics reset aborts the handshake, because the
-fabric side sees its copy of the graphics reset and drops copy_ack. A fabric reset alone leaves
-the running frame on its committed configuration. Nothing else changes the configuration.
+10.4), and such a capture is never committed. A graphics reset aborts the handshake, because
+graphics_running falls and holds copy_ack low. A fabric reset alone leaves the running frame on
+its committed configuration. Nothing else changes the configuration.
 
 The timing of a copy without resets is given in the following table. Cycle 0 is the cycle in
 which seg_valid is first seen high in WAIT, E0 is the gclk edge that ends it, and G1 is the
@@ -777,8 +779,8 @@ Status snapshot
 The graphics side loads a holding register with the phase, done, OVERFLOW, the pending bits,
 FRAME_COUNT, the four status counters and the block counts, and toggles a request. The fabric
 side loads its copy when it sees the toggle and toggles its acknowledge back, and the graphics
-side then loads the next snapshot. While the graphics domain is in reset the fabric copy reads
-as the graphics reset values, which are all 0.
+side then loads the next snapshot. While graphics_running is low the fabric copy is held at the
+graphics reset values, which are all 0 (section 10.2).
 
 The fabric side loads the copy at the third fclk edge after the request toggles, at most
 37.5 ns later, and the graphics side loads the next snapshot at the third gclk edge after the
@@ -841,18 +843,69 @@ Structure
 ---------
 
 grst_n resets the graphics domain and frst_n the fabric domain. Both are active low and asserted
-asynchronously. grst_n may be released at any time. It resets a two-flop reset synchronizer in the
-graphics domain, and a second one in the fabric domain, the cross copy. frst_n is the HRESETn of
-the AHB-Lite port and follows its rule. The system's reset controller releases it synchronously
-to fclk, within the AHB-Lite input budget (Erodium-BIN Interface, section 3.1), and the release is
-timed by recovery and removal checks at the fabric flops. frst_n is therefore the asynchronous
-reset of every fabric flop, with no synchronizer, and only its cross copy in the graphics domain
-is a two-flop synchronizer. A synchronizer releases at the second rising edge of its own clock
-after the port rises, or at the third when its first sample resolves late. In the shift mode
-(test_mode = 1) the graphics synchronizer is bypassed and grst_n reaches the flops directly, as
-frst_n always does. Every control flop (valid bits, counters, pointers, state machines) has an
-asynchronous reset. Wide datapath registers without reset are guarded by valid bits, and the
-SRAMs keep their contents.
+asynchronously. grst_n may be released at any time and reaches the graphics flops through
+u_graphics_reset_sync, a two-flop reset synchronizer on gclk. frst_n is the HRESETn of the
+AHB-Lite port and follows its rule. The system's reset controller releases it synchronously to
+fclk, within the AHB-Lite input budget (Erodium-BIN Interface, section 3.1), and the release is
+timed by recovery and removal checks at the fabric flops, so frst_n resets the fabric flops
+directly. A synchronizer releases at the second rising edge of its own clock after the port
+rises, or at the third when its first sample resolves late. Every control flop (valid bits,
+counters, pointers, state machines) has an asynchronous reset. Wide datapath registers without
+reset are guarded by valid bits, and the SRAMs keep their contents.
+
+The reset pins are driven by the three nets in the following table, and by no other net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Net
+     - Source
+     - Flops reset
+   * - grst_n_sync
+     - u_graphics_reset_sync, or grst_n itself in test mode
+     - Every graphics flop with a reset, including fabric_running and the graphics-side
+       synchronizers of the crossings
+   * - frst_n
+     - Port
+     - Every fabric flop with a reset (ahb_registers and the fabric side of clock_crossing,
+       including graphics_running), and the two flops of u_fabric_running_sync on gclk
+   * - grst_n
+     - Port
+     - The two flops of u_graphics_reset_sync, and the two flops of u_graphics_running_sync
+       on fclk
+
+Each domain sees the other's reset only through a running flag in clock_crossing. The flag is
+the output of a two-flop synchronizer whose input is tied to 1 and whose flops the other
+domain's reset port clears asynchronously, registered once more so that the logic sees a value
+that changes only at its own clock edge. The flag is data. It gates the crossings and resets no
+flop, so the domain that holds it keeps running. The two flags are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 22 22 32
+
+   * - Flag
+     - Clock
+     - Low from
+     - High again from
+     - Acts while low
+   * - graphics_running
+     - fclk
+     - The first fclk edge after grst_n falls, or the second
+     - The third fclk edge after grst_n rises, or the fourth
+     - The fabric status copies, status_ack and the clear toggles are set to 0 at every fclk
+       edge, and copy_ack is held low
+   * - fabric_running
+     - gclk
+     - The first gclk edge after frst_n falls, or the second
+     - The third gclk edge after frst_n rises, or the fourth
+     - No configuration copy starts or restarts, a capture in its hold is discarded, and an
+       edge of a clear toggle gives no clear pulse
+
+The later edge on the fall applies when the port falls so close before the first edge that the
+flag's last flop misses it, and the later edge on the rise when the first synchronizer sample
+resolves late.
 
 Graphics reset alone
 --------------------
@@ -861,20 +914,40 @@ Every graphics unit returns to its reset state at once. The phase becomes RESET,
 rd_req_ready, rd_data_valid, done, irq and the pending bits fall. An answer in progress stops
 without rd_data_last, a configuration copy in progress is aborted and the frame's lists are
 lost. FRAME_COUNT and the status counters return to 0. After the release frame_control clears
-the tile table (CLEAR), waits for the first beat (WAIT) and takes a new configuration copy. The
-fabric registers keep their values, and the status snapshot restarts from the graphics reset
-values.
+the tile table (CLEAR), waits for the first beat (WAIT) and takes a new configuration copy.
+
+The fabric registers keep their values. The fabric copies of the status are cleared by
+graphics_running and not by the status handshake, so the state of the status toggles does not
+matter. They are 0 from the second fclk edge after grst_n falls, or from the third when
+graphics_running misses the first. A read whose address phase is sampled at the third fclk edge
+after grst_n falls or later therefore returns 0 for STATUS, FRAME_COUNT, the counters and
+BLOCKS, or from the fourth edge in the late case. The copies stay at 0 until graphics_running
+rises after the release, and the status snapshot then restarts with both toggles at 0. An
+IRQ_CLEAR written while graphics_running is low leaves the clear toggles at 0 and has no
+effect, since the reset has already cleared the pending bits.
 
 Fabric reset alone
 ------------------
 
 The fabric registers return to their reset values (CONTROL 0, TOLERANCE 4, VIEWPORT 30 x 12),
 and the fabric copies of the status read 0 until the snapshot restarts after the release. The
-graphics frame continues on its committed configuration. Because the enables in CONTROL are 0,
-irq falls, while the pending bits keep their values. A configuration copy that overlaps the
-fabric reset is discarded and repeated after the release, and it then takes the registers as
-they are at that time. An interrupt clear in flight can be lost, and the reset itself never
-clears a pending bit.
+graphics frame continues on its committed configuration, because fabric_running acts only on
+the configuration copy and the interrupt clears. Because the enables in CONTROL are 0, irq
+falls, while the pending bits keep their values. A configuration copy that overlaps the fabric
+reset is discarded and repeated after the release, and it then takes the registers as they are
+at that time.
+
+The reset returns both clear toggles to 0, so a toggle that an odd number of clears had left at 1
+changes, which the graphics side would read as a clear. The graphics side turns a toggle edge into a
+clear pulse no earlier than the third gclk edge after it. fabric_running has fallen by then, at the
+first or second gclk edge after frst_n falls, so the pulse is masked and the reset itself never
+clears a pending bit. The edge is taken into the graphics side's record of the toggle long before
+fabric_running rises again, and nothing follows from it after the release. An IRQ_CLEAR whose clear
+pulse has not been registered on the graphics side by the time fabric_running falls is lost. An
+IRQ_CLEAR written after the release is never lost. Its toggle changes at the third fclk edge after
+frst_n rises at the earliest, at least 31.25 ns later, and the graphics side registers its pulse
+more than two gclk cycles after that, while fabric_running is high from the fourth gclk edge after
+frst_n rises at the latest (34.8 ns).
 
 Minimum length
 --------------
@@ -882,44 +955,48 @@ Minimum length
 Each reset must be held low at its port for at least 4 fclk cycles (50 ns), and both clocks
 must run while it is low. The reasons are given below.
 
-Assertion needs no clock. The port reaches the reset synchronizer of its own domain and the
-cross copy in the other domain asynchronously, and their outputs reset every control flop at
-once. All valid bits, queue pointers and state machines clear together, so no pipeline needs a
-clock edge to empty, and every register without reset is ignored because its valid bit is
-clear.
+Assertion needs no clock. grst_n clears the graphics reset synchronizer, whose output resets
+every graphics control flop, and frst_n resets every fabric control flop, both asynchronously.
+All valid bits, queue pointers and state machines of the domain clear together, so no pipeline
+needs a clock edge to empty, and every register without reset is ignored because its valid bit
+is clear. The other domain is not reset. It sees the reset when its running flag falls, at the
+first or second edge of its own clock.
 
 Release needs clocks. The fabric domain leaves reset at the first rising fclk edge after frst_n
 rises, so every AHB-Lite transfer whose address phase is sampled at that edge or later is served.
-A synchronizer holds its output low until the second rising edge of its own clock after the port
-rises, so the graphics domain and each cross copy stay in reset one to two of their cycles longer
-than the port.
+The graphics reset synchronizer holds its output low until the second rising gclk edge after
+grst_n rises, so the graphics domain stays in reset one to two gclk cycles longer than the port.
+Each running flag rises one edge after its synchronizer, at the third or fourth edge of its own
+clock.
 
 The handshakes set the length. A reset changes at an arbitrary time what one side of a crossing
-shows the other (copy_req, copy_ack, the status toggles and the interrupt-clear toggles). The
-other side sees the change through a two-flop synchronizer and acts on it at most three of its
-clock periods later. This holds also when the first sample resolves the wrong way, because the
-change then came just before that edge. On the fabric side the delay is at most
-3 x 12.5 = 37.5 ns, and on the graphics side 3 x 8.695 = 26.1 ns. During this time the reset
-side must hold its reset values still, so that the other side loads reset values rather than
-values in motion (the status snapshot is the widest such load), and so that both sides are at
-rest when the reset ends. 50 ns covers the slower 37.5 ns with one fclk cycle of margin. At gclk
-it spans 5.75 cycles against the 3 that a graphics synchronizer needs. Because no synchronizer
-stretches the fabric reset, the fabric domain is in reset exactly as long as frst_n is low, and
-the fabric side holds its reset values for only the 4 fclk cycles of the port. They still cover
-the 26.1 ns in which the graphics side can act on the fabric's change, so the minimum stays at 4
-fclk cycles for both ports.
+shows the other (copy_req, copy_ack, the status toggles and the clear toggles). The side in
+reset must hold its reset values still until the other side has taken them in, so that both
+sides are at rest and agree when the reset ends. A change seen through a two-flop synchronizer
+is acted on at the third edge of the receiving clock, or at the fourth when the first sample
+resolves the wrong way, which happens only when the change came just before the first edge.
+Either way the receiving side acts within three of its clock periods, 3 x 12.5 = 37.5 ns on the
+fabric side and 3 x 8.695 = 26.1 ns on the graphics side. For a graphics reset the fabric side
+does not wait for the toggles. It sets its copies, status_ack and the clear toggles to the
+graphics reset values, all 0, at the edge after graphics_running falls, which is within two
+fclk periods. 50 ns covers the slower 37.5 ns with one fclk cycle of margin. At gclk it spans
+5.75 cycles against the 3 that a graphics synchronizer needs. Because no synchronizer stretches
+the fabric reset, the fabric domain is in reset exactly as long as frst_n is low, and the fabric
+side holds its reset values for only the 4 fclk cycles of the port. They still cover the 26.1 ns
+in which the graphics side takes them in, so the minimum stays at 4 fclk cycles for both ports.
 
 The configuration check follows from the same figures. A fabric reset can disturb a capture
-only until the staging register is loaded, which happens at most three gclk cycles after the
-fabric snapshot (26.1 ns), or four when the first sample resolves late (34.8 ns). The graphics
-copy of the fabric reset falls at the first gclk edge after frst_n falls and stays low for at
-least 50 ns plus one gclk cycle, 58.7 ns, and the hold samples it in each of the four cycles
-after the load. A fabric reset that starts anywhere between the snapshot and the load is
-therefore still seen by the first sample, and the capture is discarded.
+only until the staging register is loaded, at the third gclk edge after the fabric snapshot or
+at the fourth when the first sample resolves late, within 26.1 ns either way. fabric_running
+falls at most two gclk edges after frst_n falls and rises no earlier than the third edge after
+frst_n rises, so a reset of 50 ns keeps it low for more than 50 ns, which is at least 6 gclk
+cycles (52.2 ns). The hold samples fabric_running in each of the four cycles after the load. A
+fabric reset that starts anywhere between the snapshot and the load therefore shows as a low
+flag in at least the last three samples, and the capture is discarded.
 
-Both clocks must run because neither a reset synchronizer nor the stages of a crossing change
-without edges of their own clock. A reset given while one clock is stopped leaves that domain
-with stale synchronizer stages and can release it before the handshakes are at rest.
+Both clocks must run because neither a synchronizer nor the stages of a crossing change without
+edges of their own clock. A reset given while one clock is stopped leaves that domain with stale
+synchronizer stages and can release it before the handshakes are at rest.
 
 Modes, scan and clock gating
 ============================
@@ -930,12 +1007,21 @@ The block has two modes, given in the following table.
 Mode   test_mode  scan_en  Use
 =====  =========  =======  ====================================================================
 func   0          0        Normal operation at 115 MHz (gclk) and 80 MHz (fclk)
-shift  1          1        Scan shift at 25 MHz on both clocks, graphics reset synchronizer off
+shift  1          1        Scan shift at 25 MHz on both clocks, graphics reset synchronizer
+                           bypassed, clock gates open, grst_n and frst_n held high
 =====  =========  =======  ====================================================================
 
 Scan is full, and every flop is a scan flop. The flow stitches eight chains by placement. Chains
 0 to 6 hold the graphics-domain flops and chain 7 the fabric-domain flops, so no chain crosses
 clocks. scan_out is tied to 0 in the RTL until the flow stitches the chains.
+
+The tester holds grst_n and frst_n high while the chains shift, as the shift constraints assume, so
+no reset pin moves during shift. The only flop that drives a reset pin is the second flop of the
+graphics reset synchronizer, and test_mode bypasses it. The flops of the two running-flag
+synchronizers are reset by the ports, and a value shifted through them reaches no reset pin. In test
+mode grst_n reaches the graphics flops without synchronization, so the tester releases it with the
+input timing of shift mode, at most half the shift period (20 ns) after a rising gclk edge, and
+frst_n likewise on fclk.
 
 Clock gates are sg13g2_slgcp_1 cells behind the clock_gate wrapper, with the test enable on
 scan_en, so every gated clock runs in shift. The gated units are each flattener lane, each
