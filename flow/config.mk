@@ -51,6 +51,10 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 200
 export ABC_AREA                = 1
 
+# Register arrays are mapped to flops before the memory passes, so that
+# every flop keeps its RTL name for the register-by-register proof.
+export SYNTH_CANONICALIZE_TCL  = $(FLOW_SCRIPTS)/synth_registers.tcl
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

@@ -26,11 +26,12 @@ endef
 # ----------------------------------------------------------------------------
 # ORFS does not track its hook scripts, so a changed script or constraint
 # removes the databases of its stage and every later one.
+SYNTH_SCRIPTS     = $(FLOW_DIR)/synth_registers.tcl
 FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_DIR)/,floorplan.tcl pins.tcl macros.tcl \
                     rows.tcl pdn.tcl tracks.tcl fastroute.tcl)
 PLACE_SCRIPTS     = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl place_repair.tcl)
 
-$(FLOW_RESULTS)/synth.scripts: $(FLOW_CONFIG) constraints/func.sdc
+$(FLOW_RESULTS)/synth.scripts: $(FLOW_CONFIG) $(SYNTH_SCRIPTS) constraints/func.sdc
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/1_* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
 	touch $@
