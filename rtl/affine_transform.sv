@@ -31,6 +31,8 @@ module affine_transform (
     localparam int          ROW_COUNT    = 34;
     localparam int          TREE_LEVELS  = 8;
     localparam int          CARRY_LEVELS = 6;
+    localparam int          KEPT_LOW     = 4;
+    localparam int          KEPT_WIDTH   = SUM_WIDTH - KEPT_LOW - 1;
     localparam logic [15:0] UNITY        = 16'h1000;
 
     // Baugh-Wooley constant of both products (2 x (2^16 - 2^31)), sign
@@ -119,8 +121,8 @@ module affine_transform (
     // Each axis sums 16 rows of m0*x, 16 rows of m1*y and one offset row in a
     // tree of 3:2 compressors. The carry-propagate add is left to stage 2 so
     // that neither stage holds a full multiplier plus an adder.
-    logic [SUM_WIDTH-1:0] stage1_sum   [2];
-    logic [SUM_WIDTH-1:0] stage1_carry [2];
+    logic [KEPT_WIDTH-1:0] stage1_sum   [2];
+    logic [KEPT_WIDTH-1:0] stage1_carry [2];
     logic [SUM_WIDTH-1:0] result_sum   [2];
     logic [15:0]          result       [2];
 
@@ -179,10 +181,13 @@ module affine_transform (
             end
         end
 
+        // Only bits 4 to 32 of both rows are registered. The sign terms and
+        // BIAS leave sum bit 33 always 1 and carry bits 0 to 3 and 33 always
+        // 0, and sum bits 0 to 3 cannot carry into the result without them.
         always_ff @(posedge clk) begin
             if (stage1_load) begin
-                stage1_sum[axis]   <= g_level[TREE_LEVELS-1].reduced[0];
-                stage1_carry[axis] <= g_level[TREE_LEVELS-1].reduced[1];
+                stage1_sum[axis]   <= g_level[TREE_LEVELS-1].reduced[0][SUM_WIDTH-2:KEPT_LOW];
+                stage1_carry[axis] <= g_level[TREE_LEVELS-1].reduced[1][SUM_WIDTH-2:KEPT_LOW];
             end
         end
 
@@ -191,12 +196,17 @@ module affine_transform (
         // --------------------------------------------------------------------
         // The adder is written as a Kogge-Stone prefix tree because a plain
         // '+' of this width maps to a near-ripple chain of about 6 ns.
+        logic [SUM_WIDTH-1:0] adder_sum;
+        logic [SUM_WIDTH-1:0] adder_carry;
         logic [SUM_WIDTH-1:0] carry_generate  [CARRY_LEVELS+1];
         logic [SUM_WIDTH-1:0] carry_propagate [CARRY_LEVELS+1];
 
+        assign adder_sum   = {1'b1, stage1_sum[axis], KEPT_LOW'(0)};
+        assign adder_carry = {1'b0, stage1_carry[axis], KEPT_LOW'(0)};
+
         always_comb begin
-            carry_generate[0]  = stage1_sum[axis] & stage1_carry[axis];
-            carry_propagate[0] = stage1_sum[axis] ^ stage1_carry[axis];
+            carry_generate[0]  = adder_sum & adder_carry;
+            carry_propagate[0] = adder_sum ^ adder_carry;
             for (int level = 0; level < CARRY_LEVELS; level++) begin
                 carry_generate[level+1]  = carry_generate[level];
                 carry_propagate[level+1] = carry_propagate[level];

@@ -40,6 +40,8 @@ module line_binner #(
     localparam int ROW_COUNT    = 23;
     localparam int TREE_LEVELS  = 7;
     localparam int CARRY_LEVELS = 5;
+    localparam int CARRY_LOW    = 4;
+    localparam int CARRY_WIDTH  = CROSS_WIDTH - CARRY_LOW;
     localparam int APPEND_WIDTH = 74;
     localparam int TILE_ROWS    = 12;
 
@@ -274,8 +276,8 @@ module line_binner #(
             end
 
             logic                   cross_sum_valid;
-            logic [CROSS_WIDTH-1:0] cross_sum;
-            logic [CROSS_WIDTH-1:0] cross_carry;
+            logic [CROSS_WIDTH-2:0] cross_sum;
+            logic [CARRY_WIDTH-1:0] cross_carry;
             logic [63:0]            cross_line;
             logic [4:0]             cross_column     [2];
             logic                   cross_column_ok  [2];
@@ -299,10 +301,12 @@ module line_binner #(
                 end
             end
 
+            // Sum bit 23 and carry bits 0 to 3 are not registered because the
+            // sign terms and BIAS hold them at 1 and 0.
             always_ff @(posedge clk) begin
                 if (advance && decode_valid) begin
-                    cross_sum             <= g_level[TREE_LEVELS-1].reduced[0];
-                    cross_carry           <= g_level[TREE_LEVELS-1].reduced[1];
+                    cross_sum             <= g_level[TREE_LEVELS-1].reduced[0][CROSS_WIDTH-2:0];
+                    cross_carry           <= g_level[TREE_LEVELS-1].reduced[1][CROSS_WIDTH-1:CARRY_LOW];
                     cross_line            <= decode_line;
                     for (int i = 0; i < 2; i++) begin
                         cross_column[i]    <= decode_column[i];
@@ -325,13 +329,18 @@ module line_binner #(
             // ================================================================
             // Stage 4: sign of D, delta target, addresses and local entries
             // ================================================================
+            logic [CROSS_WIDTH-1:0] adder_sum;
+            logic [CROSS_WIDTH-1:0] adder_carry;
             logic [CROSS_WIDTH-1:0] carry_generate  [CARRY_LEVELS+1];
             logic [CROSS_WIDTH-1:0] carry_propagate [CARRY_LEVELS+1];
             logic [CROSS_WIDTH-1:0] cross_value;
 
+            assign adder_sum   = {1'b1, cross_sum};
+            assign adder_carry = {cross_carry, CARRY_LOW'(0)};
+
             always_comb begin
-                carry_generate[0]  = cross_sum & cross_carry;
-                carry_propagate[0] = cross_sum ^ cross_carry;
+                carry_generate[0]  = adder_sum & adder_carry;
+                carry_propagate[0] = adder_sum ^ adder_carry;
                 for (int level = 0; level < CARRY_LEVELS; level++) begin
                     carry_generate[level+1]  = carry_generate[level];
                     carry_propagate[level+1] = carry_propagate[level];
