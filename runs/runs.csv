@@ -27,3 +27,4 @@ grt,-0.500,-0.800,,0,,,65563,6804828,first clean make signoff; 149 hold buffers 
 route,-0.577,-0.577,0.046,0,0,1012829,66088,6804828,first clean make signoff after the post-route repair (2 rounds; 366 cells changed); sign-off figures; 12 slew and 6 capacitance misses; DRC and LVS pass; IR drop 0.24%
 route,0.097,0.000,0.080,0,0,,,5457435,route stage again from the first clean run's global route with buf_1 and buf_2 left out of the post-route repair; flow extraction figures; sign-off slack met; 4 slew and 4 capacitance misses; gclk skew 0.719 ns
 synth,,,,,,2293753,49667,3aacd54,register arrays mapped per word under their RTL names; 7379 flops as before; rtl check on 1_synth: 0 registers differ and 227 unproved (fed by constant RTL registers that synthesis removed); equiv passes
+synth,,,,,,2295048,49729,2e59ae8,carry-save registers of affine_transform and line_binner narrowed to the bits that vary; 7379 flops as before; rtl check on 1_synth passes with 7406 of 7406 registers proved; equiv passes
