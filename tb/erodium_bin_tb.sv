@@ -389,11 +389,13 @@ module erodium_bin_tb;
     // ========================================================================
     // Port monitor, fabric side
     // ========================================================================
-    bit fabric_monitor_on = 1'b0;
-    int fabric_edges      = 0;
+    bit fabric_monitor_on    = 1'b0;
+    int fabric_edges         = 0;
+    int graphics_reset_edges = 0;
 
     always @(posedge fclk) begin
-        fabric_edges = frst_n ? fabric_edges + 1 : 0;
+        fabric_edges         = frst_n ? fabric_edges + 1 : 0;
+        graphics_reset_edges = grst_n ? 0 : graphics_reset_edges + 1;
         if (fabric_monitor_on) begin
             if (ahb_hreadyout !== 1'b1)
                 fail("ahb_hreadyout low, expected 1 in every cycle");
@@ -1834,18 +1836,204 @@ module erodium_bin_tb;
             run_frame(fc, 1'b0);
         endtask
 
+        // ====================================================================
+        // Status copies through a graphics reset
+        // ====================================================================
+        // A read whose address phase is sampled at the third rising fclk edge
+        // after grst_n falls, or later, returns 0. The two edges before it
+        // may still return the value from before the reset.
+        localparam int STATUS_COPIES = 7;
+        logic [11:0] copy_address [STATUS_COPIES] = '{REG_STATUS, REG_FRAME_COUNT, REG_LANE_STEPS, REG_LANE_CYCLES,
+                                                     REG_ENTRY_COUNT, REG_ENTRY_CYCLES, REG_BLOCKS};
+        string       copy_name    [STATUS_COPIES] = '{"STATUS", "FRAME_COUNT", "LANE_STEPS", "LANE_CYCLES",
+                                                     "ENTRY_COUNT", "ENTRY_CYCLES", "BLOCKS"};
+        int          copy_third_edge_reads [STATUS_COPIES];
+
+        // The reset falls offset_ns after a falling fclk edge and the reads
+        // run back to back from the next rising edge until one is sampled
+        // after grst_n has risen again. The copy that lands on the third edge
+        // moves on by one with every step.
+        task automatic status_through_graphics_reset(frame_case fc, input int step);
+            logic [31:0] earlier [STATUS_COPIES];
+            int          copy [$];
+            int          edges [$];
+            logic [31:0] data [$];
+            real         offset_ns;
+            real         length_ns;
+            int          third_read;
+            int          first_copy;
+            bit          fallen;
+            int          wrong;
+            string       wrong_reads;
+            string       what;
+
+            stream_frame(fc);
+            wait_done(400000, "frame before a graphics reset over the status reads");
+            if (!done)
+                return;
+            settle_status();
+            foreach (copy_address[i]) begin
+                ahb_read(copy_address[i], earlier[i]);
+                if (earlier[i] == 0)
+                    fail($sformatf("graphics reset %0d: %s reads 0 before the reset, so its check proves nothing",
+                                   step, copy_name[i]));
+            end
+
+            // the step count spreads the fall over several snapshot periods
+            fcycles(step);
+            offset_ns  = 0.5 * (1 + (step * 7) % 24);
+            length_ns  = RESET_MINIMUM_NS + 25.0 * (step % 4);
+            third_read = (offset_ns < FCLK_PERIOD / 2.0) ? 2 : 3;
+            first_copy = ((step - third_read) % STATUS_COPIES + STATUS_COPIES) % STATUS_COPIES;
+            what       = $sformatf("graphics reset %0d (%0.1f ns after a falling fclk edge, %0.0f ns long)",
+                                   step, offset_ns, length_ns);
+            @(negedge fclk);
+            fork
+                begin
+                    #(offset_ns);
+                    grst_n_drive = 1'b0;
+                    #(length_ns);
+                    grst_n_drive = 1'b1;
+                end
+                begin
+                    fallen = 1'b0;
+                    for (int i = 0; i < 64; i++) begin
+                        copy.push_back((first_copy + i) % STATUS_COPIES);
+                        ahb_address(copy_address[copy[i]], 1'b0, 3'd2);
+                        @(negedge fclk);
+                        edges.push_back(graphics_reset_edges);
+                        data.push_back(ahb_hrdata);
+                        if (graphics_reset_edges > 0)
+                            fallen = 1'b1;
+                        else if (fallen)
+                            break;
+                    end
+                    ahb_idle();
+                end
+            join
+            $display("%s: %s at the third edge, reads up to edge %0d", what, copy_name[step % STATUS_COPIES],
+                     edges[edges.size() - 2]);
+
+            // the last read was sampled after the release
+            wrong       = 0;
+            wrong_reads = "";
+            for (int i = 0; i + 1 < data.size(); i++) begin
+                logic [31:0] expected;
+                bit          good;
+                expected = (edges[i] >= 3) ? 32'd0 : earlier[copy[i]];
+                good     = data[i] == expected || (edges[i] >= 1 && data[i] == 32'd0);
+                if (edges[i] == 3)
+                    copy_third_edge_reads[copy[i]]++;
+                if (good) begin
+                    pass_check();
+                end else begin
+                    wrong++;
+                    if (wrong <= 3)
+                        wrong_reads = {wrong_reads, $sformatf(" %s at edge %0d 0x%0h (expected 0x%0h);",
+                                                              copy_name[copy[i]], edges[i], data[i], expected)};
+                end
+            end
+            if (edges[third_read] != 3)
+                fail($sformatf("%s: bench timing, read %0d sampled at edge %0d, expected the third", what,
+                               third_read, edges[third_read]));
+            if (wrong > 0)
+                fail($sformatf("%s: %0d status reads not 0 with grst_n low:%s", what, wrong, wrong_reads));
+        endtask
+
+        task automatic status_through_graphics_resets(frame_case fc, input int steps);
+            foreach (copy_third_edge_reads[i])
+                copy_third_edge_reads[i] = 0;
+            stream_gap_pct  = 0;
+            read_ready_mode = 0;
+            program_config(fc.tolerance, fc.viewport);
+            for (int step = 0; step < steps; step++)
+                status_through_graphics_reset(fc, step);
+            foreach (copy_third_edge_reads[i])
+                if (copy_third_edge_reads[i] == 0)
+                    fail($sformatf("graphics resets over the status reads: %s never read at the third edge", copy_name[i]));
+        endtask
+
+        // ====================================================================
+        // Pending DONE through a fabric reset
+        // ====================================================================
+        // Every IRQ_CLEAR flips the fabric clear toggle, and a fabric reset
+        // returns it to 0. After an odd number of clears that return is an
+        // edge at the graphics side, which must not clear the next pend_done.
+        task automatic pending_done_through_fabric_reset(frame_case fc, input int clears);
+            string what;
+            what = $sformatf("fabric reset after %0d IRQ_CLEAR writes", clears);
+
+            // a graphics reset starts the toggle from 0
+            graphics_reset(RESET_MINIMUM_NS);
+            program_config(fc.tolerance, fc.viewport);
+            ahb_write(REG_CONTROL, 32'h1);
+            for (int i = 1; i <= clears; i++) begin
+                stream_frame(fc);
+                wait_done(400000, what);
+                if (!done)
+                    return;
+                gcycles(8);
+                if (!irq)
+                    fail($sformatf("%s: irq low in frame %0d with IE_DONE set and pend_done pending", what, i));
+                else
+                    pass_check();
+                ahb_write(REG_IRQ_CLEAR, 32'h1);
+                gcycles(8);
+                if (irq)
+                    fail($sformatf("%s: irq still high 8 cycles after IRQ_CLEAR %0d", what, i));
+                else
+                    pass_check();
+                check_status(PHASE_READOUT, fc.overflow, 1'b0, fc.overflow, $sformatf("%s: after IRQ_CLEAR %0d", what, i));
+                release_frame();
+            end
+
+            stream_frame(fc);
+            wait_done(400000, what);
+            if (!done)
+                return;
+            check_status(PHASE_READOUT, fc.overflow, 1'b1, fc.overflow, {what, ": before the reset"});
+
+            // minimum length, from just after a rising fclk edge to just after the fourth
+            @(posedge fclk);
+            #(RELEASE_DELAY_NS);
+            frst_n_drive = 1'b0;
+            repeat (4)
+                @(posedge fclk);
+            #(RELEASE_DELAY_NS);
+            frst_n_drive = 1'b1;
+
+            gcycles(8);
+            if (irq)
+                fail($sformatf("%s: irq high with CONTROL back at its reset value", what));
+            else
+                pass_check();
+            check_status(PHASE_READOUT, fc.overflow, 1'b1, fc.overflow, {what, ": pend_done after the reset"});
+            ahb_write(REG_CONTROL, 32'h1);
+            gcycles(8);
+            if (!irq)
+                fail($sformatf("%s: irq low 8 cycles after IE_DONE was set again, pend_done lost", what));
+            else
+                pass_check();
+
+            ahb_write(REG_IRQ_CLEAR, 32'h1);
+            ahb_write(REG_CONTROL, 32'h0);
+            release_frame();
+        endtask
+
         task automatic test_resets();
             frame_case   traffic;
             frame_case   target;
+            frame_case   single_line;
             frame_case   probe_a;
             frame_case   probe_reset;
             logic [63:0] words[$];
             bit          accepted;
             int          longest;
             int          kind;
-            traffic = load_case("saturate_transform");
-            target  = load_case("shapes_edges");
-            if (traffic == null || target == null)
+            traffic     = load_case("saturate_transform");
+            target      = load_case("shapes_edges");
+            single_line = load_case("single_line");
+            if (traffic == null || target == null || single_line == null)
                 return;
             probe_a     = probe_case(CONFIG_A_TOLERANCE, CONFIG_A_VIEWPORT);
             probe_reset = probe_case(TOLERANCE_RESET, VIEWPORT_RESET);
@@ -2026,6 +2214,12 @@ module erodium_bin_tb;
             fabric_release();
             check_register_reset_values("after leaving test mode");
             run_probe(probe_reset, "frame after leaving test mode");
+
+            // status reads through graphics resets, then pend_done through a
+            // fabric reset with the clear toggle at 1 and at 0
+            status_through_graphics_resets(target, 28);
+            for (int clears = 1; clears <= 3; clears++)
+                pending_done_through_fabric_reset(single_line, clears);
         endtask
 
         // ====================================================================
