@@ -15,6 +15,7 @@ package erodium_bin_bench_pkg;
     localparam real         FCLK_PERIOD       = 12.5;
     localparam real         RESET_MINIMUM_NS  = 50.0;
     localparam real         RELEASE_DELAY_NS  = 1.0;
+    localparam int          MIN_WINDOW_CYCLES = 2000;
 
     localparam logic [11:0] REG_ID            = 12'h000;
     localparam logic [11:0] REG_CONTROL       = 12'h004;

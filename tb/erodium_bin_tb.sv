@@ -1085,6 +1085,11 @@ module erodium_bin_tb;
             frame_cycles = done_rise_cycle - stream_offer_cycle;
             check_frame_end(fc, fc.name);
 
+            // LANE_CYCLES counts the cycles in which all four contexts of the
+            // lane are busy and the line queue has a free credit, and LANE_STEPS
+            // the SPLIT and EMIT steps taken in them. ENTRY_CYCLES counts the
+            // cycles in which both append queues hold an append, and ENTRY_COUNT
+            // the appends that both pipelines issue in them.
             ahb_read(REG_LANE_STEPS, lane_steps);
             ahb_read(REG_LANE_CYCLES, lane_cycles);
             ahb_read(REG_ENTRY_COUNT, entry_count);
@@ -1095,9 +1100,21 @@ module erodium_bin_tb;
                 fail($sformatf("throughput counters empty: LANE_CYCLES %0d, ENTRY_CYCLES %0d", lane_cycles, entry_cycles));
             end else begin
                 $display("FIGURE steps_per_lane_cycle %s", ratio(lane_steps, lane_cycles));
+                $display("window of steps_per_lane_cycle: %0d qualifying lane cycles", lane_cycles);
                 $display("FIGURE entries_per_cycle %s", ratio(entry_count, entry_cycles));
+                $display("window of entries_per_cycle: %0d cycles with both append queues busy", entry_cycles);
             end
             $display("FIGURE cycles %0d", frame_cycles);
+            if (lane_cycles < MIN_WINDOW_CYCLES)
+                fail($sformatf("steps_per_lane_cycle rests on %0d qualifying lane cycles, fewer than %0d",
+                               lane_cycles, MIN_WINDOW_CYCLES));
+            else
+                pass_check();
+            if (entry_cycles < MIN_WINDOW_CYCLES)
+                fail($sformatf("entries_per_cycle rests on %0d cycles with both append queues busy, fewer than %0d",
+                               entry_cycles, MIN_WINDOW_CYCLES));
+            else
+                pass_check();
             if (lane_steps > lane_cycles)
                 fail($sformatf("LANE_STEPS %0d exceeds LANE_CYCLES %0d (steps count only in qualifying cycles)",
                                lane_steps, lane_cycles));

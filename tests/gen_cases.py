@@ -134,9 +134,9 @@ def case_single_line():
 # ----------------------------------------------------------------------------
 # workload
 # ----------------------------------------------------------------------------
-def random_curve(rng, x_range, y_range):
-    kind = rng.choices((1, 2, 3), weights=(15, 25, 60))[0]
-    size = rng.randint(250, 1100)
+def random_curve(rng, x_range, y_range, size_range=(250, 1100), kinds=(1, 2, 3), weights=(15, 25, 60)):
+    kind = rng.choices(kinds, weights=weights)[0]
+    size = rng.randint(*size_range)
     x = rng.randint(*x_range)
     y = rng.randint(*y_range)
     points = [(x, y)]
@@ -147,7 +147,28 @@ def random_curve(rng, x_range, y_range):
     return points
 
 
+def corner_line(rng, cx, cy):
+    # Both end points lie within 450 units of the corner on opposite sides,
+    # so the line touches all four tiles around it.
+    left = cx - rng.randint(50, 450)
+    right = cx + rng.randint(50, 450)
+    top = cy - rng.randint(50, 450)
+    bottom = cy + rng.randint(50, 450)
+    p0, p1 = ((left, top), (right, bottom)) if rng.random() < 0.5 else ((left, bottom), (right, top))
+    return (p1, p0) if rng.random() < 0.5 else (p0, p1)
+
+
+WORKLOAD_CURVES = 26
+WORKLOAD_CORNERS = [(column, row) for row in (1, 6) for column in (1, 7, 13, 19)]
+WORKLOAD_CORNER_LINES = 128
+
+
 def case_workload():
+    # Deep curves below the viewport keep the four contexts of the lane busy
+    # without using a block. Lines through eight tile corners follow, in
+    # random order, each with two appends for every parity. They keep both
+    # append queues busy and fill all 256 blocks of each parity exactly,
+    # because one frame holds no more entries without an overflow.
     rng = random.Random(20240611)
     frame = Frame(tolerance=4)
     transforms = [
@@ -157,34 +178,44 @@ def case_workload():
         (0x1000, 0x0200, 0, -0x1000, 0, px(720)),
         (0x1000, 0, 0, 0x1000, 0, 0),
     ]
-    budget = {0: 0, 1: 0}
     segments = 0
     for index, transform in enumerate(transforms):
         if index:
             frame.transform(*transform, upper=rng.getrandbits(32))
-        for _ in range(150):
-            points = random_curve(rng, (0, px(1920) - 1), (0, px(720) - 1))
+        placed = 0
+        while placed < WORKLOAD_CURVES:
+            points = random_curve(rng, (0, px(1920) - 1), (px(800), px(1900)), (800, 3000), (2, 3), (30, 70))
             trial = Frame(tolerance=4)
             trial.transform(*transform)
             trial.segment(points)
             trial.end()
             result = model.run_frame(4, FULL_VIEWPORT, trial.beats)
-            needed = [sum(len(result.entries[t]) for t in range(360) if (t % 30) % 2 == p) for p in (0, 1)]
-            if budget[0] + needed[0] > 1250 or budget[1] + needed[1] > 1250:
+            if result.appends or result.row_deltas:
                 continue
-            budget[0] += needed[0]
-            budget[1] += needed[1]
             reserved = rng.getrandbits(12) if rng.random() < 0.1 else 0
             filler = [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(3)]
             frame.segment(points, reserved=reserved, filler=filler if rng.random() < 0.2 else None)
+            placed += 1
             segments += 1
-            if segments % 97 == 0:
+            if segments % 37 == 0:
                 frame.raw(rng.choice((0, 6, 7, 15)), rng.getrandbits(12), rng.getrandbits(128))
+
+    lines = []
+    for column, row in WORKLOAD_CORNERS:
+        lines += [corner_line(rng, (column + 1) * TILE, (row + 1) * TILE) for _ in range(WORKLOAD_CORNER_LINES)]
+    rng.shuffle(lines)
+    for p0, p1 in lines:
+        frame.line(p0, p1)
     frame.end()
 
     def checks(result):
         assert not result.overflow
         assert result.transforms == 4
+        assert result.blocks_used == [256, 256]
+        for column, row in WORKLOAD_CORNERS:
+            for tile_column in (column, column + 1):
+                for tile_row in (row, row + 1):
+                    assert len(result.entries[30 * tile_row + tile_column]) == WORKLOAD_CORNER_LINES
     write_case("workload", frame, checks)
 
 
