@@ -1067,6 +1067,7 @@ module erodium_bin_tb;
 
         task automatic test_workload();
             frame_case   fc;
+            frame_case   curves;
             logic [31:0] lane_steps;
             logic [31:0] lane_cycles;
             logic [31:0] entry_count;
@@ -1156,6 +1157,19 @@ module erodium_bin_tb;
             compare_counter(REG_ENTRY_CYCLES, "ENTRY_CYCLES", entry_cycles);
             compare_counter(REG_ENTRY_COUNT, "ENTRY_COUNT", entry_count);
             ahb_check(REG_FRAME_COUNT, '1, 2, "FRAME_COUNT after two workload frames");
+            release_frame();
+
+            // curves under four transforms, binned inside the viewport
+            curves = load_case("curve_load");
+            if (curves == null)
+                return;
+            run_frame(curves, 1'b1, 1'b0);
+            ahb_read(REG_LANE_STEPS, lane_steps);
+            ahb_read(REG_LANE_CYCLES, lane_cycles);
+            ahb_read(REG_ENTRY_COUNT, entry_count);
+            ahb_read(REG_ENTRY_CYCLES, entry_cycles);
+            $display("curve_load: LANE_STEPS %0d LANE_CYCLES %0d ENTRY_COUNT %0d ENTRY_CYCLES %0d",
+                     lane_steps, lane_cycles, entry_count, entry_cycles);
             release_frame();
         endtask
 

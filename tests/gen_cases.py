@@ -220,6 +220,50 @@ def case_workload():
 
 
 # ----------------------------------------------------------------------------
+# curve_load
+# ----------------------------------------------------------------------------
+def case_curve_load():
+    rng = random.Random(20240611)
+    frame = Frame(tolerance=4)
+    transforms = [
+        (0x1000, 0, 0, 0x1000, 0, 0),
+        (0x0DDB, -0x0800, 0x0800, 0x0DDB, px(300), px(-40)),
+        (0x0C00, 0, 0, 0x0C00, px(120), px(60)),
+        (0x1000, 0x0200, 0, -0x1000, 0, px(720)),
+        (0x1000, 0, 0, 0x1000, 0, 0),
+    ]
+    budget = {0: 0, 1: 0}
+    segments = 0
+    for index, transform in enumerate(transforms):
+        if index:
+            frame.transform(*transform, upper=rng.getrandbits(32))
+        for _ in range(150):
+            points = random_curve(rng, (0, px(1920) - 1), (0, px(720) - 1))
+            trial = Frame(tolerance=4)
+            trial.transform(*transform)
+            trial.segment(points)
+            trial.end()
+            result = model.run_frame(4, FULL_VIEWPORT, trial.beats)
+            needed = [sum(len(result.entries[t]) for t in range(360) if (t % 30) % 2 == p) for p in (0, 1)]
+            if budget[0] + needed[0] > 1250 or budget[1] + needed[1] > 1250:
+                continue
+            budget[0] += needed[0]
+            budget[1] += needed[1]
+            reserved = rng.getrandbits(12) if rng.random() < 0.1 else 0
+            filler = [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(3)]
+            frame.segment(points, reserved=reserved, filler=filler if rng.random() < 0.2 else None)
+            segments += 1
+            if segments % 97 == 0:
+                frame.raw(rng.choice((0, 6, 7, 15)), rng.getrandbits(12), rng.getrandbits(128))
+    frame.end()
+
+    def checks(result):
+        assert not result.overflow
+        assert result.transforms == 4
+    write_case("curve_load", frame, checks)
+
+
+# ----------------------------------------------------------------------------
 # shapes_edges
 # ----------------------------------------------------------------------------
 def case_shapes_edges():
@@ -644,6 +688,7 @@ def case_binner_stall():
 CASES = {
     "single_line":        case_single_line,
     "workload":           case_workload,
+    "curve_load":         case_curve_load,
     "shapes_edges":       case_shapes_edges,
     "multi_block":        case_multi_block,
     "exhaust":            case_exhaust,
