@@ -36,6 +36,39 @@ proc eco_report {step} {
   return [expr {$setup >= 0 && $hold_slow >= 0 && $hold_fast >= 0 && $slew == 0 && $cap == 0}]
 }
 
+# ----------------------------------------------------------------------------
+# Clock trees held
+# ----------------------------------------------------------------------------
+# The trees were balanced at the clock tree stage. Their nets and buffers are
+# dont_touch during the repair, so that it neither buffers nor resizes them
+# and no clock net is routed again. Clock gates and registers keep their size
+# through dont_use of their cell families instead, because a resized one would
+# take its clock net with it, and hold repair refuses a dont_touch load.
+set clock_nets    [list [[$block findBTerm gclk] getNet] [[$block findBTerm fclk] getNet]]
+set clock_buffers {}
+set clock_families {}
+for {set index 0} {$index < [llength $clock_nets]} {incr index} {
+  set net [lindex $clock_nets $index]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      lappend clock_buffers $inst
+    } elseif {![[$inst getMaster] isBlock] && ![string match sg13g2_antenna* $master]} {
+      dict set clock_families [regsub {_[0-9]+$} $master {_*}] 1
+    }
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
+        [string match *lgcp* $master]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend clock_nets [$output getNet] }
+    }
+  }
+}
+foreach net $clock_nets { $net setDoNotTouch 1 }
+foreach inst $clock_buffers { $inst setDoNotTouch 1 }
+puts "ECO clock nets held [llength $clock_nets], buffers [llength $clock_buffers], fixed sizes [join [dict keys $clock_families] { }]"
+
 # A second round repairs what the first left, mostly new buffers whose
 # nets the resizer could only estimate without wires.
 set extracted 5_2_route_unrepaired
@@ -60,6 +93,7 @@ for {set round 1} {$round <= 2} {incr round} {
   # net (2 ns). The two weakest buffers are left out here.
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
   set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  set_dont_use [dict keys $clock_families]
   global_route -start_incremental
 
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
@@ -95,7 +129,7 @@ for {set round 1} {$round <= 2} {incr round} {
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} continue
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -120,6 +154,9 @@ for {set round 1} {$round <= 2} {incr round} {
 
   set extracted 5_2_route_repaired_$round
 }
+
+foreach net $clock_nets { $net setDoNotTouch 0 }
+foreach inst $clock_buffers { $inst setDoNotTouch 0 }
 
 # ----------------------------------------------------------------------------
 # Result
