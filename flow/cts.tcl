@@ -397,6 +397,22 @@ proc split_clock_fanout {} {
   utl::info FLW 916 "$count buffers split clock nets over the fanout limit"
 }
 
+# SRAM hookups {name pins early x y} split in halves of their box until each
+# group spans span or less and has eight or fewer
+set ::sram_feed_span 300
+proc sram_groups {entries span} {
+  set xs [lsort -integer [lmap entry $entries {lindex $entry 3}]]
+  set ys [lsort -integer [lmap entry $entries {lindex $entry 4}]]
+  set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $entries] <= 8 && max($width, $height) <= $span} { return [list $entries] }
+  set index  [expr {$width >= $height ? 3 : 4}]
+  set sorted [lsort -integer -index $index $entries]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [sram_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                 [sram_groups [lrange $sorted $half end] $span]]
+}
+
 proc hang_sram_clocks {} {
   set block [ord::get_db_block]
   set gclk_name [[[$block findBTerm gclk] getNet] getName]
@@ -446,23 +462,30 @@ proc hang_sram_clocks {} {
     clock_sram_buffer $name $pins $net $pin_x $pin_y $early
   }
 
-  # One SRAM feed for each half, at the centre of its SRAMs
+  # SRAM feeds below each half buffer, one for each group of SRAMs within
+  # the feed span. A single feed for each half drove 3.8 mm of wire to eight
+  # SRAMs (0.8 pF extracted against 0.4 pF at global route), which clocked the
+  # middle banks 0.4 ns later on the routed layout than the tree was balanced
+  # for.
+  set span [expr {$::sram_feed_span * [$block getDbUnitsPerMicron]}]
   set count 0
-  dict for {half_name group} $feeds {
-    if {[llength $group] > 8} { utl::error FLW 912 "[llength $group] SRAMs on one feed, over the fanout limit" }
-    set sum_x 0
-    set sum_y 0
-    foreach entry $group {
-      incr sum_x [lindex $entry 3]
-      incr sum_y [lindex $entry 4]
-    }
-    set feed_net [clock_buffer gclk_sram_feed_[incr count] [[ord::get_db] findMaster sg13g2_buf_8] \
-      [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] [$block findNet $half_name]]
-    foreach entry $group {
-      lassign $entry name pins early pin_x pin_y
-      clock_sram_buffer $name $pins $feed_net $pin_x $pin_y $early
+  dict for {half_name entries} $feeds {
+    foreach group [sram_groups $entries $span] {
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        incr sum_x [lindex $entry 3]
+        incr sum_y [lindex $entry 4]
+      }
+      set feed_net [clock_buffer gclk_sram_feed_[incr count] [[ord::get_db] findMaster sg13g2_buf_8] \
+        [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] [$block findNet $half_name]]
+      foreach entry $group {
+        lassign $entry name pins early pin_x pin_y
+        clock_sram_buffer $name $pins $feed_net $pin_x $pin_y $early
+      }
     }
   }
+  utl::info FLW 918 "$count SRAM feeds"
 
   check_clock_fanout
 }

@@ -75,6 +75,51 @@ detailed_placement
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Branch spacing rule
+# ----------------------------------------------------------------------------
+# Every gclk net that drives only buffers and clock gates gets double spacing.
+# Without it the branches in the north band, routed at minimum spacing beside
+# the bank buses, came out of extraction at 0.2 fF/um, those in the south at
+# 0.12 fF/um, and global routing estimates both alike. That moved the north
+# registers 0.2 ns later and the south ones 0.1 ns earlier on the routed
+# layout than at global route. The trunk nets keep their own rule.
+set tech [[ord::get_db] getTech]
+if {[$block findNonDefaultRule clock_branch] eq "NULL"} {
+  set widths {}
+  set spaces {}
+  foreach layer_name {Metal2 Metal3 Metal4 Metal5} {
+    set layer [$tech findLayer $layer_name]
+    lappend widths $layer_name [expr {double([$layer getWidth]) / $dbu}]
+    lappend spaces $layer_name [expr {2.0 * [$layer getSpacing] / $dbu}]
+  }
+  create_ndr -name clock_branch -width $widths -spacing $spaces
+}
+set branch_rule [$block findNonDefaultRule clock_branch]
+set branch_count 0
+set nets [list [[$block findBTerm gclk] getNet]]
+while {[llength $nets]} {
+  set net  [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match sg13g2_antenna* $name]} continue
+    if {![string match sg13g2_buf_* $name] && ![string match *lgcp* $name]} {
+      set leaf 1
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+  }
+  if {$leaf || [$net getNonDefaultRule] ne "NULL" || [$net getFirstOutput] eq "NULL"} continue
+  $net setNonDefaultRule $branch_rule
+  incr branch_count
+}
+utl::info FLW 919 "$branch_count gclk branch nets with double spacing"
+
+# ----------------------------------------------------------------------------
 # Branch balancing
 # ----------------------------------------------------------------------------
 # The tree builder balances each listed net on its own, so the quadrant taps
