@@ -139,8 +139,15 @@ set_propagated_clock [all_clocks]
 
 # Parasitics
 source $::env(PLATFORM_DIR)/setRC.tcl
+# CLOCK_REPORT_GLOBAL_ROUTE=1 routes the database globally in the session,
+# with the flow's layers and adjustments, and judges the trees on that route.
 if {[dict size $spef]} {
   dict for {corner file} $spef { read_spef -corner $corner $file }
+} elseif {[info exists ::env(CLOCK_REPORT_GLOBAL_ROUTE)] && $::env(CLOCK_REPORT_GLOBAL_ROUTE)} {
+  puts "NOTE $mode parasitics estimated from a global route in the session"
+  source $::env(FASTROUTE_TCL)
+  global_route -allow_congestion -congestion_iterations 10
+  estimate_parasitics -global_routing
 } else {
   puts "NOTE $mode parasitics estimated from placement, no SPEF given"
   estimate_parasitics -placement

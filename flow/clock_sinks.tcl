@@ -163,3 +163,54 @@ puts "SRAM clock pins"
 foreach row $rows {
   if {[lindex $row 2]} { show $row }
 }
+
+# ----------------------------------------------------------------------------
+# Movement against an earlier table
+# ----------------------------------------------------------------------------
+# Sinks are grouped by the last clock gate, tap or SRAM feed on their path,
+# and each group shows its arrivals in both tables and the shift between them.
+if {![info exists ::env(CLOCK_SINKS_COMPARE)] || $::env(CLOCK_SINKS_COMPARE) eq ""} return
+
+set earlier {}
+set handle [open $::env(CLOCK_SINKS_COMPARE)]
+while {[gets $handle line] >= 0} {
+  set fields [split $line \t]
+  dict set earlier [lindex $fields 0] [list [lindex $fields 1] [lindex $fields 8]]
+}
+close $handle
+
+set groups {}
+set paths_changed 0
+foreach row $rows {
+  lassign $row time name sram x y wire distance net path
+  if {![dict exists $earlier $name]} continue
+  lassign [dict get $earlier $name] earlier_time earlier_path
+  if {$earlier_path ne [join $path " > "]} { incr paths_changed }
+  set root gclk
+  foreach cell $path {
+    lassign [split $cell :] cell_name master
+    if {[string match *lgcp* $master] || [string match gclk_tap_* $cell_name] ||
+        [string match gclk_sram_feed_* $cell_name]} { set root $cell_name }
+  }
+  if {$sram} { set root "SRAM $name" }
+  dict lappend groups $root [list $earlier_time $time $x $y]
+}
+
+set lines {}
+dict for {root entries} $groups {
+  set before [lmap entry $entries {lindex $entry 0}]
+  set after  [lmap entry $entries {lindex $entry 1}]
+  set shifts [lmap entry $entries {expr {[lindex $entry 1] - [lindex $entry 0]}}]
+  set xs     [lmap entry $entries {lindex $entry 2}]
+  set ys     [lmap entry $entries {lindex $entry 3}]
+  set count  [llength $entries]
+  lappend lines [list [expr {[tcl::mathop::+ {*}$shifts] / $count}] $count \
+    [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
+    [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] \
+    [expr {[tcl::mathop::+ {*}$xs] / $count}] [expr {[tcl::mathop::+ {*}$ys] / $count}] $root]
+}
+puts "SHIFT against [file tail $::env(CLOCK_SINKS_COMPARE)], $paths_changed sinks with another tree path, by root"
+puts "  mean shift, sinks, earlier min max, this min max (ns), mean x y (um), root"
+foreach line [lsort -real -index 0 $lines] {
+  puts [format "%7.3f %5d  %6.3f %6.3f  %6.3f %6.3f  %7.1f %7.1f  %s" {*}$line]
+}
