@@ -26,3 +26,6 @@ cts,0.098,0.000,0.050,,,,,6804828,first clean make signoff; 1338 hold buffers; g
 grt,-0.500,-0.800,,0,,,65563,6804828,first clean make signoff; 149 hold buffers and 63 repair buffers at global route; 183 antenna nets repaired to 0
 route,-0.577,-0.577,0.046,0,0,1012829,66088,6804828,first clean make signoff after the post-route repair (2 rounds; 366 cells changed); sign-off figures; 12 slew and 6 capacitance misses; DRC and LVS pass; IR drop 0.24%
 route,0.097,0.000,0.080,0,0,,,5457435,route stage again from the first clean run's global route with buf_1 and buf_2 left out of the post-route repair; flow extraction figures; sign-off slack met; 4 slew and 4 capacitance misses; gclk skew 0.719 ns
+cts,0.028,0.000,0.049,,,,,4714aed,clock tree again on the second layout's placement; 8 SRAM feeds; 448 gclk branch nets with double spacing; 198 delay buffers; 1439 hold buffers
+grt,0.090,0.000,,0,,,,4714aed,global route of that tree; gclk insertion 2.213 ns and skew 0.429 ns at slow with SRAM pins (clock report on a global route in the session); CLOCK PASS
+route_dr,-1.115,,-0.130,0,0,,,4714aed,detailed route of that tree before the post-route repair (flow extraction); gclk insertion 2.209 ns and skew 0.502 ns at slow; post-route repair still running at the time of the record
