@@ -463,9 +463,9 @@ proc hang_sram_clocks {} {
   }
 
   # SRAM feeds below each half buffer, one for each group of SRAMs within
-  # the feed span. A single feed for each half drove 3.8 mm of wire to eight
-  # SRAMs (0.8 pF extracted against 0.4 pF at global route), which clocked the
-  # middle banks 0.4 ns later on the routed layout than the tree was balanced
+  # the feed span. A single feed for each half drove 4.0 mm of wire to seven
+  # SRAMs (0.8 pF extracted against 0.4 pF at global route), which clocked
+  # banks 1 and 4 0.4 ns later on the routed layout than the tree was balanced
   # for.
   set span [expr {$::sram_feed_span * [$block getDbUnitsPerMicron]}]
   set count 0

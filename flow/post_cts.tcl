@@ -78,9 +78,9 @@ set_propagated_clock [all_clocks]
 # Branch spacing rule
 # ----------------------------------------------------------------------------
 # Every gclk net that drives only buffers and clock gates gets double spacing.
-# Without it the branches in the north band, routed at minimum spacing beside
-# the bank buses, came out of extraction at 0.2 fF/um, those in the south at
-# 0.12 fF/um, and global routing estimates both alike. That moved the north
+# Without it the branches in the north band, routed at minimum spacing in the
+# crowded channels between the SRAM rows, came out of extraction at 0.2 fF/um,
+# those in the south at 0.12 fF/um, and global routing estimates both alike. That moved the north
 # registers 0.2 ns later and the south ones 0.1 ns earlier on the routed
 # layout than at global route. The trunk nets keep their own rule.
 set tech [[ord::get_db] getTech]
