@@ -153,31 +153,31 @@ flow's OpenRCX extraction scaled by 1.12 (slow), 1.0 (typical) and 0.88
    * - Slow, insertion
      - 1.718 / 1.914 / 2.437
      - 1.784 / 2.012 / 2.213 (shift 2.208)
-     - ROUTED_SLOW_INS
+     - 1.706 / 1.947 / 2.209
    * - Slow, skew
      - 0.719
      - 0.429 (shift 0.424)
-     - ROUTED_SLOW_SKEW
+     - 0.502
    * - Typical, insertion
      - 1.083 / 1.215 / 1.556
      - 1.133 / 1.293 / 1.424 (shift 1.428)
-     - ROUTED_TYP_INS
+     - 1.052 / 1.203 / 1.391
    * - Typical, skew
      - 0.473
      - 0.290 (shift 0.295)
-     - ROUTED_TYP_SKEW
+     - 0.339
    * - Fast, insertion
      - 0.724 / 0.817 / 1.045
      - 0.762 / 0.875 / 0.982
-     - ROUTED_FAST_INS
+     - 0.742 / 0.840 / 1.008
    * - Fast, skew
      - 0.321
      - 0.219 (shift 0.220)
-     - ROUTED_FAST_SKEW
+     - 0.266
    * - Slow, registers only
      - 1.718 to 2.437
      - 1.846 to 2.213
-     - 1.740 to 2.209
+     - 1.739 to 2.209
    * - Slow, SRAM clock pins
      - 1.815 to 2.228
      - 1.784 to 2.088
@@ -188,6 +188,18 @@ groups (0.56 ns before), and the SRAM pins move by 0.13 ns at most (0.42 ns
 before). The latest sinks are still in the north band and the earliest
 registers in the south, as the shift table in ``runs/clock_sinks.txt``
 shows, so the remaining margin to the limit comes mostly from that gradient.
+
+The clock report on the routed database ended as follows in both modes:
+
+.. code-block:: text
+
+   CLOCK gclk func  slow all       sinks  7106  min  1.706  mean  1.947  max  2.209  skew  0.502
+   CLOCK gclk func  slow registers sinks  7091  min  1.739  mean  1.947  max  2.209  skew  0.469
+   SLEW  gclk func  typ  clock pins worst 0.057 ns, tree pins worst 0.328 ns (gclk_sram_feed_7/A), limit 0.150 ns
+   CLOCK PASS
+
+The slowest tree pin is the input of the feed of banks 1 and 4, at the end of
+the half buffer's long wire. It is not a clock pin and is shown, not judged.
 
 At global route the flow's repair left setup at +0.09 ns with no negative
 slack, against -0.50 ns on the first clean build, and global routing ended
@@ -221,7 +233,9 @@ The following were not done or not judged:
    dropped the rule on one net (GRT-0273); the flow's global route dropped
    none.
 4. The clock report was not run on a routed database after the post-route
-   repair. The repair's own clock check is the listing of held nets above.
+   repair, so that the repair leaves the arrivals alone rests on the held
+   nets above and on the second layout, where it moved them by 0.04 ns at
+   most before the nets were held.
 5. The measurements on the unrepaired database ran beside the route stage,
    at the lowest priority, on one thread each and four for the clock report,
    over the run's budget of four threads for about ten minutes.
