@@ -96,8 +96,8 @@ table 0.2 ns before the register mean as before.
 ------
 
 ``flow/cts.tcl`` hangs the SRAMs below one feed for each group of SRAMs
-within 300 um, so the east half now has six feeds with one or two SRAMs
-each, and the west half two.
+within 300 um, so the east half now has five feeds and the west half three,
+with one or two SRAMs each.
 
 ``flow/post_cts.tcl`` gives every gclk net that drives only buffers and clock
 gates a rule of double spacing (``clock_branch``, 448 nets), before the
@@ -183,11 +183,12 @@ flow's OpenRCX extraction scaled by 1.12 (slow), 1.0 (typical) and 0.88
      - 1.784 to 2.088
      - 1.706 to 2.061
 
-The shift from global route to the routed layout now spans 0.29 ns over the
-groups (0.56 ns before), and the SRAM pins move by 0.13 ns at most (0.42 ns
-before). The latest sinks are still in the north band and the earliest
-registers in the south, as the shift table in ``runs/clock_sinks.txt``
-shows, so the remaining margin to the limit comes mostly from that gradient.
+The mean shift of the groups from global route to the routed layout now
+spans 0.29 ns (0.55 ns before), and no SRAM pin moves by more than 0.16 ns
+(0.42 ns before). The register groups still shift from -0.14 ns in the south
+to +0.08 ns below the north-east tap, as the shift table in
+``runs/clock_sinks.txt`` shows, and that gradient takes most of the margin
+between global route and the routed layout.
 
 The clock report on the routed database ended as follows in both modes:
 
