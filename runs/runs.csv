@@ -28,3 +28,6 @@ route,-0.577,-0.577,0.046,0,0,1012829,66088,6804828,first clean make signoff aft
 route,0.097,0.000,0.080,0,0,,,5457435,route stage again from the first clean run's global route with buf_1 and buf_2 left out of the post-route repair; flow extraction figures; sign-off slack met; 4 slew and 4 capacitance misses; gclk skew 0.719 ns
 synth,,,,,,2293753,49667,3aacd54,register arrays mapped per word under their RTL names; 7379 flops as before; rtl check on 1_synth: 0 registers differ and 227 unproved (fed by constant RTL registers that synthesis removed); equiv passes
 synth,,,,,,2295048,49729,2e59ae8,carry-save registers of affine_transform and line_binner narrowed to the bits that vary; 7379 flops as before; rtl check on 1_synth passes with 7406 of 7406 registers proved; equiv passes
+cts,0.028,0.000,0.049,,,,,4714aed,clock tree again on the second layout's placement; 8 SRAM feeds; 448 gclk branch nets with double spacing; 198 delay buffers; 1439 hold buffers
+grt,0.090,0.000,,0,,,,4714aed,global route of that tree; gclk insertion 2.213 ns and skew 0.429 ns at slow with SRAM pins (clock report on a global route in the session); CLOCK PASS
+route_dr,-1.115,,-0.130,0,0,,,4714aed,detailed route of that tree before the post-route repair (flow extraction); gclk insertion 2.209 ns and skew 0.502 ns at slow; post-route repair still running at the time of the record
