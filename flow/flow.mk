@@ -28,7 +28,7 @@ endef
 # removes the databases of its stage and every later one.
 FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_DIR)/,floorplan.tcl pins.tcl macros.tcl \
                     rows.tcl pdn.tcl tracks.tcl fastroute.tcl)
-PLACE_SCRIPTS     = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl place_repair.tcl)
+PLACE_SCRIPTS     = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl place_repair.tcl sram_pins.tcl)
 
 $(FLOW_RESULTS)/synth.scripts: $(FLOW_CONFIG) constraints/func.sdc
 	mkdir -p $(FLOW_RESULTS)

@@ -1,6 +1,10 @@
 # ============================================================================
-# place_repair.tcl : setup repair on the global placement
+# place_repair.tcl : SRAM pin buffers and setup repair after resizing
 # ============================================================================
+
+# SRAM pin buffers
+# They go in ahead of setup repair, so that repair sees their delay.
+source [file join [file dirname $::env(POST_RESIZE_TCL)] sram_pins.tcl]
 
 # Setup repair
 # The stock flow repairs only after the clock tree. Repairing here, at the
