@@ -109,7 +109,13 @@ any repair, covers every pin of the design:
 .. code-block:: text
 
    base layout   ECO round1  setup -0.870 ns, hold slow -0.084 ns, hold fast -0.127 ns, slew 21, capacitance 15
+                 ECO round2  setup 0.119 ns, hold slow 0.174 ns, hold fast 0.064 ns, slew 4, capacitance 4
    SRAM buffers  ECO round1  setup -0.043 ns, hold slow 0.008 ns, hold fast -0.022 ns, slew 19, capacitance 12
+                 ECO round2  setup 0.203 ns, hold slow 0.156 ns, hold fast 0.064 ns, slew 0, capacitance 1
+
+The second round's repair changed 5 cells (hold buffers) and found nothing it could repair
+for the one remaining capacitance miss, so that miss will most likely stay to sign-off. It
+is not known yet which pin it is.
 
 The table compares the stages' own reports. The base layout's figures up to global route
 are the first clean build's, whose databases the base layout shares.
@@ -141,8 +147,24 @@ are the first clean build's, whose databases the base layout shares.
    * - Route ECO round 1, slew and capacitance misses
      - 21 and 15
      - 19 and 12
+   * - Route ECO round 2, slew and capacitance misses
+     - 4 and 4
+     - 0 and 1
+   * - Route ECO round 2, setup slack, slow (ns)
+     - 0.119
+     - 0.203
 
 What was not checked
 --------------------
 
-NOTCHECKED
+The route stage had not finished when this record was written. Its last step (detailed
+routing of the second round's changes, antenna rounds and the final extraction, which
+prints the ``ECO after`` line) was still running, so the final counts are not given here.
+
+Sign-off was not run on the new layout, so neither its electrical and slack checks nor the
+equivalence check (which accepts added buffers) have judged it. The scan flush, the clock
+report, DRC and LVS were not run either. The shift mode was seen only through the flow's
+own repairs, which work in the functional mode.
+
+The one capacitance miss left after the first round was not traced to its pin. The route
+stage's counts cover every pin, and no per-pin list was written.
