@@ -17,20 +17,82 @@ the lists one tile at a time.
 
 The block is one flat partition in IHP SG13G2 with 13 SRAMs, and it runs at 115 MHz on the
 graphics clock (gclk). Configuration and status sit behind an AHB-Lite port on the fabric clock
-(fclk, 80 MHz), which is asynchronous to gclk. Rev B is the same netlist fitted to an outline 4%
-lower (section 12.6).
+(fclk, 80 MHz), which is asynchronous to gclk. Rev B is the same netlist fitted to an outline at
+least 4% lower (section 12.2).
 
 The top module erodium_bin has one parameter, NUM_LANES, the number of flattener lanes (1 or 2,
-default 1). The first synthesis gave 69,032 cells with two lanes, above the plan's ceiling of
-64,000 cells, and 53,279 cells with one lane, which comes nearest the estimate of 32,000 cells.
-One lane is therefore built. A second lane would add its two stack SRAMs and about 10,000 cells,
-and its half of line_binner about 5,000 more. Each lane makes one subdivision step per cycle.
-The entry rate of two entries per cycle is a property of the two append pipelines and does not
-depend on the number of lanes. This document describes the block as built and notes where a
-second lane changes it.
+default 1). One lane is built, because one lane already comes to about 50,000 cells (section
+1.1). Each lane makes one subdivision step per cycle. The entry rate of two entries per cycle is
+a property of the two append pipelines and does not depend on the number of lanes. This document
+describes the block as built and notes where a second lane changes it.
 
 The ports, the register map and the rules seen at the ports are given in the Erodium-BIN
 Interface. This document gives the units, formats, arithmetic and physical plan behind them.
+
+Size
+----
+
+The size planned before synthesis, about 32,000 cells with scan, is corrected here from the
+synthesized netlists. With one lane the block comes to about 50,000 cells: 49,461 in the first
+clean build (run record First clean sign-off run) and 49,729 after the latest RTL changes (run
+record Register proof against the RTL, section Constant bits taken out of the RTL). The first
+synthesis of the full top, with two lanes, gave 69,032 cells, of which 63,724 count against the
+ceiling of 64,000 cells, so two lanes leave no margin (run record First synthesis of the full
+top). A second lane adds its two stack SRAMs and about 10,000 cells (9,584 and 9,765 for the two
+lanes of that synthesis), and line_binner grows by its second cross-product path.
+
+The unit sizes in the following table come from the synthesis of commit 2e59ae8, the run that
+gave 49,729 cells. curve_dispatch and the reset synchronizer are below the size at which
+synthesis keeps a module and are counted in the top level.
+
+====================  ======  =====  ==========================================================
+Unit                  Cells   Flops  Main contents
+====================  ======  =====  ==========================================================
+flattener_lane        10,108  1,401  Carry-save flatness, tile-fit and halving trees on 128-bit
+                                     curves in stage S0, state of four contexts
+affine_transform      9,948   445    Four 16 x 16 products in 3:2 compressor trees, two
+                                     prefix-tree adders
+line_binner           6,431   625    Cross product in carry-save form with a prefix-tree adder,
+                                     tile and row arithmetic, row counters
+tile_append (even)    4,664   996    Eight-entry append queue of 64-bit entries, bypass of three
+                                     appends, block counter
+tile_append (odd)     4,699   996    As the even pipeline
+edge_store            4,988   1,120  Input and output registers of eight banks, read address
+                                     multiplexer
+list_reader           1,646   327    Request and output registers, word FIFO, link follow
+segment_input         1,530   308    Skid buffer of two 144-bit beats
+clock_crossing        1,496   474    Snapshot and staging registers, synchronizers
+frame_control         1,342   183    Phases, address sweep, prefix pass
+link_table            970     167    Eight-entry link queue
+status_counters       669     134    Four 32-bit saturating counters
+ahb_registers         568     68     AHB-Lite slave and registers
+Top level             587     135    curve_dispatch, reset synchronizer, glue
+Total                 49,729  7,379
+====================  ======  =====  ==========================================================
+
+The plan gave each lane 6,000 cells, the affine multipliers 5,000 and the flops 7,500. The flop
+count was close, so the difference lies in the logic between the flops. The units come out
+larger on this kit for the following reasons.
+
+* The library has no full-adder or half-adder cell. Every bit of a 3:2 compressor maps to two
+  XOR or XNOR cells and a majority function of several gates. The compressor trees of
+  affine_transform, the lane and line_binner are therefore large (affine_transform alone holds
+  1,254 XOR and XNOR cells).
+* The carry-propagate adders at the end of the trees of affine_transform and line_binner are
+  written as Kogge-Stone prefix trees to meet the period, because a plain adder of that width
+  maps to a near-ripple chain of about 6 ns. The prefix tree grows with n log2 n for n bits,
+  where a ripple adder grows with n.
+* Synthesis maps for area (ABC_AREA), which favours the smallest cells over complex ones. The
+  nand2_1, inv_1, o21ai_1, nor2_1 and a21oi_1 cells alone make 26,843 of the 49,729 cells.
+* Every flop of the kit has a reset pin, scan flops included. A flop without a reset in the RTL
+  has its reset pin tied, and the floorplan gives every tied pin a tie cell of its own. The
+  final base netlist holds 9,024 tie cells, the SRAM ties included (run record Rev B flow on a
+  stand-in base). They count in the placed design, not in the synthesized one.
+* Every flop becomes a scan flop at the floorplan. This adds no cell but about 19% to the
+  standard-cell area (run record First synthesis of the full top).
+
+Tie cells, the clock tree, hold delay cells and the repair buffers take the first clean build
+from 49,461 synthesized cells to 66,088 placed cells.
 
 Units
 =====
@@ -1052,24 +1114,51 @@ A second lane would add two more stack SRAMs, 0.101 mm2. All SRAM pins lie on th
 Metal2, and the macros obstruct Metal1 to Metal4. Every macro therefore faces its pins to the
 logic that uses them, and the pins of two macro rows share one channel.
 
-Core size
----------
+Outlines
+--------
 
-The core is computed from the synthesized area, not from the plan's estimate. The floorplan
+The base core is computed from the synthesized area, not from the plan's estimate. The floorplan
 script takes the area of the synthesized cells with scan flops (C) and of the macros
 (M = 1.540 mm2), sets the core area to (C + M) / 0.50 for a 50% starting utilization, and makes
-the core 1.6 times as wide as it is high, rounded to whole sites and rows. The synthesized area
-and the resulting outline are given in the floorplan run record.
+the core 1.6 times as wide as it is high, rounded to whole sites of 0.48 um and rows of 3.78 um.
+The core margin of 10 um is rounded the same way, to 10.08 um (21 sites) at the sides and
+11.34 um (3 rows) at the top and bottom. The origin is the south-west corner of the die. The
+base width follows the synthesized area, so it moves by a few sites with each synthesis (first
+clean build 2,768.64 um, route stage run again 2,769.12 um).
 
-Clock tree, hold and repair buffers add 15 to 20% to the cell area on this kit, so the base lands
-at (M + 1.20 C) / (2 (C + M)), which lies between 50% and 60% and rises with the share of the
-cells. About 900 of these cells are the hold delay cells at the SRAM inputs (section 13.3).
+Rev B is built with the final core size of the base, so that its width and south edge equal the
+base's exactly. The rasterizer takes 4% of the height along the north edge. The Rev B core
+height is therefore 96% of the base core height rounded down to whole rows, so that at least 4%
+is given. For the base core of 458 rows this is 0.96 x 458 = 439.68, so 439 rows are kept and
+19 rows (71.82 um) are removed, 4.15% of the core height and 4.09% of the die height. Rounding to
+the nearest row would keep 440 rows and remove only 3.93%.
+
+The outlines are given in the following table for the base core of the route stage run again.
+
+=========  ===================  ===================  ================  ===================
+Outline    Die (um)             Core (um)            Core origin (um)  Rows x sites
+=========  ===================  ===================  ================  ===================
+Base       2789.28 x 1753.92    2769.12 x 1731.24    (10.08, 11.34)    458 x 5769
+Rev B      2789.28 x 1682.10    2769.12 x 1659.42    (10.08, 11.34)    439 x 5769
+=========  ===================  ===================  ================  ===================
+
+The Rev B flow passes the base core size and a height factor of 0.96 to the floorplan script.
+The Rev B trial (run record Rev B flow on a stand-in base) ran with a script that rounds to the
+nearest row and took 440 rows, a core of 2,769.12 x 1,663.20 um. Figures marked as trial figures
+in this document come from that outline, which is one row higher than the one above. The
+floorplan script and the Rev B pin check must round down before Rev B is built for sign-off.
+
+Clock tree, hold, SRAM pin and repair buffers add 15 to 20% to the cell area on this kit, so the
+base lands at (M + 1.20 C) / (2 (C + M)), which lies between 50% and 60% and rises with the share
+of the cells. Rev B starts near 50% / 0.958 = 52.2%, a little higher because its start netlist
+already holds the tie cells (52.5% in the trial), and lands at the base figure divided by 0.958,
+near 55%. The measured utilization of both outlines is given in section 13.5.
 
 Placement
 ---------
 
 Data flows from the west edge to the north edge, and the units are placed along it as given in
-the following table.
+the following table. Both outlines use the same arrangement.
 
 .. list-table::
    :header-rows: 1
@@ -1097,9 +1186,17 @@ the following table.
      - Tile-table banks (MX, pins up) left and right of the gclk pin, ahb_registers and the
        fabric side of clock_crossing near the ahb_* pins
 
+The macro placement script places every macro from the core size, so it serves both outlines
+unchanged. Row N1 is flush with the north core edge and rows N2 and N3 follow it down. The tile
+tables stay on the south core edge and the lower stack SRAM on their pin channel. The upper
+stack SRAM keeps its distance below row N3. In Rev B the north band therefore moves down with
+the north edge, and the lane channel between the two stack SRAMs loses the removed height.
+
 Pins are placed by script from port queries. seg_* go on the west edge, rd_* on the north edge
 over the gaps of row N1, ahb_*, the clocks and the resets on the south edge with gclk at its
-middle, and done, irq and the test ports on the east edge.
+middle, and done, irq and the test ports on the east edge. In Rev B the west, south and east
+pins keep their layer and position. The north pins keep their layer, order and x position on
+the lower north edge. A pin check compares every Rev B pin with the base's.
 
 North band
 ----------
@@ -1115,12 +1212,15 @@ and abut with a 14.32 um halo. The band height of the base is derived below.
 
 The plan's 100 um channel and 10 um halo gave 343 global-route overflows across the channel at
 the mouths of the inner gaps, since Metal3 keeps only part of its tracks there. The channel is
-therefore at least 160 um and both figures are rounded up to the route grid (run record
-runs/place_route_ready.rst). Every macro pin edge ends 0.5 um into a route cell, so that no
-pin's route cell is half macro.
+therefore at least 160 um and both figures are rounded up to the route grid of 7.2 um (run
+record Route-ready placement). Every macro pin edge ends 0.5 um into a route cell, so that no
+pin's route cell is half macro. Because row N1 follows the north edge, the rounding differs
+between the outlines. The channel is 161.32 um in Rev B (165.10 um in the trial outline), and
+the halo stays at 14.32 um.
 
-Row N1 holds 3 x 784.48 = 2,353.4 um of macros, and the core width W less this length is left in
-gaps for the 78 rd_* pins. Row N3 holds 2 x 784.48 + 236.8 = 1,805.8 um.
+Row N1 holds 3 x 784.48 = 2,353.4 um of macros, and the rest of the core width is left in four
+equal gaps of 103.9 um, the same in both outlines. The 78 rd_* pins lie over the two inner gaps. Row N3 holds
+2 x 784.48 + 236.8 = 1,805.8 um.
 
 Channels
 --------
@@ -1139,28 +1239,32 @@ edge, and the fixed parts of that column are given below.
 
 ::
 
-   north band                          749.5
-   channel under N3 (pins down)        100.0
-   two stack SRAMs, 2 x 64.36          128.7
-   tile-table row                      137.0
-   total                             1,115.2 um
+   north band                                  749.5
+   pin channel under N3 and reserve, 60 + 100  160.0
+   two stack SRAMs, 2 x 64.36                  128.7
+   pin channel of the tile tables               60.0
+   tile-table row                              137.0
+   total                                     1,235.2 um
 
-The lower stack SRAM sits on the pin channel of the tile tables and the upper one 100 um under
-row N3, so that the lane logic lies between them and none is stranded beyond either macro. With
-a core height H, the lane channel takes the remaining H - 1,115.2 um less the rounding of the
-macro positions to the route grid, 495.8 um in the base and 423.8 um in Rev B (run record
-runs/place_route_ready.rst). The floorplan check script reports the lane channel width and its
+With a core height H, the lane channel takes the remaining H - 1,235.2 um less the rounding of
+the macro positions to the route grid. This gives 495.8 um in the base and 423.8 um in Rev B, in
+the trial outline as well. The floorplan check script reports the lane channel width and its
 local cell density in both outlines.
 
 Rev B
 -----
 
-Rev B removes 4% of the core height along the north edge, 0.04 H, and keeps the width. It starts
-from the signed-off netlist, and only buffering and sizing change. West, south and east pins keep
-their layer and position, north pins keep their order and x offset on the new edge, and the north
-band moves down by 0.04 H. The starting utilization is 50% / 0.96 = 52.1%, and with tree and
-repair buffers it lands at the base figure of section 12.2 divided by 0.96. The lane column loses
-the same 0.04 H. The floorplan and pin scripts take the outline as a parameter.
+Rev B starts from the final netlist of the signed-off base, and only buffering and sizing change.
+The start netlist keeps the base's scan flops, scan chain order, tie cells and clock gates. The
+tree, hold and repair buffers of the base, its fill and antenna cells and the clock gate clones
+are removed, and the Rev B flow builds them again in the lower outline with the base's own
+stages. The chains are checked against the base instead of being stitched again.
+
+The sign-off configuration of Rev B includes the same limits as the base. It names the base's
+final netlist as the frozen start, keeps the logic, and proves the Rev B netlist equivalent to
+the base's synthesized netlist. The Rev B pin check compares the signal pins and the outline with
+the base's. The Rev B trial passed the frozen and equivalence checks at global route (run record
+Rev B flow on a stand-in base).
 
 Clocking and power
 ==================
@@ -1168,31 +1272,77 @@ Clocking and power
 Clock tree
 ----------
 
-The gclk tree is built from the pin at the middle of the south edge. A trunk runs to the core
-centre, and a balanced tree fans out from there to four quadrants. The longest route, to a
-north corner bank, runs H / 2 up to the centre, W / 2 across and H / 2 up again, H + W / 2 in
-all for a core of W x H, and 0.96 H + W / 2 in Rev B. The requirement is an insertion delay of
-at most 3.0 ns at the slow corner, SRAM clock pins included, and a skew within 0.6 ns.
+The gclk tree starts at the pin in the middle of the south edge. A trunk runs to the core centre,
+splits into a west and an east half and ends in one tap for each quadrant, placed at the centre
+of the quadrant's registers. The longest route, to a north corner bank, runs H / 2 up to the
+centre, W / 2 across and H / 2 up again, H + W / 2 in all for a core of W x H. This is 3.1 mm in
+the base and 3.0 mm in Rev B. The requirement is an insertion delay of at most 3.0 ns at the
+slow corner, SRAM clock pins included, and a skew within 0.6 ns, in both outlines.
 
 With the platform's default clock-wire RC a route of 3.1 mm models at 3.06 ns, over the cap.
-With Metal4 and Metal5 RC it models at 2.25 ns, so the trunk is routed on Metal4 and Metal5
-under a double-width rule, which leaves 0.75 ns of margin at that length. The outline computed
-from the synthesized area sets the actual length, and the clock insertion script measures the
-routed tree. Gates are cloned at the leaves where needed, and leaves obey the kit's fanout limit
-of 8. SRAM clock pins may be clocked early, within the skew limit, where their read paths need
-it.
+With Metal4 and Metal5 RC it models at 2.25 ns, so every clock net above the leaves is routed on
+Metal4 and Metal5. The trunk buffers are sg13g2_buf_16, and the trunk nets take a rule of double
+width and double spacing. The parts of the tree are given in the following table.
 
-fclk drives only the fabric domain, a few hundred flops next to the ahb_* pins, and gets a
-small local tree from its south pin.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
 
-The clocks, periods and uncertainties are given in the Erodium-BIN Interface, section 2.
+   * - Part
+     - Construction
+   * - Trunk
+     - Buffers at the pin, at the core centre, one for each half midway between its two taps,
+       and the four quadrant taps
+   * - Clock gates
+     - A gate whose registers lie in several quadrants is cloned once for each quadrant, next to
+       its registers. The gates of a quadrant hang below gate feeds of eight gates at most on the
+       centre net, one level above the taps, because a gate adds about a buffer delay of its own
+   * - Leaves
+     - Built by the tree builder below each tap and each gated net, in clusters of eight sinks
+       within 60 um, which keeps every net within the kit's fanout limit of 8. A register more
+       than 80 um from its driver gets a local buffer, so that long wires drive only buffers
+   * - SRAM clocks
+     - Each SRAM clock pin has a buffer of its own beside the pin. SRAMs on the free gclk hang
+       on SRAM feeds below the half buffer above their nearest tap, one feed for each group of
+       SRAMs within 300 um, eight feeds in all. An SRAM behind a clock gate hangs below the first
+       buffer of the nearest clone of its gate
+   * - Branches
+     - Every gclk net that drives only buffers and clock gates takes a rule of double spacing on
+       Metal2 to Metal5 (448 nets in the latest tree). The leaf nets keep minimum spacing and are
+       80 um long at most
+   * - Balance
+     - Each branch is measured at the slow corner, and an early one gets a chain of sg13g2_buf_1
+       delay cells in front of its clock input, first at the taps and gated roots, then at the
+       leaf buffers, last at the SRAM buffers. The chains are corrected once more on a global
+       route, in two passes
+
+The SRAM feeds and the branch spacing come from the routed layouts. One feed for each half drove
+4.0 mm of wire to seven SRAMs, and its far banks were clocked 0.42 ns later on the routed layout
+than at global route. The branch nets in the north band, routed at minimum spacing through the
+channels between the SRAM rows, extracted at about 0.2 fF/um against 0.12 fF/um in the south,
+while global routing estimates both alike. This moved the north registers 0.1 to 0.2 ns later
+and the south ones 0.1 ns earlier than the tree was balanced for (run record gclk skew on the
+routed layout).
+
+The clock nets and clock buffers are held during the post-route repair, so that it neither
+buffers, resizes nor reroutes them. Registers and clock gates keep their size through dont_use of
+their cell families, because hold repair refuses a dont_touch load.
+
+fclk drives only the fabric domain, 287 flops next to the ahb_* pins. Its tree starts from one
+sg13g2_buf_8 at its south pin, and the tree builder adds the leaves.
+
+The clocks, periods and uncertainties are given in the Erodium-BIN Interface, section 2. The
+measured insertion delay and skew are given in section 13.5.
 
 SRAM read paths
 ---------------
 
-Read data from every SRAM goes straight into a register next to the macro pins. The time left
-for wire and setup after the slow-corner clock-to-output, with the setup uncertainty of 0.26 ns
-and a 5% derate on the macro, is given in the following table.
+Every SRAM data output drives only an sg13g2_buf_4 placed at its pin, in the first cell row past
+the halo, and the buffer drives the register and any other load. A data output that drove a load
+230 to 262 um away had exceeded the 64 fF limit of the pin on the routed layout, and an SRAM
+output cannot be resized (run record SRAM pin buffers at placement). The time left for the
+buffer, the wire and setup after the slow-corner clock-to-output, with the setup uncertainty of
+0.26 ns and a 5% derate on the macro, is given in the following table.
 
 ================  ====================  =================  ================================
 Macro             Clock to DOUT (ns)    Derated (ns)       Left of 8.695 ns (ns)
@@ -1204,23 +1354,89 @@ Macro             Clock to DOUT (ns)    Derated (ns)       Left of 8.695 ns (ns)
 ================  ====================  =================  ================================
 
 OCV on the unshared clock branches takes a further 0.15 ns or so, which leaves about 1.5 ns at
-the 512-word macros and 3 ns at the stacks. These figures rest on the SRAM Liberty models and
-are estimates until the placed timing report.
+the 512-word macros and 3 ns at the stacks. An SRAM whose read paths have less than 1.5 ns of
+slack before the tree is therefore clocked 0.20 ns before the mean of the registers, and every
+other SRAM at that mean. The SRAM views carry no clock-tree latency of their own, so the tree
+balances the arrivals at the SRAM clock pins themselves.
 
 SRAM input hold
 ---------------
 
 The data input hold of the SRAMs is about 1.05 ns, against about 0.39 ns clock-to-output of a
-flop, so every timed SRAM input needs delay cells. There are about 900 such inputs (8 x 76 on
-the edge banks, 2 x 73 on the stacks, 2 x 54 on the tile tables and 28 on the link table, 890 in
-all), and the area plan counts them in the landed utilization.
+flop, so every timed SRAM input needs delay cells. An SRAM clocked early widens this window by
+its offset. There are about 900 such inputs (8 x 76 on the edge banks, 2 x 73 on the stacks,
+2 x 54 on the tile tables and 28 on the link table, 890 in all), and the area plan counts their
+delay cells in the landed utilization.
+
+Every SRAM input net has one sg13g2_buf_2 for each SRAM that it feeds, placed at the pin row and
+driving only that SRAM's pins. Other loads of the net, scan inputs among them, stay on the
+original driver. The short net from the buffer to the pins is held, so that the hold delay cells
+go in front of the buffer and the pin sees the slew of the buffer. An address select had driven
+bank address pins from up to 78 um away beyond their 0.595 ns slew limit. Clock pins and pins
+tied to a constant get no buffer.
 
 Power grid
 ----------
 
 The grid has Metal1 rails along the cell rows, Metal5 straps and TopMetal1 straps, and the
 block's supply pins are on TopMetal1. TopMetal2 is left to the top level. The Metal5 straps
-cross the Metal4 supply pins of every SRAM. Static IR drop is held within 3% on each supply net.
+cross the Metal4 supply pins of every SRAM. The TopMetal1 straps keep their x positions in Rev B
+and end at the lower north edge. Static IR drop is held within 3% on each supply net, with the
+block fed from the TopMetal2 straps assumed in the Erodium-BIN Integration, section 2.2.
+
+Layout figures
+--------------
+
+The figures of the latest layouts are given in the following table, each with the run that made
+it. They will be replaced by those of the final sign-off run of each outline. The Rev B figures
+come from the trial outline of 440 rows, and its tree was built before the SRAM feed groups and
+the branch spacing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Figure
+     - Base
+     - Rev B, trial
+     - Run
+   * - Utilization at placement, after the tree, at global route
+     - 51.4%, 52.8%, 53.1%
+     - 53.5%, 55.0%, 55.1%
+     - Rev B flow on a stand-in base (base: route stage run again)
+   * - Lane channel density at placement, after the tree
+     - 48.4%, 51.5%
+     - 49.9%, 53.1%
+     - Rev B flow on a stand-in base
+   * - gclk insertion min / mean / max at slow, SRAM pins included (ns)
+     - 1.706 / 1.947 / 2.209
+     - 2.051 / 2.384 / 2.711
+     - Base: gclk skew on the routed layout, detailed route before the post-route repair, flow
+       extraction. Rev B: trial at global route, placement parasitics
+   * - gclk skew at slow, SRAM pins included (ns)
+     - 0.502
+     - 0.660 (fails)
+     - As above
+   * - gclk skew at slow, sign-off extraction (ns)
+     - 0.719, tree before the SRAM feed groups
+     -
+     - Route stage again with the stronger repair buffers
+   * - Hold buffers
+     - 1,439
+     - 1,411
+     - gclk skew on the routed layout, Rev B flow on a stand-in base
+   * - SRAM pin buffers, outputs and inputs
+     - 712 and 875
+     - not built
+     - SRAM pin buffers at placement
+   * - Static IR drop, worst net (VSS)
+     - 0.24% (2.9 mV) at 46.5 mW
+     - not run
+     - First clean sign-off run
+   * - Feed points, VDD and VSS together
+     - 658
+     - 586
+     - First clean sign-off run, Rev B flow on a stand-in base
 
 Verification models
 ===================
