@@ -1123,8 +1123,8 @@ script takes the area of the synthesized cells with scan flops (C) and of the ma
 the core 1.6 times as wide as it is high, rounded to whole sites of 0.48 um and rows of 3.78 um.
 The core margin of 10 um is rounded the same way, to 10.08 um (21 sites) at the sides and
 11.34 um (3 rows) at the top and bottom. The origin is the south-west corner of the die. The
-base width follows the synthesized area, so it moves by a few sites with each synthesis (first
-clean build 2,768.64 um, route stage run again 2,769.12 um).
+base width follows the synthesized area, so it moves by a few sites with each synthesis
+(2,768.64 um at commit 9998272, 2,769.12 um in the first clean build).
 
 Rev B is built with the final core size of the base, so that its width and south edge equal the
 base's exactly. The rasterizer takes 4% of the height along the north edge. The Rev B core
@@ -1133,7 +1133,8 @@ is given. For the base core of 458 rows this is 0.96 x 458 = 439.68, so 439 rows
 19 rows (71.82 um) are removed, 4.15% of the core height and 4.09% of the die height. Rounding to
 the nearest row would keep 440 rows and remove only 3.93%.
 
-The outlines are given in the following table for the base core of the route stage run again.
+The outlines are given in the following table for the base core of the first clean build, which
+the route stage run again kept.
 
 =========  ===================  ===================  ================  ===================
 Outline    Die (um)             Core (um)            Core origin (um)  Rows x sites
@@ -1219,8 +1220,8 @@ between the outlines. The channel is 161.32 um in Rev B (165.10 um in the trial 
 the halo stays at 14.32 um.
 
 Row N1 holds 3 x 784.48 = 2,353.4 um of macros, and the rest of the core width is left in four
-equal gaps of 103.9 um, the same in both outlines. The 78 rd_* pins lie over the two inner gaps. Row N3 holds
-2 x 784.48 + 236.8 = 1,805.8 um.
+equal gaps of 103.9 um, the same in both outlines. The 78 rd_* pins lie over the two inner gaps.
+Row N3 holds 2 x 784.48 + 236.8 = 1,805.8 um.
 
 Channels
 --------
