@@ -26,7 +26,7 @@ The main properties of the block are given in the following table.
    * - Module
      - erodium_bin, NUM_LANES = 1
    * - Revisions
-     - Base, and Rev B with the same netlist in an outline 4% lower
+     - Base, and Rev B with the same netlist in an outline at least 4% lower
    * - Kit and supply
      - IHP SG13G2, VDD 1.20 V nominal (corners 1.08 V slow, 1.32 V fast)
    * - Clocks
@@ -43,11 +43,17 @@ Outline
 
 The origin is the south-west corner of the die in both revisions. The core margin of 10 um is
 rounded to whole sites (21 x 0.48 um) and whole rows (3 x 3.78 um). Rev B keeps the base's
-width and its south edge and removes 4% of the core height along the north edge, rounded to
-whole rows (458 x 0.96 = 439.7, so 440 rows of 3.78 um). Rev B must be built with the base's
-final core size, so that its width equals the base's exactly. Rev B has been taken through
-floorplan and global placement only, so its figures are those of a floorplan. The outlines are
-given in the following table, read by flow/pin_table.tcl from the databases named in section 1.2.
+width and its south edge and removes at least 4% of the core height along the north edge. Its
+height is rounded down to whole rows, so 0.96 x 458 = 439.68 gives 439 rows of 3.78 um, a core
+of 2769.12 x 1659.42 um and a die of 2789.28 x 1682.10 um (Erodium-BIN Specification, section
+12.2). Rev B must be built with the base's final core size, so that its width equals the base's
+exactly.
+
+The outlines are given in the following table, read by flow/pin_table.tcl from the databases
+named in section 1.2. Rev B has been taken through global route in a trial only, and its row
+comes from the trial floorplan, which was rounded to the nearest row (440 rows) and is one row
+higher than the Rev B outline. Every Rev B figure of this document comes from that floorplan and
+will be replaced.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +86,8 @@ bit order along its edge, from bit 0 at the lowest position. The read port lies 
 inner gaps of the north bank row, so rd_data is split between them.
 
 In Rev B the west, south and east pins keep their layer and position. The north pins keep their
-layer, order and x position and move down with the north edge, to y = 1685.88 um.
+layer, order and x position and move down with the north edge, to y = 1682.10 um (1685.88 um in
+the trial floorplan).
 
 The pin map of both revisions is given in the following table. It was written by
 flow/pin_table.tcl from two databases: for the base, the final database of the route stage run
@@ -501,8 +508,11 @@ fclk   fast     all        287    0.314         0.320      0.326         0.012
 =====  =======  =========  =====  ============  =========  ============  =========
 
 The specification limits the gclk tree at the slow corner to 3.0 ns of insertion and 0.6 ns of
-skew. The skew of 0.719 ns misses that limit and is on the project's pending list. The worst
-clock-pin slew at the typical corner is 0.060 ns on gclk and 0.037 ns on fclk.
+skew. The skew of 0.719 ns misses that limit. The tree has since been changed (Erodium-BIN
+Specification, section 13.1), and the changed tree read 0.502 ns at the slow corner on its
+detailed route before the post-route repair, with the flow's extraction (run record gclk skew on
+the routed layout). The worst clock-pin slew at the typical corner is 0.060 ns on gclk and
+0.037 ns on fclk.
 
 Port budgets
 ============
@@ -745,54 +755,127 @@ REN of the two-port SRAM's write port                          0
 Views
 =====
 
-The hand-off views are written by ``make views`` for the base and by
-``make views REVISION=revb`` for Rev B, from the final databases of the revision. The LEF and
-Liberty views are committed under views/ with their generator named, and the rest are written to
-the build folder. The views of one revision are given in the following table.
+Targets
+-------
+
+The hand-off views of a revision are written from its final database and its sign-off run by
+the make targets in the following table. Each target takes REVISION=base, the default, or
+REVISION=revb.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 22 18
+   :widths: 30 70
 
-   * - View
+   * - Target
+     - Work
+   * - ``make views``
+     - Writes every view to build/views/<REVISION>/ and then runs the view check
+   * - ``make views-check``
+     - Reads the views back against the final database and the sign-off run, and fails unless
+       its last line is VIEWS PASS
+   * - ``make views-check-faults``
+     - Runs the view check on damaged copies of the views, each of which it must fail
+   * - ``make views-install``
+     - Runs ``make views`` and copies the LEF and the three Liberty files to views/<REVISION>/
+
+The base takes the flow's work folder (build/flow) and the output folder of ``make signoff``
+(build/signoff/erodium_bin). Rev B takes build/flow_revb and build/signoff/erodium_bin_revb.
+Either can be given on the command line as VIEWS_WORK and VIEWS_SIGNOFF. The LEF and Liberty
+files are committed under views/<REVISION>/ after a clean build and its sign-off run, and the
+other views stay in the build folder.
+
+Files
+-----
+
+The files that ``make views`` writes to build/views/<REVISION>/ are given in the following
+table. The logs of each step go to its logs folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - File
      - Contents
-     - Location
-     - Target
-   * - GDS
+     - Source
+   * - erodium_bin.gds
      - Final layout with the SRAM layouts merged
-     - Build folder
-     - ``make views``
-   * - LEF abstract
-     - Outline, pins and supply pins, obstructions on Metal1 to Metal5 and TopMetal1,
-       TopMetal2 free
-     - views/, committed
-     - ``make views``
-   * - Liberty
-     - Timing model at slow, typical and fast
-     - views/, committed
-     - ``make views``
-   * - Netlist
-     - Final Verilog netlist
-     - Build folder
-     - ``make views``
-   * - SPEF
-     - Parasitics at slow, typical and fast
-     - Build folder
-     - ``make views``
-   * - SDC
-     - Constraints of the func and shift modes
-     - Build folder
-     - ``make views``
-   * - Clock table
-     - Insertion delay and skew of gclk and fclk per corner and mode, SRAM pins included
-     - Build folder
-     - ``make views``
+     - Copy of the flow's 6_final.gds
+   * - erodium_bin.lef
+     - Abstract with the die size, signal and supply pins, and obstructions over the whole
+       outline on Metal1 to Metal5 and TopMetal1. TopMetal2 is free
+     - Written from 6_final.odb by flow/views.tcl
+   * - erodium_bin.v
+     - Final netlist without fill cells. Antenna diodes stay, because the SPEF names their pins
+     - Written from 6_final.odb by flow/views.tcl
+   * - erodium_bin_slow.lib, erodium_bin_typ.lib, erodium_bin_fast.lib
+     - Timing model of the func mode at one corner each, with the supply pins as pg_pin groups
+     - Written by flow/timing_model.tcl (section 7.3)
+   * - erodium_bin_slow.spef, erodium_bin_typ.spef, erodium_bin_fast.spef
+     - Parasitics of sign-off's extraction, with via resistance and the capacitance scaled by
+       1.12 at slow and 0.88 at fast
+     - Copies of the sign-off run's parasitics
+   * - erodium_bin_func.sdc, erodium_bin_shift.sdc
+     - Constraints of the func and shift modes (section 7.4)
+     - Copies of the block's constraint files
+   * - erodium_bin_clocks.csv
+     - Insertion delay (minimum, mean, maximum) and skew of gclk and fclk in both modes at the
+       three corners, over all sinks, the registers and the SRAM clock pins
+     - flow/clock_report.tcl on the view SPEFs, tabled by flow/clock_table.py
 
-Each Liberty view is written in a session with its own corner only, from an SDC without
-set_driving_cell. With several corners loaded every view would take the slow clock-to-output, so
-the fast view would hide hold misses at the top level. A driving cell in the SDC would be counted
-into every arc, and the top level adds its own drivers instead. The SDCs source the sign-off tool's
-sdc.tcl for their port budgets, so they can be read only where that file is installed.
+The LEF names its generator in its first line and each Liberty file in its comment attribute.
+The clock table is written even when the clock report fails its own limits, which the sign-off
+target of the clock report judges. Only a missing row fails here.
+
+The view check fails on any of the following:
+
+* A view is missing or empty, or an SDC view differs from its constraint file.
+* The sign-off run's report does not list the checksum of this final database, so that its
+  parasitics could belong to another layout, or a SPEF is of another design.
+* The clock table lacks a row for a clock, mode or corner.
+* The LEF differs from the layout in size, pins, pin shapes or directions, its obstructions are
+  not exactly Metal1 to Metal5 and TopMetal1, or it has a TopMetal2 shape.
+* The GDS has another top cell or extends beyond the LEF outline.
+* A Liberty file holds another cell than erodium_bin, lacks a pin for a netlist port, or has
+  other supply pins than the layout.
+* An arc of a Liberty model lies more than 2% (or 1 ps) from the same arc timed on the netlist
+  with its SPEF. The arcs compared at each corner are setup and hold of seg_valid on gclk and
+  of ahb_hwrite on fclk, and clock-to-output of rd_data_valid on gclk and of ahb_hrdata[0] on
+  fclk.
+
+Timing models
+-------------
+
+Each Liberty file is written in an OpenROAD session of its own, with the libraries of its corner
+only. With several corners loaded, the model would take the worst arrival of each path over all
+of them, so the fast view would carry the slow clock-to-output and hide hold misses at the top
+level. The session reads the final database, the corner's SPEF and the func constraints. The
+shift mode has no model.
+
+The constraints are read with set_driving_cell and set_load ignored. The model would otherwise
+count the port's driving cell and the output's external load into its arcs, the driver of the
+clock ports included, and the top level adds its own drivers and loads again.
+
+The clocks are propagated when the model is written, so its arcs carry the block's clock tree
+delay from the clock pin to each register and SRAM. The top level must time the model with
+propagated clocks, because with an ideal clock the model's tree delay drops out of every check.
+
+Constraints
+-----------
+
+The SDC views are the block's own constraint files. They set the port drivers and loads of
+section 4.2, source the SDC helper of the sign-off command (/opt/signoff/sdc.tcl) and set every
+port budget through its at_mean_arrival procedure. On a database with a clock tree this gives the
+clock together with a reference pin, the register clock pin nearest the mean arrival of section
+4.3 at every corner, so that the budgets count from that arrival. Before the tree it gives the
+clock alone.
+
+A top-level team that reads these files needs the helper at that path. Otherwise it must
+replace each at_mean_arrival call by the clock alone and move the budgets by the mean arrival of
+the final run at the corner being timed (section 4.3). This lengthens every input delay and
+shortens every output delay by that mean.
+
+Layout figures
+--------------
 
 Every figure of this document that depends on the layout (outline, pins, clock table, reference
 arrival, IR drop, chain lengths) comes from the run that the project README names in its status
