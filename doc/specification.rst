@@ -1305,12 +1305,11 @@ width and double spacing. The parts of the tree are given in the following table
    * - SRAM clocks
      - Each SRAM clock pin has a buffer of its own beside the pin. SRAMs on the free gclk hang
        on SRAM feeds below the half buffer above their nearest tap, one feed for each group of
-       SRAMs within 300 um, eight feeds in all. An SRAM behind a clock gate hangs below the first
+       eight SRAMs at most within 300 um. An SRAM behind a clock gate hangs below the first
        buffer of the nearest clone of its gate
    * - Branches
      - Every gclk net that drives only buffers and clock gates takes a rule of double spacing on
-       Metal2 to Metal5 (448 nets in the latest tree). The leaf nets keep minimum spacing and are
-       80 um long at most
+       Metal2 to Metal5. The leaf nets keep minimum spacing and are 80 um long at most
    * - Balance
      - Each branch is measured at the slow corner, and an early one gets a chain of sg13g2_buf_1
        delay cells in front of its clock input, first at the taps and gated roots, then at the
@@ -1422,6 +1421,10 @@ the branch spacing.
      - 0.719, tree before the SRAM feed groups
      -
      - Route stage again with the stronger repair buffers
+   * - SRAM feeds, gclk branch nets with double spacing
+     - 8, 448
+     - 2, none
+     - gclk skew on the routed layout, Rev B flow on a stand-in base
    * - Hold buffers
      - 1,439
      - 1,411
