@@ -1316,8 +1316,8 @@ width and double spacing. The parts of the tree are given in the following table
        leaf buffers, last at the SRAM buffers. The chains are corrected once more on a global
        route, in two passes
 
-The SRAM feeds and the branch spacing come from the routed layouts. One feed for each half drove
-4.0 mm of wire to seven SRAMs, and its far banks were clocked 0.42 ns later on the routed layout
+The SRAM feed groups and the branch spacing were added after the routed layouts showed two
+shifts. One feed for each half had driven 4.0 mm of wire to seven SRAMs, and its far banks were clocked 0.42 ns later on the routed layout
 than at global route. The branch nets in the north band, routed at minimum spacing through the
 channels between the SRAM rows, extracted at about 0.2 fF/um against 0.12 fF/um in the south,
 while global routing estimates both alike. This moved the north registers 0.1 to 0.2 ns later
