@@ -421,8 +421,31 @@ proc clock_steps {delay unit chain} {
   return [expr {$delay > 0 ? max(1, $count) : -min($count, $chain)}]
 }
 
+# FastRoute can stop with GRT-0183 (heap underflow in 3D maze routing) on a
+# clock net with a non-default rule, after congestion has made it drop the
+# rule of other nets. The route is then repeated with the trunk rule taken
+# off, and if it stops again, with the branch rule taken off as well.
+proc clock_global_route {} {
+  set block [ord::get_db_block]
+  foreach rule_name {"" clock_trunk clock_branch} {
+    if {$rule_name ne ""} {
+      set rule [$block findNonDefaultRule $rule_name]
+      set count 0
+      foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne $rule} continue
+        $net setNonDefaultRule NULL
+        incr count
+      }
+      utl::warn FLW 929 "GRT-0183 in the clock route: rule $rule_name taken off $count nets, route repeated"
+    }
+    if {![catch {global_route -allow_congestion -congestion_iterations 10} message]} return
+    if {![string match *GRT-0183* $message]} { error $message }
+  }
+  utl::error FLW 930 "global route stops with GRT-0183 with no clock rule left"
+}
+
 for {set pass 1} {$pass <= 2} {incr pass} {
-  global_route -allow_congestion -congestion_iterations 10
+  clock_global_route
   set measured_roots [clock_measure $roots]
   if {$pass == 1} {
     set target 0.0
