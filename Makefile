@@ -10,6 +10,7 @@ export TMPDIR := /tmp
 
 include flow/flow.mk
 include flow/signoff.mk
+include flow/revb.mk
 
 .PHONY: help model cases cases-check unit bench function mutants xcheck scan-sim early ci test
 

@@ -1,0 +1,59 @@
+# ============================================================================
+# revb_chains.tcl : base scan chains kept in place of stitching
+# ============================================================================
+
+# Rev B keeps the base's chain order, so nothing is stitched after global
+# placement. The chains are traced from scan_in through buffers and must hold
+# the same flops in the same order as the base (scan_chains.txt of the start).
+proc revb_chain_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "SCD"} {
+      lappend found $inst
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      lappend found {*}[revb_chain_loads [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+
+set block [ord::get_db_block]
+
+set planned {}
+set chain_file [open $::env(REVB_CHAINS)]
+while {[gets $chain_file line] >= 0} {
+  lassign $line chain flop
+  dict lappend planned $chain $flop
+}
+close $chain_file
+if {[dict size $planned] != 8} {
+  utl::error FLW 961 "[dict size $planned] chains in $::env(REVB_CHAINS), planned 8"
+}
+
+set enable_nets {}
+dict for {chain flops} $planned {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set traced {}
+  while {1} {
+    set next [revb_chain_loads $net]
+    if {[llength $next] != 1} break
+    set flop [lindex $next 0]
+    if {[llength $traced] > [llength $flops]} break
+    lappend traced [$flop getName]
+    lappend enable_nets [[[$flop findITerm SCE] getNet] getName]
+    set net [[$flop findITerm Q] getNet]
+    if {$net eq "NULL"} break
+  }
+  if {$traced ne $flops} {
+    set index 0
+    while {[lindex $traced $index] eq [lindex $flops $index]} { incr index }
+    utl::error FLW 962 "scan chain $chain differs from the base at flop $index: [lindex $traced $index], planned [lindex $flops $index]"
+  }
+  utl::info FLW 963 "scan chain $chain: [llength $traced] flops as in the base"
+}
+if {[llength [lsort -unique $enable_nets]] != 1} {
+  utl::error FLW 964 "scan enables on [llength [lsort -unique $enable_nets]] nets"
+}
