@@ -1,0 +1,46 @@
+# ============================================================================
+# revb_bad_pins.tcl : Rev B layout with one pin fault for the pin check
+# ============================================================================
+
+read_db $::env(PINS_ODB)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc pin_box {bterm} {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  return [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc move_pin {bterm layer x0 y0 x1 y1} {
+  foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus PLACED
+}
+
+switch -- $::env(PIN_FAULT) {
+  north_order {
+    # The two westmost read port pins trade places.
+    set north {}
+    foreach bterm [$block getBTerms] {
+      if {[string match rd_* [$bterm getName]]} { lappend north [list [lindex [pin_box $bterm] 1] $bterm] }
+    }
+    lassign [lsort -integer -index 0 $north] first second
+    set first_box  [pin_box [lindex $first 1]]
+    set second_box [pin_box [lindex $second 1]]
+    move_pin [lindex $first 1] {*}$second_box
+    move_pin [lindex $second 1] {*}$first_box
+    puts "swapped [[lindex $first 1] getName] and [[lindex $second 1] getName]"
+  }
+  west_moved {
+    # One segment pin moves 2.1 um north, half its pitch.
+    set bterm [$block findBTerm {seg_data[0]}]
+    lassign [pin_box $bterm] layer x0 y0 x1 y1
+    set step [expr {round(2.1 * $dbu)}]
+    move_pin $bterm $layer $x0 [expr {$y0 + $step}] $x1 [expr {$y1 + $step}]
+    puts "moved [$bterm getName] by 2.1 um"
+  }
+  default { error "unknown PIN_FAULT $::env(PIN_FAULT)" }
+}
+
+write_db $::env(PIN_FAULT_ODB)
