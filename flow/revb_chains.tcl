@@ -4,7 +4,8 @@
 
 # Rev B keeps the base's chain order, so nothing is stitched after global
 # placement. The chains are traced from scan_in through buffers and must hold
-# the same flops in the same order as the base (scan_chains.txt of the start).
+# the same flops in the same order as the base (scan_chains.txt of the start,
+# names without escapes).
 proc revb_chain_loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -25,7 +26,7 @@ set block [ord::get_db_block]
 set planned {}
 set chain_file [open $::env(REVB_CHAINS)]
 while {[gets $chain_file line] >= 0} {
-  lassign $line chain flop
+  regexp {^([0-9]+) (.*)$} $line -> chain flop
   dict lappend planned $chain $flop
 }
 close $chain_file
@@ -42,7 +43,7 @@ dict for {chain flops} $planned {
     if {[llength $next] != 1} break
     set flop [lindex $next 0]
     if {[llength $traced] > [llength $flops]} break
-    lappend traced [$flop getName]
+    lappend traced [string map {\\ {}} [$flop getName]]
     lappend enable_nets [[[$flop findITerm SCE] getNet] getName]
     set net [[$flop findITerm Q] getNet]
     if {$net eq "NULL"} break

@@ -182,9 +182,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
 if {[count_masters {^sg13g2_sdf}] != $base_flops} { utl::error FLW 949 "scan flops lost" }
 if {[count_masters {^sg13g2_tie}] != $base_ties} { utl::error FLW 950 "tie cells lost" }
 
+# Names are written without escapes, as in Verilog. Read back from the netlist,
+# u_a/b\[1\] becomes u_a\/b\[1\] in the database.
 set chain_file [open $start_dir/scan_chains.txt w]
 for {set chain 0} {$chain < 8} {incr chain} {
-  foreach flop [lindex $chains $chain] { puts $chain_file "$chain $flop" }
+  foreach flop [lindex $chains $chain] { puts $chain_file "$chain [string map {\\ {}} $flop]" }
 }
 close $chain_file
 

@@ -23,9 +23,12 @@ gds   = "build/flow_revb/results/ihp-sg13g2/erodium_bin/base/6_final.gds"
 # ----------------------------------------------------------------------------
 # Start
 # ----------------------------------------------------------------------------
+# The start is the base's final netlist: read back from Verilog, a name such
+# as u_a/b keeps its slash as part of the name, so the databases' names differ
+# where the netlists' do not. Pins are compared by flow/check_pins_revb.tcl.
 [frozen]
-start  = "$base/6_final.odb"
-keep   = ["logic", "pin_order"]
+start  = "$base/6_final.v"
+keep   = ["logic"]
 reason = "Rev B fits the base's netlist to a 4% lower outline, so only buffering and sizing change"
 
 # ----------------------------------------------------------------------------
