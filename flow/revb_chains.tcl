@@ -21,6 +21,21 @@ proc revb_chain_loads {net} {
   return $found
 }
 
+# The port behind a net, through buffers, which timing-driven placement puts
+# on the scan enable.
+proc revb_source_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 set block [ord::get_db_block]
 
 set planned {}
@@ -55,6 +70,9 @@ dict for {chain flops} $planned {
   }
   utl::info FLW 963 "scan chain $chain: [llength $traced] flops as in the base"
 }
-if {[llength [lsort -unique $enable_nets]] != 1} {
-  utl::error FLW 964 "scan enables on [llength [lsort -unique $enable_nets]] nets"
+foreach name [lsort -unique $enable_nets] {
+  set source [revb_source_port [$block findNet $name]]
+  if {$source ne "scan_en"} {
+    utl::error FLW 964 "scan enable net $name comes from [expr {$source eq "" ? "no port" : $source}], not scan_en"
+  }
 }
