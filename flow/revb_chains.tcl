@@ -21,19 +21,28 @@ proc revb_chain_loads {net} {
   return $found
 }
 
-# The port behind a net, through buffers, which timing-driven placement puts
-# on the scan enable.
+# The port behind a net, through the buffers and inverter pairs that
+# timing-driven placement puts on the scan enable, or the first other driver.
 proc revb_source_port {net} {
+  set inversions 0
   for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    foreach bterm [$net getBTerms] {
+      return [expr {$inversions % 2 ? "inverted [$bterm getName]" : [$bterm getName]}]
+    }
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} { return "" }
+    if {$driver eq ""} { return "no driver" }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_inv} $master]} {
+      incr inversions
+    } elseif {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+      return "[$driver getName] ($master)"
+    }
     set net [[$driver findITerm A] getNet]
   }
-  return ""
+  return "more than 64 levels"
 }
 
 set block [ord::get_db_block]
@@ -73,6 +82,6 @@ dict for {chain flops} $planned {
 foreach name [lsort -unique $enable_nets] {
   set source [revb_source_port [$block findNet $name]]
   if {$source ne "scan_en"} {
-    utl::error FLW 964 "scan enable net $name comes from [expr {$source eq "" ? "no port" : $source}], not scan_en"
+    utl::error FLW 964 "scan enable net $name comes from $source, not scan_en"
   }
 }
