@@ -25,7 +25,10 @@ proc revb_chain_loads {net} {
 # timing-driven placement puts on the scan enable, or the first other driver.
 proc revb_source_port {net} {
   set inversions 0
-  for {set depth 0} {$depth < 64} {incr depth} {
+  set seen {}
+  while {1} {
+    if {[dict exists $seen [$net getName]]} { return "a loop at [$net getName]" }
+    dict set seen [$net getName] 1
     foreach bterm [$net getBTerms] {
       return [expr {$inversions % 2 ? "inverted [$bterm getName]" : [$bterm getName]}]
     }
@@ -42,7 +45,6 @@ proc revb_source_port {net} {
     }
     set net [[$driver findITerm A] getNet]
   }
-  return "more than 64 levels"
 }
 
 set block [ord::get_db_block]
