@@ -171,6 +171,22 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Nets named by the tree
+# ----------------------------------------------------------------------------
+# Removing a buffer keeps one of its nets, so gated roots and SRAM feeds keep
+# names such as clock_local_1_net. cts.tcl and post_cts.tcl create their
+# buffers' nets under the same names, and dbNet_create then returns NULL, so
+# such nets take a suffix here.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![regexp {^(clock_|clkbuf_|clknet_|clkload|gclk_|fclk_root)} $name]} continue
+  if {[llength [$net getBTerms]]} continue
+  $net rename ${name}_base
+  incr renamed
+}
+
+# ----------------------------------------------------------------------------
 # Checks and outputs
 # ----------------------------------------------------------------------------
 set chains [scan_chains]
@@ -196,5 +212,5 @@ close $size_file
 
 write_verilog $start_dir/erodium_bin.v
 
-utl::info FLW 951 [format "base %d cells: %d physical, %d dummy loads, %d gate clones, %d buffers removed, %d left; %d scan flops in 8 chains, %d tie cells" \
-  $base_insts $physical $dummies $clones [llength $buffers] [llength [$block getInsts]] $base_flops $base_ties]
+utl::info FLW 951 [format "base %d cells: %d physical, %d dummy loads, %d gate clones, %d buffers removed, %d left; %d scan flops in 8 chains, %d tie cells; %d tree nets renamed" \
+  $base_insts $physical $dummies $clones [llength $buffers] [llength [$block getInsts]] $base_flops $base_ties $renamed]
