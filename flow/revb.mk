@@ -66,6 +66,19 @@ revb-route: revb-cts
 revb-finish: revb-cts
 	$(REVB_MAKE) finish
 
+# Clock report on the global route, with placement parasitics as the script
+# takes them when no SPEF is given
+REVB_CLOCK_ODB ?= 5_1_grt.odb
+REVB_CLOCK_LOG  = $(REVB_LOGS)/clock_report_revb.log
+
+.PHONY: revb-clock
+
+revb-clock:
+	rm -f $(REVB_CLOCK_LOG)
+	$(REVB_ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/clock_report.tcl) \
+	  RUN_LOG_NAME_STEM=clock_report_revb CLOCK_REPORT_ODB=$(REVB_RESULTS)/$(REVB_CLOCK_ODB)
+	tail -n 1 $(REVB_CLOCK_LOG) | grep -qx 'CLOCK PASS'
+
 # ----------------------------------------------------------------------------
 # Pins against the base
 # ----------------------------------------------------------------------------
