@@ -39,6 +39,10 @@ REVB_MAKE = $(MAKE) --no-print-directory FLOW_WORK=$(REVB_WORK) NUM_CORES=4 \
 
 .PHONY: revb-synth revb-floorplan revb-place revb-cts revb-route revb-finish revb-pins
 
+# The chain hook stands in for scan_stitch.tcl, so a change removes the
+# placement as well.
+$(REVB_RESULTS)/place.scripts: $(FLOW_DIR)/revb_chains.tcl
+
 # ORFS's netlist entry writes no canonical RTLIL, so each later call would copy
 # the netlist and the SDC again and rebuild every stage. An empty RTLIL and
 # fresh dates on the copies, in the order of their rules, prevent that.

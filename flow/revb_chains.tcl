@@ -87,3 +87,39 @@ foreach name [lsort -unique $enable_nets] {
     utl::error FLW 964 "scan enable net $name comes from $source, not scan_en"
   }
 }
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+# The enables are connected from the start here, unlike in the base, so each
+# timing-driven round of global placement buffered scan_en again, leaving
+# chains of up to 94 buffers to a flop (4 to 11 in the base). The buffers
+# below the port buffer are removed, and repair_design builds the tree again
+# after placement as it does in the base.
+proc revb_tree_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
+    lappend found $inst {*}[revb_tree_buffers [[$inst findITerm X] getNet]]
+  }
+  return $found
+}
+
+set enable_root [[$block findBTerm scan_en] getNet]
+set port_buffers [revb_tree_buffers $enable_root]
+if {[llength [$enable_root getITerms]] == 1 && [llength $port_buffers]} {
+  set enable_root [[[lindex $port_buffers 0] findITerm X] getNet]
+}
+set tree_names [lmap inst [revb_tree_buffers $enable_root] { $inst getName }]
+if {[llength $tree_names]} {
+  set tree_cells {}
+  foreach cell [get_cells *] {
+    if {[[sta::sta_to_db_inst $cell] getName] in $tree_names} { lappend tree_cells $cell }
+  }
+  remove_buffers {*}$tree_cells
+}
+set left [llength [lmap name $tree_names { if {[$block findInst $name] eq "NULL"} continue; set name }]]
+if {$left} { utl::error FLW 966 "$left scan enable buffers kept by remove_buffers" }
+utl::info FLW 965 "[llength $tree_names] scan enable buffers removed below [$enable_root getName]"
