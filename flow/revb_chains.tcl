@@ -118,6 +118,10 @@ if {[llength $tree_names]} {
   foreach cell [get_cells *] {
     if {[[sta::sta_to_db_inst $cell] getName] in $tree_names} { lappend tree_cells $cell }
   }
+  # An empty list would strip every buffer of the design.
+  if {[llength $tree_cells] != [llength $tree_names]} {
+    utl::error FLW 967 "[llength $tree_cells] of [llength $tree_names] scan enable buffers found by the timer"
+  }
   remove_buffers {*}$tree_cells
 }
 set left [llength [lmap name $tree_names { if {[$block findInst $name] eq "NULL"} continue; set name }]]
