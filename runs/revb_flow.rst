@@ -4,8 +4,9 @@ Rev B flow on a stand-in base
 Rev B is the base netlist of erodium_bin fitted to an outline of the same width and a core
 4% lower, with only buffering and sizing changed. ``make revb-route`` (``flow/revb.mk``)
 built it from the latest routed base layout (``build/flow3``, not signed off), given as
-``REVB_BASE``, in the work folder ``build/flow_revb``. Floorplan, placement, clock tree
-and global route passed. Detailed routing was still running when this record was written.
+``REVB_BASE``, in the work folder ``build/flow_revb``. Floorplan, placement, global route
+and detailed routing passed, and the logic sign-off checks passed on the routed database.
+The clock report failed on skew at global route.
 
 1. Flow
 -------
@@ -189,6 +190,19 @@ and failed on skew. The base's global route gave, with the same script and paras
 The insertion cap of 3.0 ns holds, but the skew limit of 0.6 ns does not, so Rev B does not
 yet meet every target of the base at this stage. The cause was not investigated.
 
+Detailed routing with the post-route ECO of ``flow/route_eco.tcl`` took 55:45 on four
+threads and ended clean after two ECO rounds. Its figures are the flow's, read on
+extracted parasitics:
+
+.. code-block:: text
+
+   ECO round1  setup -0.411 ns, hold slow -0.100 ns, hold fast -0.070 ns, slew 14, capacitance 17
+   ECO round2  setup 0.093 ns, hold slow 0.121 ns, hold fast 0.058 ns, slew 4, capacitance 8
+   ECO after   setup 0.093 ns, hold slow 0.121 ns, hold fast 0.020 ns, slew 4, capacitance 7
+
+The routed database (``5_route.odb``) has 55.2% utilization by the same formula, against
+53.3% for the stand-in base, and the pin check passed on it as on the floorplan.
+
 5. Sign-off trial
 -----------------
 
@@ -197,26 +211,30 @@ in ``[files]``, the base's synthesized netlist as ``files.synth`` and its final 
 the ``[frozen]`` start with ``keep = ["logic"]``, and carries the base's modes, macros,
 crossings and structure entries. Its ``[power]`` feed points were written by ``make
 feed-points-revb`` on the Rev B floorplan (586 points, against 659 on the base outline).
-``signoff validate`` accepted it. ``signoff run -j 4 --only frozen,equiv -D stage=5_1_grt``
-(``build/signoff/revb_grt_trial``) passed:
+``signoff validate`` accepted it. ``signoff run -j 4 --only frozen,equiv`` passed on the
+global route (``-D stage=5_1_grt``, ``build/signoff/revb_grt_trial``) and on the routed
+database (``-D stage=5_route``, ``build/signoff/revb_route_trial``):
 
 .. code-block:: text
 
-   PASS  frozen       1 of 1 items passed, 25 s
-   PASS  equiv        6 of 6 items passed, 27 s
+   PASS  frozen       1 of 1 items passed, 32 s
+   PASS  equiv        6 of 6 items passed, 34 s
    SIGNOFF PARTIAL erodium_bin_revb (not signed off): 2 passed
 
-``frozen`` counted 17,439 cells added, 18,419 removed and 338 resized against the base's
-final netlist, and ``equiv`` proved 7,379 registers and 104 outputs against the base's
-synthesized netlist.
+On the routed database ``frozen`` counted 17,672 cells added, 18,419 removed and 351
+resized against the base's final netlist, and ``equiv`` proved 7,379 registers and 104
+outputs against the base's synthesized netlist.
 
 6. Not run
 ----------
 
 The run stopped before the end of the flow, and the following were not checked:
 
-- detailed routing, the post-route ECO and finishing, and so the final layout, its GDS and
-  a whole ``signoff run`` (``make signoff-revb``)
+- ``make signoff-revb`` as a whole, and so a whole ``signoff run`` (timing, DRC, LVS, power
+  and the rest) of the Rev B layout
+- the finishing stage ran from ORFS's own target, not from ``make revb-finish``, because the
+  last change to the chain hook (a guard that adds no step) came after placement and would
+  have rebuilt the layout
 - the clock report with extracted parasitics, and timing at any corner but the flow's
 - the scan flush (``make scan-sim``) on a Rev B database
 - the real base, which will come from a clean build; the stand-in base is not signed off
