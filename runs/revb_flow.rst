@@ -4,9 +4,10 @@ Rev B flow on a stand-in base
 Rev B is the base netlist of erodium_bin fitted to an outline of the same width and a core
 4% lower, with only buffering and sizing changed. ``make revb-route`` (``flow/revb.mk``)
 built it from the latest routed base layout (``build/flow3``, not signed off), given as
-``REVB_BASE``, in the work folder ``build/flow_revb``. Floorplan, placement, global route
-and detailed routing passed, and the logic sign-off checks passed on the routed database.
-The clock report failed on skew at global route.
+``REVB_BASE``, in the work folder ``build/flow_revb``. Floorplan, placement, global route,
+detailed routing and finishing passed, and sign-off's logic, layout and slack checks passed
+on the final database. The clock report failed on skew (0.66 ns, limit 0.6 ns), and sign-off
+failed on electrical (4 slew and 7 capacitance misses).
 
 1. Flow
 -------
@@ -225,16 +226,40 @@ On the routed database ``frozen`` counted 17,672 cells added, 18,419 removed and
 resized against the base's final netlist, and ``equiv`` proved 7,379 registers and 104
 outputs against the base's synthesized netlist.
 
+On the final database (``6_final.odb``, finished with ORFS's ``finish`` target), the pin
+check and ``check_floorplan.tcl`` passed (``utilization 55.2% (start 52.1%)``,
+``CHECK PASS``). ``signoff run -j 4`` with the checks below (``build/signoff/revb_final_trial``)
+ended as follows:
+
+.. code-block:: text
+
+   PASS  placement, frozen, equiv, antenna, parasitics, slack, corners, routing, clocks
+   FAIL  electrical   slew: 4 pins over at slow; worst u_edge_store/u_bank0/u_sram/A_ADDR[8]
+                      0.7223 ns (at most 0.5952); capacitance: 7 pins over at slow, worst
+                      u_append_even/edge_wr_data[47]$_DFF_P_/Q 314.1 fF (at most 300)
+   figures: setup_slack_ns=0.093308 hold_slack_ns=0.036472 die_area_um2=4.7024e+06
+
+The base's layout has 4 slew and 4 capacitance misses of the same kind on its pending list.
+``make signoff-revb-clock`` on that run's parasitics also failed on skew:
+
+.. code-block:: text
+
+   CLOCK gclk func  slow all       sinks  7106  min  1.846  mean  2.061  max  2.508  skew  0.662
+   CLOCK gclk func  slow registers sinks  7091  min  1.874  mean  2.061  max  2.508  skew  0.635
+   FAIL: func: gclk skew 0.662 ns at slow exceeds 0.600 ns
+
+The base's final layout read 0.719 ns with the same script, so Rev B is no worse than the
+base but does not meet the skew limit either.
+
 6. Not run
 ----------
 
 The run stopped before the end of the flow, and the following were not checked:
 
-- ``make signoff-revb`` as a whole, and so a whole ``signoff run`` (timing, DRC, LVS, power
-  and the rest) of the Rev B layout
+- ``make signoff-revb`` as a whole, and the sign-off checks not listed above (among them
+  DRC, LVS, power, drop, structure, crossings, sdc and gatesim)
 - the finishing stage ran from ORFS's own target, not from ``make revb-finish``, because the
   last change to the chain hook (a guard that adds no step) came after placement and would
   have rebuilt the layout
-- the clock report with extracted parasitics, and timing at any corner but the flow's
 - the scan flush (``make scan-sim``) on a Rev B database
 - the real base, which will come from a clean build; the stand-in base is not signed off
