@@ -65,9 +65,11 @@ set core_height [expr {$row_height * round($core_area / $core_width * $height_sc
 
 # Rev B starts from the signed-off netlist, whose tree and repair buffers would
 # widen the outline, so it passes the base core size (width height) instead.
+# Its height is rounded down to whole rows, so that the rasterizer gets at
+# least the 4% it was promised.
 if {[info exists ::env(BLOCK_CORE_SIZE)] && $::env(BLOCK_CORE_SIZE) ne ""} {
   lassign $::env(BLOCK_CORE_SIZE) core_width base_height
-  set core_height [expr {$row_height * round($base_height * $height_scale / $row_height)}]
+  set core_height [expr {$row_height * floor($base_height * $height_scale / $row_height)}]
 }
 
 set margin_x [expr {$site_width * round($::env(CORE_MARGIN) / $site_width)}]
