@@ -66,7 +66,10 @@ Three faults were found and mended on the way (commits 1405c35, b04c4da and e376
 2. Floorplan and placement
 --------------------------
 
-The floorplan kept the base width and took 440 rows instead of 458:
+The floorplan kept the base width and took 440 rows instead of 458. That removes 3.93% of
+the height, short of the 4% that Rev B gives up, because floorplan.tcl rounded to the nearest
+row. It now rounds Rev B's height down (439 rows, 4.15%), and the pin check holds it to that;
+the trial below predates the change:
 
 .. code-block:: text
 
