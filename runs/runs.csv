@@ -31,3 +31,7 @@ synth,,,,,,2295048,49729,2e59ae8,carry-save registers of affine_transform and li
 cts,0.028,0.000,0.049,,,,,4714aed,clock tree again on the second layout's placement; 8 SRAM feeds; 448 gclk branch nets with double spacing; 198 delay buffers; 1439 hold buffers
 grt,0.090,0.000,,0,,,,4714aed,global route of that tree; gclk insertion 2.213 ns and skew 0.429 ns at slow with SRAM pins (clock report on a global route in the session); CLOCK PASS
 route_dr,-1.115,,-0.130,0,0,,,4714aed,detailed route of that tree before the post-route repair (flow extraction); gclk insertion 2.209 ns and skew 0.502 ns at slow; post-route repair still running at the time of the record
+cts,,,,,,,,1c1b584,second clean make signoff; stopped in the tree stage with GRT-0183 on gclk_trunk_east_net; synthesis 49697 cells; core 2772.48 x 1731.24 um
+grt,0.190,0.000,,0,,,,7ef9198,trial A from that run's placement: clock route repeated without the trunk rule; gclk insertion 2.347 ns and skew 0.454 ns at slow (0.493 shift)
+grt,,,,0,,,,1c1b584,trial B from the same placement without the branch rule; gclk skew 0.747 ns at slow at global route; dropped
+route,0.369,0.000,0.056,0,,4798100,,7ef9198,trial A routed and signed off stage by stage; sign-off figures; slack met; 0 slew and 6 capacitance misses; IR drop 0.16% at 43.75 mW; gclk skew 0.655 ns; LVS pass

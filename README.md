@@ -5,97 +5,101 @@ It takes line, quadratic and cubic segments from the path decoder, applies the p
 flattens curves into short lines and appends each line to the lists of the 64 x 64 pixel tiles
 that it touches in a 1920 x 720 viewport. At the end of a frame every tile receives its backdrop,
 and the rasterizer reads the lists one tile at a time. The block is one flat level in IHP SG13G2,
-clocked at 115 MHz, with an AHB-Lite port on an asynchronous 80 MHz fabric clock.
+clocked at 115 MHz, with an AHB-Lite port on an asynchronous 80 MHz fabric clock. Two outlines
+ship: the base and Rev B, 4% lower along the north edge.
 
 <img src="runs/routed_base.png" width="450" alt="Routed base layout">
 
-The picture shows the final GDS of the base revision from the first clean `make signoff` run:
-the edge-store banks and the link table in the north band, the lane's two stack SRAMs west of
-the middle and the two tile-table banks south. The design is documented in
-doc/specification.rst, its ports and registers in doc/interface.rst and its review in
-doc/design_review.rst.
+The picture shows the final GDS of the base revision from the stage-split run of commit
+7ef9198 (runs/signoff_clean2.rst): the edge-store banks and the link table in the north band,
+the lane's two stack SRAMs west of the middle and the two tile-table banks south. The design is documented in doc/specification.rst, its ports and registers in
+doc/interface.rst, its review in doc/design_review.rst and the hand-off to the top level in
+doc/integration.rst.
 
 ## 1. Status
 
-The design is **not signed off**. The first clean `make signoff` run (commit 6804828, RTL of
-commit 1d89285) reached GDS and a full verdict in both modes, SIGNOFF FAIL, with 26 checks
-passed (runs/signoff_first.rst). The route stage was then run again with a stronger post-route
-repair (commit 5457435), which met setup and hold, with DRC and LVS passing on its GDS
-(runs/route_rerun.rst). The misses that stand
-are listed in signoff/pending. Figures below name the run that made them.
+The design is **not signed off**. No clean `make signoff` run has ended since the first one
+(commit 6804828, runs/signoff_first.rst). The second clean run (commit 1c1b584) stopped in the
+clock-tree stage with GRT-0183, a global-router fault on a clock net with a non-default rule
+(runs/signoff_clean2.rst). flow/post_cts.tcl now repeats that route without the rule (commit
+7ef9198). With that fix the same commit's placement was carried through the
+tree, routing, the post-route repair, finishing and sign-off stage by stage in a work folder of
+its own. There, setup and hold pass at every corner in both modes, and 25 of the 27 checks that
+ran pass. `electrical` fails on 6 capacitance misses, `ir` passed after the feed-point table was
+renewed, and the clock report fails on a gclk skew of 0.655 ns.
+
+Open work is listed in signoff/pending with its figures. The issues of the closure work stand as
+follows.
 
 | Item | State |
 |---|---|
-| Specification, interface, review table | written; findings 7, 8, 10, 11 and 12 have their layout runs |
-| Reference model, frame cases, Murphi models | written; Murphi models pass (`make model`, outside CI) |
-| RTL, all units, `NUM_LANES` = 1 | first frozen at commit 1d89285; freeze **declared again at the commit that makes frst_n follow the AHB-Lite reset rule**, because AHB writes in the first two fclk cycles after frst_n rose were lost (review finding D); bench passes |
-| Testbench, 11 runs | pass; mutants and coverage meet their bars; coverage runs in CI from the freeze on |
-| Constraints, func and shift | written; sign-off `sdc`, `constrained` and `exceptions` pass |
-| Scan | 8 chains stitched; scan flush passes on the final database |
-| Clock tree | insertion within 3.0 ns; skew 0.732 ns at slow, over 0.6 ns (pending) |
-| Routing and GDS | no overflow, no router violation, DRC and LVS pass, antennas pass |
-| Post-route repair | scripted in flow/route_eco.tcl; with commit 5457435 setup and hold are met, 4 slew and 4 capacitance misses left (pending) |
-| Power and IR drop | 46.5 mW on the workload, IR drop 0.24% |
-| Equivalence, gate simulation | pass on the synthesized and final netlists |
-| RTL proof (`rtl`) | 192 registers of u_affine_transform not proved (pending) |
-| Rev B | floorplan and global placement only |
+| AHB transfer in the first fclk cycles after frst_n rises | fixed: frst_n follows the AHB-Lite HRESETn rule (commit 5189866); bench run reset_first_cycles fails on the earlier RTL and passes; the changed reset sections were reviewed (findings D to K) |
+| `rtl` proof of u_affine_transform | fixed at the cause: flops keep their RTL names (flow/synth_registers.tcl), and constant carry-save bits left the RTL (commit 2e59ae8); `rtl` passes on the synthesized netlist (runs/rtl_proof.rst); not yet on a final layout from a clean build |
+| gclk skew 0.719 ns | cause found and fixed in the tree: one SRAM feed per group, double-spaced branch nets, clock nets held in the post-route repair (runs/clock_skew.rst); skew 0.719 to 0.655 ns on the stage-split run, still over 0.6 ns (pending) |
+| Slew and capacitance on SRAM pins | fixed at placement: a buffer at every SRAM data output and one per SRAM on each input net (runs/sram_pins.rst); no SRAM pin misses left, but 6 capacitance misses moved to the odd pipeline's write-data flops (pending) |
+| Run record runs/signoff.csv | open: it comes from the first clean run that ends |
+| Clean `make signoff` with SIGNOFF PASS | open |
+| Rev B | flow, pin check and sign-off configuration written and tried on a stand-in base (runs/revb_flow.rst); not built from a signed-off base |
+| Hand-off views | `make views` and its read-back check written and tried on a stand-in layout; no views committed yet |
+| Release 1.0 | waits for both revisions' SIGNOFF PASS |
 
-The design is one flat level, so no flat-timing script across a hierarchy is needed; sign-off
-times the whole block.
+The RTL was first frozen at commit 1d89285. The freeze was **declared again at commit 2e59ae8**
+for two reasons: AHB writes in the first two fclk cycles after frst_n rose were lost (review
+finding D, fixed in commit 5189866), and the sign-off `rtl` check could not pair registers that
+held constants (runs/rtl_proof.rst). The design is one flat level, so no flat-timing script
+across a hierarchy is needed.
 
 ## 2. Targets and measured results
 
-The following table sets the specification's targets against the latest measured figures.
+The following table sets the specification's targets against the latest measured figures of
+the base revision. Unless named otherwise, the figures come from the stage-split run of commit 7ef9198
+(runs/signoff_clean2.rst), which is not a clean `make signoff`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Graphics clock (gclk) | 8.695 ns | met at every corner in both modes; -0.577 ns on 1 endpoint at slow in the first clean run | route stage again with commit 5457435, runs/route_rerun.rst; first clean run, commit 6804828 |
-| Fabric clock (fclk) | 12.5 ns | met (included in the figure above) | same run |
-| Hold | no negative slack, slow and fast | +0.174 slow, +0.115 typical, +0.046 ns fast, both modes | same run |
-| Setup uncertainty | 0.26 ns gclk, 0.38 ns fclk | in constraints/func.sdc; sign-off `sdc` passes | same run |
-| Port budgets | 3.5, 3.9, 6.25, 4.3 ns | in constraints/func.sdc through `at_mean_arrival`; `sdc` and `clocks` pass | same run |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 4 slew and 4 capacitance misses at slow, 1 at typical (12 and 6 in the first clean run); fanout and port buffers pass | runs/route_rerun.rst |
-| Cells | about 32,000 planned, 64,000 ceiling | 49,461 synthesized, 66,088 placed | same run |
-| Outline | about 1.6:1, 50% starting utilization | core 2768.64 x 1731.24 um, 50.0% start, 53.2% routed with macros | same run |
-| Clock insertion, skew | 3.0 ns, 0.6 ns | gclk 2.437 ns, skew 0.719 ns at slow, SRAM pins included (2.452 and 0.732 in the first clean run) | clock report, runs/route_rerun.rst |
-| IR drop | 3% per rail | 0.24% (2.9 mV) at 46.5 mW, feed points from an assumed 200 um top-level strap pitch | same run |
-| Steps per lane cycle | at least 1.0 | 1.000 | bench run workload |
-| Entries per cycle | at least 2.0 | 2.000 | bench run workload |
-| Mutants | 85% of 30, 70% of 20 control | 93.3%, 95.0% | same run |
-| Coverage | 90% lines and branches | 99.38% lines, 98.65% branches | same run |
-| DRC, LVS | clean | pass (SRAMs are black boxes) | same run |
-| Rev B | 4% lower, pins kept | floorplan 2768.64 x 1663.20 um, 52.0% start, pins match | runs/runs.csv |
+| Graphics clock (gclk) | 8.695 ns | setup met at every corner in both modes, worst slack +0.369 ns | sign-off `slack` |
+| Fabric clock (fclk) | 12.5 ns | met (included in the figure above) | same |
+| Hold | no negative slack, slow and fast | met, worst +0.056 ns | same |
+| Setup uncertainty | 0.26 ns gclk, 0.38 ns fclk | in constraints/func.sdc; `sdc` passes | same |
+| Port budgets | 3.5, 3.9, 6.25, 4.3 ns; frst_n 6.25 ns | in constraints/func.sdc through `at_mean_arrival`; `sdc` and `clocks` pass | same |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | slew met; 6 capacitance misses at slow (worst 379.9 fF against 300 fF) | sign-off `electrical` |
+| Cells | about 32,000 planned | 49,684 synthesized (about 50,000, doc/specification.rst, section 1.1) | same run |
+| Outline | about 1.6:1, 50% starting utilization, die at most 4,950,000 um2 | core 2772.48 x 1731.24 um, 50.0% start, 54% routed with macros, die 4,898,100 um2 | floorplan and report logs |
+| Clock insertion, skew | 3.0 ns, 0.6 ns | gclk 2.450 ns, skew 0.655 ns at slow, SRAM pins included | clock report |
+| IR drop | 3% per rail | 0.16% (1.92 mV) at 43.75 mW, feed points from an assumed 200 um top-level strap pitch | sign-off `ir` after the feed-point table was renewed |
+| Steps per lane cycle | at least 1.0 | 1.000 over 5,800 qualifying lane cycles | bench run workload |
+| Entries per cycle | at least 2.0 | 2.000 over 2,048 cycles with both append queues busy | bench run workload |
+| Mutants | 85% of 30, 70% of 20 control | 93.3%, 95.0% | sign-off `mutants` |
+| Coverage | 90% lines and branches | 99.38% lines, 98.65% branches | sign-off `coverage` |
+| DRC, LVS | clean | @@DRCLVS@@ | sign-off decks |
+| Rev B | 4% lower, pins kept, near 55% | trial on the earlier layout: 55.2% routed, pins pass, skew 0.662 ns, 4 slew and 7 capacitance misses | runs/revb_flow.rst |
 
 `NUM_LANES` is 1. The first synthesis of the whole top gave 69,032 cells with two lanes and
-53,279 with one, so one lane comes nearest the planned 32,000 cells. Two lanes would also pass
-the plan's 64,000-cell ceiling once scan, tree and hold buffers are added. The design therefore
-holds 13 SRAMs, not 15, because the second lane's two stack SRAMs are absent.
+53,279 with one, so one lane comes nearest the planned 32,000 cells. The design therefore
+holds 13 SRAMs, not 15, because the second lane's two stack SRAMs are absent. The size
+correction is given in doc/specification.rst, section 1.1.
 
 ## 3. Known weaknesses
 
-- signoff/pending lists every miss of the first clean sign-off run with its figure and cause:
-  the setup miss and the slew and capacitance misses left by the post-route repair, the 192
-  registers of u_affine_transform that the `rtl` proof pairs with the wrong RTL bits or that
-  differ (not yet settled), the missing run record, and the gclk skew of 0.732 ns.
-- The post-route repair now leaves out sg13g2_buf_1 and buf_2. The route stage was run again
-  with that change from the first clean run's global route, not from a clean build, and
-  sign-off was run on it for the checks that the layout decides and the decks
-  (runs/route_rerun.rst). Setup and hold are met there. A clean `make signoff` with the
-  committed flow has not been run since.
-- The layout, timing and sign-off figures above come from the RTL of commit 1d89285. The RTL
-  in which frst_n follows the AHB-Lite reset rule has been synthesized and placed through
-  resizing, where `crossings` passes and an early run passes `sdc`, `constrained` and
-  `exceptions`. It has not been routed or signed off.
+- The figures of section 2 do not come from one clean `make signoff` run. The second clean run stopped at the tree stage,
+  and the same commit was then carried on stage by stage from its placement. The record
+  runs/signoff.csv has therefore not been written.
 - Three mutation survivors stay: FRAME_COUNT bit 28 (2^28 frames are out of reach), the reset
   of the read FIFO count (the minimum reset length always clears it, so no legal test shows it),
   and the status snapshot hold condition (only a delayed simulation or a crossing check can see
   it). The mutation bars are met.
-- The two throughput figures meet their goals by construction of their counters. The entries
-  figure rests on 125 cycles of the workload in which both append queues were busy.
+- The throughput figures rest on 5,800 qualifying lane cycles and 2,048 cycles with both append
+  queues busy. The entries window has almost no room to grow, because one frame without
+  overflow holds 4,096 entries.
+- The GRT-0183 workaround takes the trunk's double-width rule off when the router stops, so the
+  trunk then runs at minimum width. It was needed on the current placement.
+- The Rev B pin check's new height rule (at least 4% removed, rounded down to a row) has not yet
+  been seen failing on a bad outline; its order and position rules have.
+- The hand-off SDC files source the sign-off command's helper for the port budgets
+  (doc/integration.rst).
 - The IR-drop feed points come from flow/feed_points.tcl with an assumed 200 um pitch of the top
   level's TopMetal2 straps, which the top-level owner must confirm. The kit's stricter antenna
   deck and DRC density were not run.
-- Rev B has been taken only through floorplan and global placement.
 
 ## 4. Tools
 
@@ -117,8 +121,10 @@ Debian's rumur.
 | `make synth`, `make floorplan`, `make place` | flow stages into build/flow |
 | `make place-check`, `make early` | flow through global placement with its checks, early sign-off |
 | `make scan-sim` | flush every scan chain of the newest stitched database |
-| `make route`, `make finish` | routing and GDS |
+| `make cts`, `make route`, `make finish` | clock tree, routing and GDS |
 | `make signoff` | clean rebuild to GDS, every sign-off check and the project's own scripts |
+| `make views`, `make views REVISION=revb` | hand-off views of a revision and their read-back check |
+| `make signoff-revb` and the `revb-*` stages | Rev B from the base's final layout, with its pin check |
 | `make feed-points`, `make route-image` | feed-point table for the sign-off configuration, layout picture |
 
 Results go under build/, which is not committed. The run table is runs/runs.csv, with a record
