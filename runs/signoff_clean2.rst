@@ -76,7 +76,8 @@ Sign-off, checks other than the decks:
 The core is 3.36 um wider than in the first clean run, so the short VDD pin piece above gclk
 moved and one feed point of the table missed it. ``make feed-points`` was run on this
 floorplan, the table in the configuration replaced, and ``ir`` and ``power`` run again: both
-pass, with an IR drop of 0.16% (1.92 mV) at 43.75 mW. The decks ran on the GDS: @@DECKS@@
+pass, with an IR drop of 0.16% (1.92 mV) at 43.75 mW. The decks ran on the GDS: ``PASS  drc  3 of 3 items passed, 3768 s`` and
+``PASS  lvs  13 of 13 items passed, 824 s``.
 
 The project's scripts on the final database: scan flush ``SCAN PASS (93 s)``, floorplan check
 ``CHECK PASS``, four-state check passed in CI. The clock report failed on skew:

@@ -71,7 +71,7 @@ the base revision. Unless named otherwise, the figures come from the stage-split
 | Entries per cycle | at least 2.0 | 2.000 over 2,048 cycles with both append queues busy | bench run workload |
 | Mutants | 85% of 30, 70% of 20 control | 93.3%, 95.0% | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.38% lines, 98.65% branches | sign-off `coverage` |
-| DRC, LVS | clean | @@DRCLVS@@ | sign-off decks |
+| DRC, LVS | clean | pass (SRAMs are black boxes) | sign-off decks |
 | Rev B | 4% lower, pins kept, near 55% | trial on the earlier layout: 55.2% routed, pins pass, skew 0.662 ns, 4 slew and 7 capacitance misses | runs/revb_flow.rst |
 
 `NUM_LANES` is 1. The first synthesis of the whole top gave 69,032 cells with two lanes and
