@@ -34,4 +34,4 @@ route_dr,-1.115,,-0.130,0,0,,,4714aed,detailed route of that tree before the pos
 cts,,,,,,,,1c1b584,second clean make signoff; stopped in the tree stage with GRT-0183 on gclk_trunk_east_net; synthesis 49697 cells; core 2772.48 x 1731.24 um
 grt,0.190,0.000,,0,,,,7ef9198,trial A from that run's placement: clock route repeated without the trunk rule; gclk insertion 2.347 ns and skew 0.454 ns at slow (0.493 shift)
 grt,,,,0,,,,1c1b584,trial B from the same placement without the branch rule; gclk skew 0.747 ns at slow at global route; dropped
-route,0.369,0.000,0.056,0,,1034600,,7ef9198,trial A routed and signed off stage by stage; sign-off figures; slack met; 0 slew and 6 capacitance misses; IR drop 0.16% at 43.75 mW; gclk skew 0.655 ns; LVS pass
+route,0.369,0.000,0.056,0,0,1034600,,7ef9198,trial A routed and signed off stage by stage; sign-off figures; slack met; 0 slew and 6 capacitance misses; IR drop 0.16% at 43.75 mW; gclk skew 0.655 ns; DRC and LVS pass
