@@ -11,8 +11,11 @@ set eco_cap_margin   20
 set eco_setup_margin 0.05
 set eco_hold_margin  0.08
 
+set ::eco_skew_goal 0.50
+
 set block [ord::get_db_block]
 set ::eco_script_dir [file dirname [file normalize [info script]]]
+source $::eco_script_dir/clock_route.tcl
 
 proc eco_extract {name} {
   set odb $::env(RESULTS_DIR)/$name.odb
@@ -31,9 +34,11 @@ proc eco_report {step} {
   set hold_fast [worst_slack -min -corner fast]
   set slew      [sta::max_slew_violation_count]
   set cap       [sta::max_capacitance_violation_count]
-  puts [format "ECO %-7s setup %.3f ns, hold slow %.3f ns, hold fast %.3f ns, slew %d, capacitance %d" \
-    $step $setup $hold_slow $hold_fast $slew $cap]
-  return [expr {$setup >= 0 && $hold_slow >= 0 && $hold_fast >= 0 && $slew == 0 && $cap == 0}]
+  lassign [eco_clock_skew] low mean high skew
+  puts [format "ECO %-7s setup %.3f ns, hold slow %.3f ns, hold fast %.3f ns, slew %d, capacitance %d, gclk %.3f to %.3f ns, skew %.3f ns" \
+    $step $setup $hold_slow $hold_fast $slew $cap $low $high $skew]
+  return [expr {$setup >= 0 && $hold_slow >= 0 && $hold_fast >= 0 && $slew == 0 && $cap == 0 &&
+                $skew <= $::eco_skew_goal}]
 }
 
 # ----------------------------------------------------------------------------
@@ -44,30 +49,120 @@ proc eco_report {step} {
 # and no clock net is routed again. Clock gates and registers keep their size
 # through dont_use of their cell families instead, because a resized one would
 # take its clock net with it, and hold repair refuses a dont_touch load.
-set clock_nets    [list [[$block findBTerm gclk] getNet] [[$block findBTerm fclk] getNet]]
-set clock_buffers {}
 set clock_families {}
-for {set index 0} {$index < [llength $clock_nets]} {incr index} {
-  set net [lindex $clock_nets $index]
+set nets [list [[$block findBTerm gclk] getNet] [[$block findBTerm fclk] getNet]]
+while {[llength $nets]} {
+  set net  [lindex $nets 0]
+  set nets [lrange $nets 1 end]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst   [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-      lappend clock_buffers $inst
-    } elseif {![[$inst getMaster] isBlock] && ![string match sg13g2_antenna* $master]} {
-      dict set clock_families [regsub {_[0-9]+$} $master {_*}] 1
-    }
-    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
-        [string match *lgcp* $master]} {
+    set master [$inst getMaster]
+    if {[eco_clock_tree_cell $inst]} {
       set output [$inst getFirstOutput]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend clock_nets [$output getNet] }
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+    }
+    if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_inv_* [$master getName]] &&
+        ![$master isBlock] && ![eco_clock_antenna $inst]} {
+      dict set clock_families [regsub {_[0-9]+$} [$master getName] {_*}] 1
     }
   }
 }
-foreach net $clock_nets { $net setDoNotTouch 1 }
-foreach inst $clock_buffers { $inst setDoNotTouch 1 }
-puts "ECO clock nets held [llength $clock_nets], buffers [llength $clock_buffers], fixed sizes [join [dict keys $clock_families] { }]"
+
+# Clock nets and buffers of both trees, from the ports down, held or freed
+proc eco_hold_clocks {flag} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm gclk] getNet] [[$block findBTerm fclk] getNet]]
+  set net_count 0
+  set buffer_count 0
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    $net setDoNotTouch $flag
+    incr net_count
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        $inst setDoNotTouch $flag
+        incr buffer_count
+      }
+      if {[eco_clock_tree_cell $inst]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return [list $net_count $buffer_count]
+}
+lassign [eco_hold_clocks 1] held_nets held_buffers
+puts "ECO clock nets held $held_nets, buffers $held_buffers, fixed sizes [join [dict keys $clock_families] { }]"
+
+# ----------------------------------------------------------------------------
+# Drivers of fixed size
+# ----------------------------------------------------------------------------
+# Registers and clock gates keep their size (above), and the resizer judges a
+# net by its own Steiner estimate, which on the stage-split run of commit
+# 7ef9198 missed the detour of six write-data nets of u_append_odd around the
+# edge banks: 0.38 pF extracted, 0.3 pF allowed, and repair_design counted
+# them as repaired without a change. Such a driver, if its extracted load is
+# over the repair's margin, gets a buffer beside it that drives the net.
+set eco_driver_buffer sg13g2_buf_4
+set ::eco_driver_count 0
+set eco_cap_limits [dict create]
+foreach file $::env(SLOW_LIB_FILES) {
+  if {![string match *sg13g2_stdcell* [file tail $file]]} continue
+  set handle [open $file]
+  set cell ""
+  set pin  ""
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> cell]} { set pin ""; continue }
+    if {[regexp {^\s*pin\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> pin]} continue
+    if {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      dict set eco_cap_limits $cell/$pin $value
+    }
+  }
+  close $handle
+}
+if {![dict size $eco_cap_limits]} { utl::error FLW 933 "no max_capacitance read from the slow Liberty files" }
+
+proc eco_driver_buffers {families limits margin cell} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set fixed 0
+    foreach family $families {
+      if {[string match $family $master]} { set fixed 1 }
+    }
+    if {!$fixed} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isDoNotTouch] || [$net isSpecial]} continue
+      set key $master/[[$iterm getMTerm] getName]
+      if {![dict exists $limits $key]} { utl::error FLW 934 "no capacitance limit for $key" }
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      sta::redirect_string_begin
+      report_net -digits 4 [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+      set text [sta::redirect_string_end]
+      if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> load]} {
+        utl::error FLW 935 "no capacitance reported for the net of $pin_name"
+      }
+      set limit [dict get $limits $key]
+      if {$load <= (1.0 - $margin / 100.0) * $limit} continue
+      lassign [$inst getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -net [get_nets -of_objects [get_pins $pin_name]] -buffer_cell $cell \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_drive_buffer_[incr ::eco_driver_count] -net_name eco_drive_net_$::eco_driver_count
+      puts [format "ECO driver buffer on %s: %.3f pF against %.3f pF" $pin_name $load $limit]
+      incr added
+    }
+  }
+  return $added
+}
 
 # A second round repairs what the first left, mostly new buffers whose
 # nets the resizer could only estimate without wires.
@@ -95,6 +190,14 @@ for {set round 1} {$round <= 2} {incr round} {
   set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
   set_dont_use [dict keys $clock_families]
   global_route -start_incremental
+
+  # Clock branches and fixed-size drivers first, on the extracted parasitics
+  # that the round began with. Clock nets are freed only for the chains.
+  eco_hold_clocks 0
+  eco_clock_balance "ECO round $round clock"
+  eco_hold_clocks 1
+  set driver_buffers [eco_driver_buffers [dict keys $clock_families] $eco_cap_limits $eco_cap_margin $eco_driver_buffer]
+  puts "ECO round $round driver buffers $driver_buffers"
 
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
@@ -137,6 +240,16 @@ for {set round 1} {$round <= 2} {incr round} {
       }
     }
   }
+  # Clock nets stay dont_touch; those that the chains changed are routed again
+  foreach name [lsort -unique $::eco_clock_changed_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
   puts "ECO round $round nets routed again $rerouted"
 
   global_route -end_incremental
@@ -155,8 +268,7 @@ for {set round 1} {$round <= 2} {incr round} {
   set extracted 5_2_route_repaired_$round
 }
 
-foreach net $clock_nets { $net setDoNotTouch 0 }
-foreach inst $clock_buffers { $inst setDoNotTouch 0 }
+eco_hold_clocks 0
 
 # ----------------------------------------------------------------------------
 # Result

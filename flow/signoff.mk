@@ -14,7 +14,7 @@ FLOW_OBJECTS  = $(FLOW_WORK)/objects/ihp-sg13g2/erodium_bin/base
 # As for the earlier stages, a changed routing hook removes the routed and
 # finished databases.
 CTS_SCRIPTS   = $(addprefix $(FLOW_DIR)/,cts.tcl post_cts.tcl)
-ROUTE_SCRIPTS = $(addprefix $(FLOW_DIR)/,pre_route.tcl route.tcl route_eco.tcl)
+ROUTE_SCRIPTS = $(addprefix $(FLOW_DIR)/,pre_route.tcl route.tcl route_eco.tcl clock_route.tcl extract.tcl)
 
 $(FLOW_RESULTS)/cts.scripts: $(CTS_SCRIPTS) $(FLOW_RESULTS)/place.scripts
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
