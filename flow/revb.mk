@@ -96,9 +96,10 @@ revb-pins:
 	  PINS_ODB=$(REVB_RESULTS)/$(REVB_PINS_ODB)
 	tail -n 1 $(REVB_PINS_LOG) | grep -qx 'CHECK PASS'
 
-# The check must fail on a layout with two north pins swapped and on one with
-# a west pin moved, each made from the Rev B floorplan.
-REVB_PIN_FAULTS = north_order west_moved
+# The check must fail on a layout with two north pins swapped, on one with a
+# west pin moved and on one with a row more than the 4% height rule allows,
+# each made from the Rev B floorplan.
+REVB_PIN_FAULTS = north_order west_moved one_row_more
 REVB_FAULT_DIR  = $(REVB_WORK)/pin_faults
 
 .PHONY: revb-pins-faults
@@ -122,7 +123,7 @@ revb-pins-faults:
 # ----------------------------------------------------------------------------
 # As for the base, each step runs with -k and the target fails at the end.
 REVB_STEPS = signoff-revb-build signoff-revb-pins signoff-revb-floorplan \
-             signoff-revb-run signoff-revb-clock
+             signoff-revb-views signoff-revb-run signoff-revb-clock
 
 .PHONY: signoff-revb $(REVB_STEPS) feed-points-revb
 
@@ -139,8 +140,15 @@ signoff-revb-pins:
 signoff-revb-floorplan:
 	$(REVB_MAKE) signoff-floorplan
 
+# Views before the sign-off run, for its rebuilt check, as for the base
+REVB_PARASITICS = build/signoff/erodium_bin_revb_parasitics
+
+signoff-revb-views:
+	signoff run $(REVB_CONFIG) -j $(JOBS) -D base=$(REVB_BASE) --only parasitics --out $(REVB_PARASITICS)
+	$(MAKE) --no-print-directory views REVISION=revb VIEWS_SIGNOFF=$(REVB_PARASITICS)
+
 signoff-revb-run:
-	signoff run $(REVB_CONFIG) -j $(JOBS) -D base=$(REVB_BASE) --out $(REVB_OUT)
+	signoff run $(REVB_CONFIG) -j $(JOBS) -D base=$(REVB_BASE) --record --out $(REVB_OUT)
 
 signoff-revb-clock:
 	$(REVB_MAKE) signoff-clock SIGNOFF_OUT=$(REVB_OUT)

@@ -1,5 +1,5 @@
 # ============================================================================
-# revb_bad_pins.tcl : Rev B layout with one pin fault for the pin check
+# revb_bad_pins.tcl : Rev B layout with one pin or outline fault for the pin check
 # ============================================================================
 
 read_db $::env(PINS_ODB)
@@ -39,6 +39,19 @@ switch -- $::env(PIN_FAULT) {
     set step [expr {round(2.1 * $dbu)}]
     move_pin $bterm $layer $x0 [expr {$y0 + $step}] $x1 [expr {$y1 + $step}]
     puts "moved [$bterm getName] by 2.1 um"
+  }
+  one_row_more {
+    # One row more on top of the core: 3.93% lower instead of at least 4%.
+    set top ""
+    foreach row [$block getRows] {
+      if {$top eq "" || [lindex [$row getOrigin] 1] > [lindex [$top getOrigin] 1]} { set top $row }
+    }
+    lassign [$top getOrigin] x y
+    set height [[$top getSite] getHeight]
+    set orient [expr {[$top getOrient] eq "R0" ? "MX" : "R0"}]
+    odb::dbRow_create $block ROW_FAULT [$top getSite] $x [expr {$y + $height}] $orient \
+      [$top getDirection] [$top getSiteCount] [$top getSpacing]
+    puts "added a row at y [expr {double($y + $height) / $dbu}] um"
   }
   default { error "unknown PIN_FAULT $::env(PIN_FAULT)" }
 }

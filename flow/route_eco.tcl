@@ -258,12 +258,16 @@ for {set round 1} {$round <= 2} {incr round} {
   # Rerouted long nets break antenna rules again, and the stage's own repair
   # loop has run before this hook. Diodes placed on the global route instead
   # blocked a neighbour's pin access (DRT-1231) in a trial on the first route.
+  # Clock nets that the chains changed are routed again too, and a diode on
+  # one needs the net free.
   set antenna_rounds 0
+  eco_hold_clocks 0
   while {[check_antennas] && $antenna_rounds < 5} {
     repair_antennas
     detailed_route {*}$::all_args
     incr antenna_rounds
   }
+  eco_hold_clocks 1
 
   set extracted 5_2_route_repaired_$round
 }

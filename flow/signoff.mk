@@ -42,7 +42,7 @@ finish: route
 # The base variant's work folder is emptied first, so that no database of an
 # earlier run is judged. The steps then run in order with -k, so that one
 # failure stops none of the others and the target fails at the end.
-SIGNOFF_STEPS = signoff-build signoff-run signoff-scan signoff-xcheck \
+SIGNOFF_STEPS = signoff-build signoff-views signoff-run signoff-scan signoff-xcheck \
                 signoff-clock signoff-floorplan
 
 .PHONY: signoff $(SIGNOFF_STEPS)
@@ -55,6 +55,15 @@ signoff-build:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory cts
 	$(MAKE) --no-print-directory finish
+
+# The hand-off views need sign-off's parasitics of the final layout, and
+# sign-off's rebuilt check compares the committed LEF and Liberty with them, so
+# they are built before the sign-off run, from a run of its extraction alone.
+VIEWS_PARASITICS = build/signoff/erodium_bin_parasitics
+
+signoff-views:
+	signoff run $(CONFIG) -j $(JOBS) --only parasitics --out $(VIEWS_PARASITICS)
+	$(MAKE) --no-print-directory views VIEWS_SIGNOFF=$(VIEWS_PARASITICS)
 
 signoff-run:
 	signoff run $(CONFIG) -j $(JOBS) --record --out $(SIGNOFF_OUT)
