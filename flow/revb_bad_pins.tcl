@@ -51,7 +51,9 @@ switch -- $::env(PIN_FAULT) {
     set orient [expr {[$top getOrient] eq "R0" ? "MX" : "R0"}]
     odb::dbRow_create $block ROW_FAULT [$top getSite] $x [expr {$y + $height}] $orient \
       [$top getDirection] [$top getSiteCount] [$top getSpacing]
-    puts "added a row at y [expr {double($y + $height) / $dbu}] um"
+    set core [$block getCoreArea]
+    $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMax] + $height}]]
+    puts "added a row at y [expr {double($y + $height) / $dbu}] um, core now [expr {double([[$block getCoreArea] dy]) / $dbu}] um high"
   }
   default { error "unknown PIN_FAULT $::env(PIN_FAULT)" }
 }

@@ -264,7 +264,7 @@ sources.VDD = [
   ["TopMetal1", 1346.68, 1100.00],
   ["TopMetal1", 1346.68, 1300.00],
   ["TopMetal1", 1346.68, 1500.00],
-  ["TopMetal1", 1394.54, 100.00],
+  ["TopMetal1", 1396.82, 100.00],
   ["TopMetal1", 1422.28, 100.00],
   ["TopMetal1", 1422.28, 300.00],
   ["TopMetal1", 1422.28, 500.00],
