@@ -1314,7 +1314,8 @@ width and double spacing. The parts of the tree are given in the following table
      - Each branch is measured at the slow corner, and an early one gets a chain of sg13g2_buf_1
        delay cells in front of its clock input, first at the taps and gated roots, then at the
        leaf buffers, last at the SRAM buffers. The chains are corrected once more on a global
-       route, in two passes
+       route, in two passes, and again on the extracted parasitics of the routed layout in each
+       round of the post-route repair
 
 The SRAM feed groups and the branch spacing were added after the routed layouts showed two
 shifts. One feed for each half had driven 4.0 mm of wire to seven SRAMs, and its far banks were clocked 0.42 ns later on the routed layout
@@ -1326,7 +1327,18 @@ routed layout).
 
 The clock nets and clock buffers are held during the post-route repair, so that it neither
 buffers, resizes nor reroutes them. Registers and clock gates keep their size through dont_use of
-their cell families, because hold repair refuses a dont_touch load.
+their cell families, because hold repair refuses a dont_touch load. Only the delay chains change
+after routing: each round of the repair first measures every branch on that round's extraction
+and lengthens or shortens the chains in one step, with the targets of the tree stage (an SRAM at
+most 0.4 ns before the latest register), and the clock nets that this changes are routed again.
+Global routing cannot see the coupling that made the north band later, so the stage-split run of
+commit 7ef9198 went from 0.454 ns of skew at global route to 0.655 ns on the final layout; on that
+run's routed database the correction predicted 0.386 ns.
+
+A register or clock gate whose extracted load is over the repair's capacitance margin gets a
+buffer beside it that drives its net, since it may not be resized and the resizer's own estimate
+of such a net can miss a detour around the SRAMs (six write-data nets of u_append_odd at
+0.38 pF against 0.3 pF on that run).
 
 fclk drives only the fabric domain, 287 flops next to the ahb_* pins. Its tree starts from one
 sg13g2_buf_8 at its south pin, and the tree builder adds the leaves.

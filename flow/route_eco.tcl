@@ -100,14 +100,19 @@ lassign [eco_hold_clocks 1] held_nets held_buffers
 puts "ECO clock nets held $held_nets, buffers $held_buffers, fixed sizes [join [dict keys $clock_families] { }]"
 
 # ----------------------------------------------------------------------------
-# Drivers of fixed size
+# Drivers over their load on the extraction
 # ----------------------------------------------------------------------------
-# Registers and clock gates keep their size (above), and the resizer judges a
-# net by its own Steiner estimate, which on the stage-split run of commit
-# 7ef9198 missed the detour of six write-data nets of u_append_odd around the
-# edge banks: 0.38 pF extracted, 0.3 pF allowed, and repair_design counted
-# them as repaired without a change. Such a driver, if its extracted load is
-# over the repair's margin, gets a buffer beside it that drives the net.
+# The resizer judges a net by its own Steiner estimate, which on the
+# stage-split run of commit 7ef9198 missed the detour of six write-data nets of
+# u_append_odd around the edge banks: 0.38 pF extracted, 0.3 pF allowed, and
+# repair_design counted them as repaired without a change. A trial of this
+# stage on that run's routed database left one repair buffer at 0.31 pF
+# against 0.30 pF in the same way. So each round first reads every driver's
+# load from the round's extraction, and a driver over the repair's margin is
+# sized up within its family to the smallest size whose limit the load keeps
+# the margin to. A register or clock gate, which keeps its size (above), or a
+# cell with no such size gets a buffer beside it that drives the net. Delay
+# cells are left to the repair, since their size is their delay.
 set eco_driver_buffer sg13g2_buf_4
 set ::eco_driver_count 0
 set eco_cap_limits [dict create]
@@ -127,41 +132,69 @@ foreach file $::env(SLOW_LIB_FILES) {
 }
 if {![dict size $eco_cap_limits]} { utl::error FLW 933 "no max_capacitance read from the slow Liberty files" }
 
-proc eco_driver_buffers {families limits margin cell} {
+proc eco_driver_loads {families limits margin buffer excluded} {
   set block [ord::get_db_block]
+  set scene [sta::find_scene slow]
+  set sized 0
   set added 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+    if {![string match sg13g2_* $master] || [string match sg13g2_dlygate* $master] ||
+        [string match sg13g2_antenna* $master] || [string match sg13g2_tie* $master] ||
+        [string match sg13g2_fill* $master] || [string match sg13g2_decap* $master]} continue
     set fixed 0
     foreach family $families {
       if {[string match $family $master]} { set fixed 1 }
     }
-    if {!$fixed} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal]} continue
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isDoNotTouch] || [$net isSpecial]} continue
-      set key $master/[[$iterm getMTerm] getName]
+      set pin_name [[$iterm getMTerm] getName]
+      set key $master/$pin_name
       if {![dict exists $limits $key]} { utl::error FLW 934 "no capacitance limit for $key" }
-      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-      sta::redirect_string_begin
-      report_net -digits 4 [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
-      set text [sta::redirect_string_end]
-      if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> load]} {
-        utl::error FLW 935 "no capacitance reported for the net of $pin_name"
-      }
+      set sta_net [get_nets -quiet [$net getName]]
+      if {$sta_net eq ""} { utl::error FLW 935 "net [$net getName] not found in timing" }
+      set load [expr {1e12 * [$sta_net capacitance $scene max]}]
       set limit [dict get $limits $key]
-      if {$load <= (1.0 - $margin / 100.0) * $limit} continue
+      set allowed [expr {1.0 - $margin / 100.0}]
+      if {$load <= $allowed * $limit} continue
+
+      # Smallest size of the family that keeps the margin
+      set choice ""
+      if {!$fixed} {
+        set stem [regsub {_[0-9]+$} $master {}]
+        set best ""
+        dict for {other other_limit} $limits {
+          lassign [split $other /] other_master other_pin
+          if {$other_pin ne $pin_name || [regsub {_[0-9]+$} $other_master {}] ne $stem} continue
+          if {$other_master in $excluded || $other_limit <= $limit} continue
+          if {$load > $allowed * $other_limit} continue
+          if {$best eq "" || $other_limit < $best} {
+            set best $other_limit
+            set choice $other_master
+          }
+        }
+      }
+      if {$choice ne ""} {
+        replace_cell [$inst getName] $choice
+        puts [format "ECO driver %s/%s %.3f pF against %.3f pF: %s to %s" \
+          [$inst getName] $pin_name $load $limit $master $choice]
+        incr sized
+        break
+      }
       lassign [$inst getLocation] x y
       set dbu [$block getDbUnitsPerMicron]
-      insert_buffer -net [get_nets -of_objects [get_pins $pin_name]] -buffer_cell $cell \
+      insert_buffer -net $sta_net -buffer_cell $buffer \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name eco_drive_buffer_[incr ::eco_driver_count] -net_name eco_drive_net_$::eco_driver_count
-      puts [format "ECO driver buffer on %s: %.3f pF against %.3f pF" $pin_name $load $limit]
+      puts [format "ECO driver %s/%s %.3f pF against %.3f pF: buffer beside it" \
+        [$inst getName] $pin_name $load $limit]
       incr added
     }
   }
-  return $added
+  return [list $sized $added]
 }
 
 # A second round repairs what the first left, mostly new buffers whose
@@ -196,8 +229,9 @@ for {set round 1} {$round <= 2} {incr round} {
   eco_hold_clocks 0
   eco_clock_balance "ECO round $round clock"
   eco_hold_clocks 1
-  set driver_buffers [eco_driver_buffers [dict keys $clock_families] $eco_cap_limits $eco_cap_margin $eco_driver_buffer]
-  puts "ECO round $round driver buffers $driver_buffers"
+  lassign [eco_driver_loads [dict keys $clock_families] $eco_cap_limits $eco_cap_margin \
+    $eco_driver_buffer {sg13g2_buf_1 sg13g2_buf_2}] driver_sized driver_buffers
+  puts "ECO round $round drivers sized up $driver_sized, buffered $driver_buffers"
 
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
