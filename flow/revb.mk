@@ -145,7 +145,7 @@ REVB_PARASITICS = build/signoff/erodium_bin_revb_parasitics
 
 signoff-revb-views:
 	signoff run $(REVB_CONFIG) -j $(JOBS) -D base=$(REVB_BASE) --only parasitics --out $(REVB_PARASITICS)
-	$(MAKE) --no-print-directory views REVISION=revb VIEWS_SIGNOFF=$(REVB_PARASITICS)
+	$(MAKE) --no-print-directory -j 4 views REVISION=revb VIEWS_SIGNOFF=$(REVB_PARASITICS)
 
 signoff-revb-run:
 	signoff run $(REVB_CONFIG) -j $(JOBS) -D base=$(REVB_BASE) --record --out $(REVB_OUT)

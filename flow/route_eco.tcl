@@ -257,7 +257,11 @@ for {set round 1} {$round <= 2} {incr round} {
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement -verbose
+  # The new chain cells are held with the clock (ODB-0383), so their supply
+  # pins are connected while the clock is free.
+  eco_hold_clocks 0
   global_connect
+  eco_hold_clocks 1
 
   # --------------------------------------------------------------------------
   # Routing of changed nets

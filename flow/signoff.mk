@@ -63,7 +63,7 @@ VIEWS_PARASITICS = build/signoff/erodium_bin_parasitics
 
 signoff-views:
 	signoff run $(CONFIG) -j $(JOBS) --only parasitics --out $(VIEWS_PARASITICS)
-	$(MAKE) --no-print-directory views VIEWS_SIGNOFF=$(VIEWS_PARASITICS)
+	$(MAKE) --no-print-directory -j 4 views VIEWS_SIGNOFF=$(VIEWS_PARASITICS)
 
 signoff-run:
 	signoff run $(CONFIG) -j $(JOBS) --record --out $(SIGNOFF_OUT)
