@@ -119,7 +119,11 @@ export CLOCK_ROUTING_LAYERS   = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 50 -verbose
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_eco.tcl
+# The post-route repair (route_eco.tcl) is a stage of its own after detailed
+# routing (route_eco_stage.tcl, make route), not a hook of it: in the route
+# stage's session, the repair's first detailed route stopped twice with signal
+# 11 in pin access, on the router's state from the full route; on the same
+# database loaded in a new session it ran clean three times.
 
 # Antenna repair with a ratio margin runs in route.tcl, in place of the stock
 # repair, which has none. The router's own repair stays as a last resort.

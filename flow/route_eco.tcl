@@ -200,7 +200,14 @@ proc eco_driver_loads {families limits margin buffer excluded} {
 # A second round repairs what the first left, mostly new buffers whose
 # nets the resizer could only estimate without wires.
 set extracted 5_2_route_unrepaired
-for {set round 1} {$round <= 2} {incr round} {
+# The clock chains are corrected in the first two rounds only. A third round,
+# if the second leaves a miss, repairs on an extraction whose clock nets no
+# longer change: in a trial of two rounds the second round's chain changes,
+# whose nets the hold repair could only estimate, left hold at fast 25 ps
+# short after routing.
+set eco_rounds       3
+set eco_clock_rounds 2
+for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # --------------------------------------------------------------------------
   # Extraction
@@ -226,9 +233,12 @@ for {set round 1} {$round <= 2} {incr round} {
 
   # Clock branches and fixed-size drivers first, on the extracted parasitics
   # that the round began with. Clock nets are freed only for the chains.
-  eco_hold_clocks 0
-  eco_clock_balance "ECO round $round clock"
-  eco_hold_clocks 1
+  set ::eco_clock_changed_nets {}
+  if {$round <= $eco_clock_rounds} {
+    eco_hold_clocks 0
+    eco_clock_balance "ECO round $round clock"
+    eco_hold_clocks 1
+  }
   lassign [eco_driver_loads [dict keys $clock_families] $eco_cap_limits $eco_cap_margin \
     $eco_driver_buffer {sg13g2_buf_1 sg13g2_buf_2}] driver_sized driver_buffers
   puts "ECO round $round drivers sized up $driver_sized, buffered $driver_buffers"
@@ -315,7 +325,7 @@ eco_hold_clocks 0
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
-if {$round > 2} {
+if {$round > $eco_rounds} {
   eco_extract $extracted
   eco_report after
 }

@@ -14,14 +14,27 @@ FLOW_OBJECTS  = $(FLOW_WORK)/objects/ihp-sg13g2/erodium_bin/base
 # As for the earlier stages, a changed routing hook removes the routed and
 # finished databases.
 CTS_SCRIPTS   = $(addprefix $(FLOW_DIR)/,cts.tcl post_cts.tcl)
-ROUTE_SCRIPTS = $(addprefix $(FLOW_DIR)/,pre_route.tcl route.tcl route_eco.tcl clock_route.tcl extract.tcl)
+ROUTE_SCRIPTS = $(addprefix $(FLOW_DIR)/,pre_route.tcl route.tcl route_eco.tcl route_eco_stage.tcl \
+                  clock_route.tcl extract.tcl)
 
 $(FLOW_RESULTS)/cts.scripts: $(CTS_SCRIPTS) $(FLOW_RESULTS)/place.scripts
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	touch $@
 
 $(FLOW_RESULTS)/route.scripts: $(ROUTE_SCRIPTS) $(FLOW_RESULTS)/cts.scripts
-	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_RESULTS)/route_eco.done
+	touch $@
+
+# Detailed routing, then the post-route repair as a stage of its own on the
+# routed database (eight threads, as the route stage), which writes
+# 5_2_route.odb again and keeps the router's result as
+# 5_2_route_unrepaired.odb. The stamp keeps it from running twice.
+$(FLOW_RESULTS)/route_eco.done: $(FLOW_RESULTS)/route.scripts
+	$(ORFS) 5_2_route
+	rm -f $(FLOW_LOGS)/5_2_route_eco.log
+	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/route_eco_stage.tcl) \
+	  RUN_LOG_NAME_STEM=5_2_route_eco NUM_CORES=8
+	tail -n 1 $(FLOW_LOGS)/5_2_route_eco.log | grep -qx 'ECO STAGE DONE'
 	touch $@
 
 .PHONY: cts route finish
@@ -29,7 +42,7 @@ $(FLOW_RESULTS)/route.scripts: $(ROUTE_SCRIPTS) $(FLOW_RESULTS)/cts.scripts
 cts: $(FLOW_RESULTS)/cts.scripts
 	$(ORFS) cts
 
-route: $(FLOW_RESULTS)/route.scripts
+route: $(FLOW_RESULTS)/route_eco.done
 	$(ORFS) route
 
 finish: route

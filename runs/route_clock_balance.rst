@@ -73,8 +73,8 @@ The one capacitance miss left was the repair buffer u_edge_store/place21021 (sg1
 nine other sg13g2_buf_1 drivers over the margin (0.24 to 0.30 pF) to sg13g2_buf_4, and
 ``report_check_types -max_capacitance -violators`` then listed no pin.
 
-4. First trial fault
---------------------
+4. Trial faults and the later trials
+-----------------------------------
 
 The first trial stopped in the antenna repair after the first round's detailed route:
 
@@ -84,6 +84,28 @@ The first trial stopped in the antenna repair after the first round's detailed r
 
 A rerouted clock net needed a diode, and the clock nets were held. They are now freed for the
 antenna repair and held again after it (commit 2ae11c6).
+
+The clean ``make signoff`` of commit 2ae11c6 then stopped in the route stage: the new chain
+cells were held with the clock when ``global_connect`` ran, so their supply pins stayed
+unconnected (105 warnings ODB-0383), and the first round's detailed route ended with signal 11
+in pin access. The trials had the same warnings without the crash, so their chain cells had no
+supply either. The supplies are now connected while the clock is free (commit c92509d); the
+trial of that commit printed no ODB-0383.
+
+The trial of commit c92509d (both steps, general driver step included, 6 threads) ended:
+
+.. code-block:: text
+
+   ECO round 1 drivers sized up 33, buffered 27
+   ECO round2  setup -0.668 ns, hold slow 0.148 ns, hold fast -0.023 ns, slew 0, capacitance 2, gclk 1.902 to 2.354 ns, skew 0.452 ns
+   ECO round 2 drivers sized up 0, buffered 1
+   ECO after   setup 0.174 ns, hold slow 0.100 ns, hold fast -0.025 ns, slew 0, capacitance 0, gclk 2.011 to 2.410 ns, skew 0.400 ns
+
+No slew or capacitance miss is left and the skew is 0.400 ns, but hold at fast is 25 ps short:
+the second round changed 19 chains, and the hold repair of that round could only estimate the
+changed clock nets. The repair now runs up to three rounds and corrects the chains in the first
+two only, so that a third round, if needed, repairs on an extraction whose clock no longer
+changes.
 
 5. Not done here
 ----------------
