@@ -489,30 +489,30 @@ Clock table
 The insertion delay is the late arrival of the rising edge at every clock sink, counted from the
 clock pin, and the skew is the maximum less the minimum. The sinks are the register clock pins
 and the 15 SRAM clock pins (the two tile-table SRAMs have two each). The following table comes
-from flow/clock_report.tcl on the final database of the route stage run again (commit 5457435).
-The func and shift modes give the same figures. The table will be
-replaced by the clock table that the views of the final run contain (section 7).
+from flow/clock_report.tcl on the final database of the stage-split run of commit 7df51d5 with
+sign-off's parasitics (run record stage-split sign-off with the post-route repair as a stage of
+its own), not from a clean build. The func and shift modes give the same figures. The table will
+be replaced by the clock table that the views of the final run contain (section 7).
 
 =====  =======  =========  =====  ============  =========  ============  =========
 Clock  Corner   Sinks      Count  Minimum (ns)  Mean (ns)  Maximum (ns)  Skew (ns)
 =====  =======  =========  =====  ============  =========  ============  =========
-gclk   slow     all        7106   1.718         1.914      2.437         0.719
-gclk   slow     SRAM pins  15     1.815         2.011      2.228         0.412
-gclk   typical  all        7106   1.083         1.215      1.556         0.473
-gclk   typical  SRAM pins  15     1.129         1.267      1.443         0.313
-gclk   fast     all        7106   0.724         0.817      1.045         0.321
-gclk   fast     SRAM pins  15     0.756         0.852      0.989         0.233
-fclk   slow     all        287    0.758         0.771      0.786         0.027
-fclk   typical  all        287    0.472         0.480      0.488         0.017
-fclk   fast     all        287    0.314         0.320      0.326         0.012
+gclk   slow     all        7106   2.011         2.179      2.410         0.400
+gclk   slow     SRAM pins  15     2.059         2.157      2.317         0.258
+gclk   typical  all        7106   1.275         1.387      1.561         0.286
+gclk   typical  SRAM pins  15     1.303         1.398      1.561         0.258
+gclk   fast     all        7106   0.839         0.934      1.115         0.275
+gclk   fast     SRAM pins  15     0.868         0.966      1.115         0.247
+fclk   slow     all        285    0.744         0.766      0.793         0.048
+fclk   typical  all        285    0.463         0.478      0.494         0.031
+fclk   fast     all        285    0.309         0.319      0.329         0.020
 =====  =======  =========  =====  ============  =========  ============  =========
 
 The specification limits the gclk tree at the slow corner to 3.0 ns of insertion and 0.6 ns of
-skew. The skew of 0.719 ns misses that limit. The tree has since been changed (Erodium-BIN
-Specification, section 13.1), and the changed tree read 0.502 ns at the slow corner on its
-detailed route before the post-route repair, with the flow's extraction (run record gclk skew on
-the routed layout). The worst clock-pin slew at the typical corner is 0.060 ns on gclk and
-0.037 ns on fclk.
+skew; both are met, and the project's clock report passes in both modes. The tree's delay
+chains are corrected once more on the extracted parasitics after routing (Erodium-BIN
+Specification, section 13.1). The worst clock-pin slew at the typical corner is 0.102 ns on
+gclk and 0.038 ns on fclk.
 
 Port budgets
 ============
@@ -721,17 +721,17 @@ scan_in[7:0]   in         Chain inputs, bit n to chain n
 scan_out[7:0]  out        Chain outputs, bit n from chain n
 =============  =========  ===================================================================
 
-Shift runs at 25 MHz on both clocks with grst_n and frst_n held at 1. The chain lengths of the first
-clean build are given in the following table, and they change with the netlist. The longest chain
-sets the shift to 1,013 cycles, 40.5 us at 25 MHz. The flow writes the order of every chain to
-scan_chains.txt in its reports. The scan flush of the final database of the route stage run again
-shifted all eight chains in order.
+Shift runs at 25 MHz on both clocks with grst_n and frst_n held at 1. The chain lengths of the
+stage-split run of commit 7df51d5 are given in the following table (the first clean build had 287
+fclk flops, before the fabric reset synchronizer left the RTL), and they change with the netlist.
+The longest chain sets the shift to 1,013 cycles, 40.5 us at 25 MHz. The flow writes the order of
+every chain to scan_chains.txt in its reports.
 
 =======  =====  ==========
 Chain    Clock  Flops
 =======  =====  ==========
 0 to 6   gclk   1,013 each
-7        fclk   287
+7        fclk   285
 =======  =====  ==========
 
 SRAM test pins

@@ -1340,7 +1340,7 @@ buffer beside it that drives its net, since it may not be resized and the resize
 of such a net can miss a detour around the SRAMs (six write-data nets of u_append_odd at
 0.38 pF against 0.3 pF on that run).
 
-fclk drives only the fabric domain, 287 flops next to the ahb_* pins. Its tree starts from one
+fclk drives only the fabric domain, 285 flops next to the ahb_* pins. Its tree starts from one
 sg13g2_buf_8 at its south pin, and the tree builder adds the leaves.
 
 The clocks, periods and uncertainties are given in the Erodium-BIN Interface, section 2. The

@@ -105,15 +105,31 @@ No slew or capacitance miss is left and the skew is 0.400 ns, but hold at fast i
 the second round changed 19 chains, and the hold repair of that round could only estimate the
 changed clock nets. The repair now runs up to three rounds and corrects the chains in the first
 two only, so that a third round, if needed, repairs on an extraction whose clock no longer
-changes.
+changes (commit 7df51d5). Its trial on the same database (6 threads) repeated the first two
+rounds exactly and ended:
+
+.. code-block:: text
+
+   ECO round3  setup 0.174 ns, hold slow 0.100 ns, hold fast -0.025 ns, slew 0, capacitance 0, gclk 2.011 to 2.410 ns, skew 0.400 ns
+   [INFO RSZ-0032] Inserted 27 hold buffers.
+   [INFO DRT-0199]   Number of violations = 0.
+   ECO after   setup 0.170 ns, hold slow 0.188 ns, hold fast 0.080 ns, slew 0, capacitance 0, gclk 2.011 to 2.410 ns, skew 0.400 ns
+
+The clean ``make signoff`` of commit c92509d then stopped a second time with signal 11 in the
+router's pin access, in the first round's detailed route inside the route stage's session,
+on the database that the trials had repaired without fault in a new session (the first
+repair round of the clean run printed the same figures as the trials). The repair is
+therefore now a stage of its own (``flow/route_eco_stage.tcl``, run by ``make route`` after
+detailed routing in a new session, eight threads), as the trials ran it (commit 7df51d5).
+The trial's database was carried on to fill, finish, GDS and sign-off stage by stage; see
+runs/signoff_stage3.rst.
 
 5. Not done here
 ----------------
 
 - The trial reports the flow's extraction, not sign-off's, which adds via resistance; the
   clean build of commit 323b409 gives sign-off's figures.
-- The trial with the general driver step (commit 323b409) on the whole repair hook was started
-  after this record was first written; its figures are in the clean build's record.
+- No clean ``make signoff`` with the repair as a stage of its own has ended in this record.
 - The chain correction rounds each step to whole delay cells (0.11 to 0.12 ns at slow) and adds
   one cell to any branch more than 0.03 ns below its window, so it can overshoot by about half
   a cell; the second round's prediction shows the effect (registers up to 2.406 ns against a

@@ -11,22 +11,27 @@ ship: the base and Rev B, 4% lower along the north edge.
 <img src="runs/routed_base.png" width="450" alt="Routed base layout">
 
 The picture shows the final GDS of the base revision from the stage-split run of commit
-7ef9198 (runs/signoff_clean2.rst): the edge-store banks and the link table in the north band,
-the lane's two stack SRAMs west of the middle and the two tile-table banks south. The design is documented in doc/specification.rst, its ports and registers in
-doc/interface.rst, its review in doc/design_review.rst and the hand-off to the top level in
-doc/integration.rst.
+7df51d5 (runs/signoff_stage3.rst): the edge-store banks and the link table in the north band,
+the lane's two stack SRAMs west of the middle and the two tile-table banks south. The design is
+documented in doc/specification.rst, its ports and registers in doc/interface.rst, its review in
+doc/design_review.rst and the hand-off to the top level in doc/integration.rst.
 
 ## 1. Status
 
-The design is **not signed off**. No clean `make signoff` run has ended since the first one
-(commit 6804828, runs/signoff_first.rst). The second clean run (commit 1c1b584) stopped in the
-clock-tree stage with GRT-0183, a global-router fault on a clock net with a non-default rule
-(runs/signoff_clean2.rst). flow/post_cts.tcl now repeats that route without the rule (commit
-7ef9198). With that fix the same commit's placement was carried through the
-tree, routing, the post-route repair, finishing and sign-off stage by stage in a work folder of
-its own. There, setup and hold pass at every corner in both modes, and every sign-off check that ran
-passes, DRC and LVS included, except `electrical` (6 capacitance misses). `ir` passed once the
-feed-point table was renewed. The clock report fails on a gclk skew of 0.655 ns.
+The design is **not signed off**: no clean `make signoff` has ended since the first one (commit
+6804828). The figures below come from commit **7df51d5** (flow) on the stage-split run of
+runs/signoff_stage3.rst: the placement and tree of the clean builds, then the post-route repair
+as a stage of its own, finishing and sign-off stage by stage. There every sign-off check that ran
+passes except `electrical`, which failed only on its stale pending row (no slew or capacitance
+miss is left; the row is removed), and the project's clock report, floorplan check and scan
+flush pass. LVS passes; for DRC see runs/signoff_stage3.rst.
+
+The clean runs of this session (commits 2ae11c6 and c92509d) stopped in the route stage with
+signal 11 in the router's pin access, in the first round of the post-route repair inside the
+route stage's session. The same repair ran clean three times on the same database loaded in a
+new session, so it is now a stage of its own after detailed routing (flow/route_eco_stage.tcl,
+commit 7df51d5). A clean `make signoff` of that commit was started and had not ended when this
+README was written.
 
 Open work is listed in signoff/pending with its figures. The issues of the closure work stand as
 follows.
@@ -34,45 +39,45 @@ follows.
 | Item | State |
 |---|---|
 | AHB transfer in the first fclk cycles after frst_n rises | fixed: frst_n follows the AHB-Lite HRESETn rule (commit 5189866); bench run reset_first_cycles fails on the earlier RTL and passes; the changed reset sections were reviewed (findings D to K) |
-| `rtl` proof of u_affine_transform | fixed at the cause: flops keep their RTL names (flow/synth_registers.tcl), and constant carry-save bits left the RTL (commit 2e59ae8); `rtl` passes on the synthesized netlist (runs/rtl_proof.rst); not yet on a final layout from a clean build |
-| gclk skew 0.719 ns | cause found and fixed in the tree: one SRAM feed per group, double-spaced branch nets, clock nets held in the post-route repair (runs/clock_skew.rst); skew 0.719 to 0.655 ns on the stage-split run, still over 0.6 ns (pending) |
-| Slew and capacitance on SRAM pins | fixed at placement: a buffer at every SRAM data output and one per SRAM on each input net (runs/sram_pins.rst); no SRAM pin misses left, but 6 capacitance misses moved to the odd pipeline's write-data flops (pending) |
-| Run record runs/signoff.csv | open: it comes from the first clean run that ends |
-| Clean `make signoff` with SIGNOFF PASS | open |
-| Rev B | flow, pin check and sign-off configuration written and tried on a stand-in base (runs/revb_flow.rst); not built from a signed-off base |
-| Hand-off views | `make views` and its read-back check written and tried on a stand-in layout; no views committed yet |
+| `rtl` proof of u_affine_transform | fixed at the cause: flops keep their RTL names (flow/synth_registers.tcl), and constant carry-save bits left the RTL (commit 2e59ae8); `rtl` passes on the synthesized netlist and on the stage-split final layout |
+| gclk skew | fixed after routing: each repair round corrects the tree's delay chains on its own extraction (flow/clock_route.tcl, runs/route_clock_balance.rst); 0.655 ns before, 0.400 ns at slow on the stage-split run, insertion 2.410 ns at most; clock report passes |
+| Slew and capacitance | SRAM pins fixed at placement (runs/sram_pins.rst); the six write-data misses that moved to u_append_odd were nets whose detour repair_design could not see: each repair round now reads every driver's load from its extraction and sizes or buffers it (runs/route_clock_balance.rst); no miss on the stage-split run |
+| Run record runs/signoff.csv | open: it comes from the first clean run that ends (pending row) |
+| Clean `make signoff` with SIGNOFF PASS | open: started at commit 7df51d5, not ended at this landing |
+| Rev B | flow, pin check (now also seen failing on a core one row too high) and sign-off configuration written; feed-point table renewed; views and record steps added to `make signoff-revb`; not built from a signed-off base |
+| Hand-off views | `make views` and its read-back check written; built before the sign-off run in `make signoff` (for sign-off's rebuilt check); none committed yet, since they must come from the clean run |
 | Release 1.0 | waits for both revisions' SIGNOFF PASS |
 
 The RTL was first frozen at commit 1d89285. The freeze was **declared again at commit 2e59ae8**
 for two reasons: AHB writes in the first two fclk cycles after frst_n rose were lost (review
 finding D, fixed in commit 5189866), and the sign-off `rtl` check could not pair registers that
-held constants (runs/rtl_proof.rst). The design is one flat level, so no flat-timing script
-across a hierarchy is needed.
+held constants (runs/rtl_proof.rst). No RTL has changed since. The design is one flat level, so
+no flat-timing script across a hierarchy is needed.
 
 ## 2. Targets and measured results
 
 The following table sets the specification's targets against the latest measured figures of
-the base revision. Unless named otherwise, the figures come from the stage-split run of commit 7ef9198
-(runs/signoff_clean2.rst), which is not a clean `make signoff`.
+the base revision. Unless named otherwise, the figures come from the stage-split run of commit
+7df51d5 (runs/signoff_stage3.rst), which is not a clean `make signoff`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Graphics clock (gclk) | 8.695 ns | setup met at every corner in both modes, worst slack +0.369 ns | sign-off `slack` |
+| Graphics clock (gclk) | 8.695 ns | setup met at every corner in both modes, worst slack +0.261 ns | sign-off `slack` |
 | Fabric clock (fclk) | 12.5 ns | met (included in the figure above) | same |
-| Hold | no negative slack, slow and fast | met, worst +0.056 ns | same |
+| Hold | no negative slack, slow and fast | met, worst +0.072 ns | same |
 | Setup uncertainty | 0.26 ns gclk, 0.38 ns fclk | in constraints/func.sdc; `sdc` passes | same |
 | Port budgets | 3.5, 3.9, 6.25, 4.3 ns; frst_n 6.25 ns | in constraints/func.sdc through `at_mean_arrival`; `sdc` and `clocks` pass | same |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | slew met; 6 capacitance misses at slow (worst 379.9 fF against 300 fF) | sign-off `electrical` |
-| Cells | about 32,000 planned | 49,684 synthesized (about 50,000, doc/specification.rst, section 1.1) | same run |
-| Outline | about 1.6:1, 50% starting utilization, die at most 4,950,000 um2 | core 2772.48 x 1731.24 um, 50.0% start, 54% routed with macros, die 4,898,100 um2 | floorplan and report logs |
-| Clock insertion, skew | 3.0 ns, 0.6 ns | gclk 2.450 ns, skew 0.655 ns at slow, SRAM pins included | clock report |
-| IR drop | 3% per rail | 0.16% (1.92 mV) at 43.75 mW, feed points from an assumed 200 um top-level strap pitch | sign-off `ir` after the feed-point table was renewed |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no miss | sign-off `electrical` |
+| Cells | about 32,000 planned | 49,684 synthesized (about 50,000, doc/specification.rst, section 1.1); 68,094 placed with tree, repair and scan | same run |
+| Outline | about 1.6:1, 50% starting utilization, die at most 4,950,000 um2 | core 2772.48 x 1731.24 um, 50.0% start, 53.7% routed with macros, die 4,898,067 um2 | sign-off `size`, `goals` |
+| Clock insertion, skew | 3.0 ns, 0.6 ns | gclk 2.011 to 2.410 ns, skew 0.400 ns at slow (0.286 typical, 0.275 fast), SRAM pins included, both modes | clock report |
+| IR drop | 3% per rail | 0.16% (1.94 mV) at 43.90 mW, feed points from an assumed 200 um top-level strap pitch | sign-off `ir` |
 | Steps per lane cycle | at least 1.0 | 1.000 over 5,800 qualifying lane cycles | bench run workload |
 | Entries per cycle | at least 2.0 | 2.000 over 2,048 cycles with both append queues busy | bench run workload |
 | Mutants | 85% of 30, 70% of 20 control | 93.3%, 95.0% | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.38% lines, 98.65% branches | sign-off `coverage` |
-| DRC, LVS | clean | pass (SRAMs are black boxes) | sign-off decks |
-| Rev B | 4% lower, pins kept, near 55% | trial on the earlier layout: 55.2% routed, pins pass, skew 0.662 ns, 4 slew and 7 capacitance misses | runs/revb_flow.rst |
+| DRC, LVS | clean | pass on the stage-split run of commit 7ef9198 (runs/signoff_clean2.rst); this run's: see runs/signoff_stage3.rst | sign-off decks |
+| Rev B | 4% lower, pins kept, near 55% | trial on an earlier layout: 55.2% routed, pins pass, skew 0.662 ns, 4 slew and 7 capacitance misses (before this session's repair changes) | runs/revb_flow.rst |
 
 `NUM_LANES` is 1. The first synthesis of the whole top gave 69,032 cells with two lanes and
 53,279 with one, so one lane comes nearest the planned 32,000 cells. The design therefore
@@ -81,9 +86,15 @@ correction is given in doc/specification.rst, section 1.1.
 
 ## 3. Known weaknesses
 
-- The figures of section 2 do not come from one clean `make signoff` run. The second clean run stopped at the tree stage,
-  and the same commit was then carried on stage by stage from its placement. The record
-  runs/signoff.csv has therefore not been written.
+- The figures of section 2 do not come from one clean `make signoff` run, and runs/signoff.csv
+  has not been written. The post-route repair as a stage of its own (flow/route_eco_stage.tcl)
+  has run only as the equivalent trial script, at six threads rather than eight.
+- Router fault: the repair's detailed route inside the route stage's session stopped twice
+  with signal 11 in pin access; the cause inside the router was not traced, only avoided.
+- The chain correction adds 105 delay cells after routing and rounds to whole cells, so it can
+  overshoot a branch by about half a cell (0.06 ns).
+- The slowest tree pin is the input of gclk_sram_feed_7 (0.669 ns at typical), at the end of
+  the east half buffer's long wire; it is not a clock pin and is not judged.
 - Three mutation survivors stay: FRAME_COUNT bit 28 (2^28 frames are out of reach), the reset
   of the read FIFO count (the minimum reset length always clears it, so no legal test shows it),
   and the status snapshot hold condition (only a delayed simulation or a crossing check can see
@@ -93,8 +104,6 @@ correction is given in doc/specification.rst, section 1.1.
   overflow holds 4,096 entries.
 - The GRT-0183 workaround takes the trunk's double-width rule off when the router stops, so the
   trunk then runs at minimum width. It was needed on the current placement.
-- The Rev B pin check's new height rule (at least 4% removed, rounded down to a row) has not yet
-  been seen failing on a bad outline; its order and position rules have.
 - The hand-off SDC files source the sign-off command's helper for the port budgets
   (doc/integration.rst).
 - The IR-drop feed points come from flow/feed_points.tcl with an assumed 200 um pitch of the top
@@ -121,8 +130,8 @@ Debian's rumur.
 | `make synth`, `make floorplan`, `make place` | flow stages into build/flow |
 | `make place-check`, `make early` | flow through global placement with its checks, early sign-off |
 | `make scan-sim` | flush every scan chain of the newest stitched database |
-| `make cts`, `make route`, `make finish` | clock tree, routing and GDS |
-| `make signoff` | clean rebuild to GDS, every sign-off check and the project's own scripts |
+| `make cts`, `make route`, `make finish` | clock tree, routing with the post-route repair stage, and GDS |
+| `make signoff` | clean rebuild to GDS, the hand-off views, every sign-off check and the project's own scripts |
 | `make views`, `make views REVISION=revb` | hand-off views of a revision and their read-back check |
 | `make signoff-revb` and the `revb-*` stages | Rev B from the base's final layout, with its pin check |
 | `make feed-points`, `make route-image` | feed-point table for the sign-off configuration, layout picture |
