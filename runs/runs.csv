@@ -35,4 +35,4 @@ cts,,,,,,,,1c1b584,second clean make signoff; stopped in the tree stage with GRT
 grt,0.190,0.000,,0,,,,7ef9198,trial A from that run's placement: clock route repeated without the trunk rule; gclk insertion 2.347 ns and skew 0.454 ns at slow (0.493 shift)
 grt,,,,0,,,,1c1b584,trial B from the same placement without the branch rule; gclk skew 0.747 ns at slow at global route; dropped
 route,0.369,0.000,0.056,0,0,1034600,,7ef9198,trial A routed and signed off stage by stage; sign-off figures; slack met; 0 slew and 6 capacitance misses; IR drop 0.16% at 43.75 mW; gclk skew 0.655 ns; DRC and LVS pass
-route,0.261,0.000,0.072,0,,1037690,68094,7df51d5,post-route repair as its own stage (3 rounds; clock chains corrected on extraction; drivers read on extraction) on trial A's routed database; sign-off figures; slack met; no slew or capacitance miss; gclk skew 0.400 ns (own report) / 0.381 ns (sign-off); IR 0.16% at 43.90 mW
+route,0.261,0.000,0.072,0,0,1037690,68094,7df51d5,post-route repair as its own stage (3 rounds; clock chains corrected on extraction; drivers read on extraction) on trial A's routed database; sign-off figures; slack met; no slew or capacitance miss; gclk skew 0.400 ns (own report) / 0.381 ns (sign-off); IR 0.16% at 43.90 mW; DRC and LVS pass

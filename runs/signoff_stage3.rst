@@ -102,7 +102,12 @@ LVS, in the decks' run of its own:
    PASS  lvs          13 of 13 items passed, 806 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_512x16_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
 
-DRC: see the end of this record.
+DRC, in the same run as LVS:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3725 s
+           note: density was not checked
 
 Views
 -----

@@ -24,7 +24,7 @@ runs/signoff_stage3.rst: the placement and tree of the clean builds, then the po
 as a stage of its own, finishing and sign-off stage by stage. There every sign-off check that ran
 passes except `electrical`, which failed only on its stale pending row (no slew or capacitance
 miss is left; the row is removed), and the project's clock report, floorplan check and scan
-flush pass. LVS passes; for DRC see runs/signoff_stage3.rst.
+flush pass. DRC (3725 s) and LVS pass on its GDS.
 
 The clean runs of this session (commits 2ae11c6 and c92509d) stopped in the route stage with
 signal 11 in the router's pin access, in the first round of the post-route repair inside the
@@ -76,7 +76,7 @@ the base revision. Unless named otherwise, the figures come from the stage-split
 | Entries per cycle | at least 2.0 | 2.000 over 2,048 cycles with both append queues busy | bench run workload |
 | Mutants | 85% of 30, 70% of 20 control | 93.3%, 95.0% | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.38% lines, 98.65% branches | sign-off `coverage` |
-| DRC, LVS | clean | pass on the stage-split run of commit 7ef9198 (runs/signoff_clean2.rst); this run's: see runs/signoff_stage3.rst | sign-off decks |
+| DRC, LVS | clean | pass (SRAMs are black boxes; density not checked) | sign-off decks |
 | Rev B | 4% lower, pins kept, near 55% | trial on an earlier layout: 55.2% routed, pins pass, skew 0.662 ns, 4 slew and 7 capacitance misses (before this session's repair changes) | runs/revb_flow.rst |
 
 `NUM_LANES` is 1. The first synthesis of the whole top gave 69,032 cells with two lanes and
