@@ -786,3 +786,17 @@ sources.VSS = [
   ["TopMetal1", 2745.28, 1500.00],
   ["TopMetal1", 2745.28, 1700.00],
 ]
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The LEF and Liberty under views/base come from make views (flow/views.tcl,
+# flow/timing_model.tcl) in the clean make signoff of commit 7df51d5, which
+# builds them again before each sign-off run; sign-off compares the two.
+[[rebuilt]]
+committed = "views/base/erodium_bin.lef"
+built     = "build/views/base/erodium_bin.lef"
+
+[[rebuilt]]
+committed = "views/base/erodium_bin_*.lib"
+built     = "build/views/base/erodium_bin_*.lib"

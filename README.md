@@ -30,8 +30,12 @@ The clean runs of this session (commits 2ae11c6 and c92509d) stopped in the rout
 signal 11 in the router's pin access, in the first round of the post-route repair inside the
 route stage's session. The same repair ran clean three times on the same database loaded in a
 new session, so it is now a stage of its own after detailed routing (flow/route_eco_stage.tcl,
-commit 7df51d5). A clean `make signoff` of that commit was started and had not ended when this
-README was written.
+commit 7df51d5). The clean `make signoff` of commit 7df51d5 (runs/signoff_clean3.rst) then
+built the layout without fault: its repair printed the stage-split run's figures line for line,
+its views passed their check (VIEWS PASS), and its sign-off run was still in DRC at this
+landing. Its `electrical` check failed only on the pending row that the commit still held
+("nothing fails under the pending row"), which is removed since, so that run cannot end in
+SIGNOFF PASS; the next clean run of the present commit can.
 
 Open work is listed in signoff/pending with its figures. The issues of the closure work stand as
 follows.
@@ -43,9 +47,9 @@ follows.
 | gclk skew | fixed after routing: each repair round corrects the tree's delay chains on its own extraction (flow/clock_route.tcl, runs/route_clock_balance.rst); 0.655 ns before, 0.400 ns at slow on the stage-split run, insertion 2.410 ns at most; clock report passes |
 | Slew and capacitance | SRAM pins fixed at placement (runs/sram_pins.rst); the six write-data misses that moved to u_append_odd were nets whose detour repair_design could not see: each repair round now reads every driver's load from its extraction and sizes or buffers it (runs/route_clock_balance.rst); no miss on the stage-split run |
 | Run record runs/signoff.csv | open: it comes from the first clean run that ends (pending row) |
-| Clean `make signoff` with SIGNOFF PASS | open: started at commit 7df51d5, not ended at this landing |
+| Clean `make signoff` with SIGNOFF PASS | open: the clean run of commit 7df51d5 built the layout and views; its verdict cannot be PASS (stale pending row) and had not come at this landing |
 | Rev B | flow, pin check (now also seen failing on a core one row too high) and sign-off configuration written; feed-point table renewed; views and record steps added to `make signoff-revb`; not built from a signed-off base |
-| Hand-off views | `make views` and its read-back check written; built before the sign-off run in `make signoff` (for sign-off's rebuilt check); none committed yet, since they must come from the clean run |
+| Hand-off views | base: LEF and Liberty of the clean run of commit 7df51d5 committed under views/base (VIEWS PASS), named under [[rebuilt]]; `rebuilt` passed against that run's build; `make signoff` builds them before its sign-off run. Rev B: none yet |
 | Release 1.0 | waits for both revisions' SIGNOFF PASS |
 
 The RTL was first frozen at commit 1d89285. The freeze was **declared again at commit 2e59ae8**
