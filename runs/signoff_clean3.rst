@@ -21,9 +21,9 @@ runs/signoff_stage3.rst:
    ECO after   setup 0.170 ns, hold slow 0.188 ns, hold fast 0.080 ns, slew 0, capacitance 0, gclk 2.011 to 2.410 ns, skew 0.400 ns
 
 The views step (a sign-off run of ``parasitics`` alone, then ``make -j 4 views``) ended
-``VIEWS PASS``. Its LEF and Liberty equal those of the stage-split run byte for byte (the
-Liberty apart from nothing; the repair ran with eight threads here and six there), and its clock
-table gives the same figures (gclk 2.011 to 2.410 ns, skew 0.400 ns at slow). They are
+``VIEWS PASS``. Its LEF and its three Liberty files equal those of the stage-split run byte for
+byte (compared with cmp and diff; the repair ran with eight threads here and six there), and its
+clock table gives the same figures (gclk 2.011 to 2.410 ns, skew 0.400 ns at slow). They are
 committed under views/base.
 
 Sign-off
