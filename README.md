@@ -48,7 +48,7 @@ follows.
 | Slew and capacitance | SRAM pins fixed at placement (runs/sram_pins.rst); the six write-data misses that moved to u_append_odd were nets whose detour repair_design could not see: each repair round now reads every driver's load from its extraction and sizes or buffers it (runs/route_clock_balance.rst); no miss on the stage-split run |
 | Run record runs/signoff.csv | open: it comes from the first clean run that ends (pending row) |
 | Clean `make signoff` with SIGNOFF PASS | open: the clean run of commit 7df51d5 built the layout and views; its verdict cannot be PASS (stale pending row) and had not come at this landing |
-| Rev B | flow, pin check (now also seen failing on a core one row too high) and sign-off configuration written; feed-point table renewed; views and record steps added to `make signoff-revb`; not built from a signed-off base |
+| Rev B | flow, pin check (now also seen failing on a core one row too high) and sign-off configuration written; feed-point table renewed; views and record steps added to `make signoff-revb`; a trial from the stage-split base passed its pin, placement and floorplan checks and the tree stage and was routing at this landing; not built from a signed-off base |
 | Hand-off views | base: LEF and Liberty of the clean run of commit 7df51d5 committed under views/base (VIEWS PASS), named under [[rebuilt]]; `rebuilt` passed against that run's build; `make signoff` builds them before its sign-off run. Rev B: none yet |
 | Release 1.0 | waits for both revisions' SIGNOFF PASS |
 
