@@ -37,7 +37,7 @@ landing. Its `electrical` check failed only on the pending row that the commit s
 ("nothing fails under the pending row"), which is removed since, so that run cannot end in
 SIGNOFF PASS; the next clean run of the present commit can.
 
-Open work is listed in signoff/pending with its figures. The issues of the closure work stand as
+Open work is listed in signoff/pending with its figures. The items of the closure work stand as
 follows.
 
 | Item | State |
