@@ -44,16 +44,13 @@ Outline
 The origin is the south-west corner of the die in both revisions. The core margin of 10 um is
 rounded to whole sites (21 x 0.48 um) and whole rows (3 x 3.78 um). Rev B keeps the base's
 width and its south edge and removes at least 4% of the core height along the north edge. Its
-height is rounded down to whole rows, so 0.96 x 458 = 439.68 gives 439 rows of 3.78 um, a core
-of 2769.12 x 1659.42 um and a die of 2789.28 x 1682.10 um (Erodium-BIN Specification, section
-12.2). Rev B must be built with the base's final core size, so that its width equals the base's
-exactly.
+height is rounded down to whole rows, as the Erodium-BIN Specification requires in section 12.2,
+so the 458 rows of the base give 0.96 x 458 = 439.68 and thus 439 rows of 3.78 um. Rev B must
+be built with the base's final core size, so that its width equals the base's exactly.
 
 The outlines are given in the following table, read by flow/pin_table.tcl from the databases
-named in section 1.2. Rev B has been taken through global route in a trial only, and its row
-comes from the trial floorplan, which was rounded to the nearest row (440 rows) and is one row
-higher than the Rev B outline. Every Rev B figure of this document comes from that floorplan and
-will be replaced.
+named in section 1.2. The Rev B floorplan holds 439 rows, and its core of 2772.48 x 1659.42 um is
+as wide as the base's and 71.82 um (4.15%) lower. Its die measures 2792.64 x 1682.10 um.
 
 .. list-table::
    :header-rows: 1
@@ -65,15 +62,15 @@ will be replaced.
      - Core lower left (um)
      - Core upper right (um)
    * - Base
-     - 2789.28 x 1753.92
-     - 2769.12 x 1731.24
+     - 2792.64 x 1753.92
+     - 2772.48 x 1731.24
      - (10.08, 11.34)
-     - (2779.20, 1742.58)
+     - (2782.56, 1742.58)
    * - Rev B
-     - 2789.28 x 1685.88
-     - 2769.12 x 1663.20
+     - 2792.64 x 1682.10
+     - 2772.48 x 1659.42
      - (10.08, 11.34)
-     - (2779.20, 1674.54)
+     - (2782.56, 1670.76)
 
 Pins
 ----
@@ -86,15 +83,20 @@ bit order along its edge, from bit 0 at the lowest position. The read port lies 
 inner gaps of the north bank row, so rd_data is split between them.
 
 In Rev B the west, south and east pins keep their layer and position. The north pins keep their
-layer, order and x position and move down with the north edge, to y = 1682.10 um (1685.88 um in
-the trial floorplan).
+layer, order and x position and move down with the north edge. Their shapes span y = 1681.10 to
+1682.10 um in Rev B, with the centre at y = 1681.60 um, against 1752.92 to 1753.92 um in the
+base.
 
-The pin map of both revisions is given in the following table. It was written by
-flow/pin_table.tcl from two databases: for the base, the final database of the route stage run
-again (commit 5457435, run record Route stage again with the stronger repair buffers), and for
-Rev B, a floorplan of the first clean sign-off run's synthesized netlist made with
-BLOCK_HEIGHT_SCALE = 0.96 and BLOCK_CORE_SIZE = 2769.12 1731.24. The script compares every pin of
-Rev B with the base and lists any pin that breaks the rule above in the Rev B column.
+The pin map of both revisions is given in the following table. It was written by flow/pin_table.tcl
+from two databases. The base figures come from the final database of commit 7df51d5 in the
+stage-split run (run record Stage-split sign-off with the post-route repair as a stage of its own).
+The clean make signoff of that commit (run record Clean make signoff of commit 7df51d5) repeated
+this build, and the LEF of its views matches every pin shape and the die size of that database. The
+Rev B figures come from the floorplan database of ``make signoff-revb`` at commit 1b350f0, made
+from the netlist of that base with BLOCK_HEIGHT_SCALE = 0.96 and BLOCK_CORE_SIZE = 2772.48 1731.24.
+The outline and the pins are fixed at the floorplan and do not change in the later stages. The
+script compares every pin of Rev B with the base and lists any pin that breaks the rule above in
+the Rev B column. No pin does.
 
 .. list-table::
    :header-rows: 1
@@ -137,15 +139,15 @@ Rev B with the base and lists any pin that breaks the rule above in the Rev B co
      - out
      - north
      - Metal4
-     - 909.60 to 991.20 (bits 0 to 38), 1798.08 to 1849.44 (bits 39 to 63)
-     - 2.14, 2.15
+     - 910.56 to 993.12 (bits 0 to 38), 1799.52 to 1851.84 (bits 39 to 63)
+     - 2.17, 2.18
      - same x, on the new edge
    * -
      - rd_data_last
      - out
      - north
      - Metal4
-     - 1851.84
+     - 1853.76
      -
      - same x, on the new edge
    * -
@@ -153,7 +155,7 @@ Rev B with the base and lists any pin that breaks the rule above in the Rev B co
      - in
      - north
      - Metal4
-     - 1853.76
+     - 1856.16
      -
      - same x, on the new edge
    * -
@@ -161,7 +163,7 @@ Rev B with the base and lists any pin that breaks the rule above in the Rev B co
      - out
      - north
      - Metal4
-     - 1856.16
+     - 1858.56
      -
      - same x, on the new edge
    * -
@@ -169,7 +171,7 @@ Rev B with the base and lists any pin that breaks the rule above in the Rev B co
      - out
      - north
      - Metal4
-     - 1858.08
+     - 1860.48
      -
      - same x, on the new edge
    * -
@@ -177,7 +179,7 @@ Rev B with the base and lists any pin that breaks the rule above in the Rev B co
      - in
      - north
      - Metal4
-     - 1860.48 to 1877.76
+     - 1862.88 to 1880.16
      - 2.16
      - same x, on the new edge
    * -
@@ -185,7 +187,7 @@ Rev B with the base and lists any pin that breaks the rule above in the Rev B co
      - in
      - north
      - Metal4
-     - 1879.68
+     - 1882.08
      -
      - same x, on the new edge
    * - AHB-Lite
@@ -193,23 +195,23 @@ Rev B with the base and lists any pin that breaks the rule above in the Rev B co
      - in
      - south
      - Metal4
-     - 2179.68 to 2245.44
-     - 5.98
+     - 2181.12 to 2247.36
+     - 6.02
      - same
    * -
      - ahb_hrdata[31:0]
      - out
      - south
      - Metal4
-     - 2251.68 to 2437.44
-     - 5.99
+     - 2253.12 to 2439.36
+     - 6.01
      - same
    * -
      - ahb_hready
      - in
      - south
      - Metal4
-     - 2443.68
+     - 2445.12
      -
      - same
    * -
@@ -217,7 +219,7 @@ Rev B with the base and lists any pin that breaks the rule above in the Rev B co
      - out
      - south
      - Metal4
-     - 2449.44
+     - 2451.36
      -
      - same
    * -
@@ -225,7 +227,7 @@ Rev B with the base and lists any pin that breaks the rule above in the Rev B co
      - out
      - south
      - Metal4
-     - 2455.68
+     - 2457.12
      -
      - same
    * -
@@ -233,7 +235,7 @@ Rev B with the base and lists any pin that breaks the rule above in the Rev B co
      - in
      - south
      - Metal4
-     - 2461.44
+     - 2463.36
      -
      - same
    * -
@@ -241,7 +243,7 @@ Rev B with the base and lists any pin that breaks the rule above in the Rev B co
      - in
      - south
      - Metal4
-     - 2467.68 to 2479.68
+     - 2469.12 to 2481.12
      - 6.00
      - same
    * -
@@ -249,23 +251,23 @@ Rev B with the base and lists any pin that breaks the rule above in the Rev B co
      - in
      - south
      - Metal4
-     - 2485.44 to 2491.68
-     - 6.24
+     - 2487.36 to 2493.12
+     - 5.76
      - same
    * -
      - ahb_hwdata[31:0]
      - in
      - south
      - Metal4
-     - 2497.44 to 2683.68
-     - 6.01
+     - 2499.36 to 2685.12
+     - 5.99
      - same
    * -
      - ahb_hwrite
      - in
      - south
      - Metal4
-     - 2689.44
+     - 2691.36
      -
      - same
    * - Done and interrupt
@@ -289,7 +291,7 @@ Rev B with the base and lists any pin that breaks the rule above in the Rev B co
      - in
      - south
      - Metal4
-     - 1394.88
+     - 1396.32
      -
      - same
    * -
@@ -297,7 +299,7 @@ Rev B with the base and lists any pin that breaks the rule above in the Rev B co
      - in
      - south
      - Metal4
-     - 1406.88
+     - 1408.32
      -
      - same
    * -
@@ -305,7 +307,7 @@ Rev B with the base and lists any pin that breaks the rule above in the Rev B co
      - in
      - south
      - Metal4
-     - 2167.68
+     - 2169.12
      -
      - same
    * -
@@ -313,7 +315,7 @@ Rev B with the base and lists any pin that breaks the rule above in the Rev B co
      - in
      - south
      - Metal4
-     - 2173.44
+     - 2175.36
      -
      - same
    * - Test
@@ -390,7 +392,7 @@ the two tile-table SRAMs.
      - 61.48 to 2707.48
      - 75.60
      - 11.12 to 1742.80
-     - x 1394.54, y 11.12 to 159.39
+     - x 1396.82, y 11.12 to 159.39
    * - VDD
      - Rev B
      - TopMetal1
@@ -398,8 +400,8 @@ the two tile-table SRAMs.
      - 2.20
      - 61.48 to 2707.48
      - 75.60
-     - 11.12 to 1674.76
-     - x 1394.54, y 11.12 to 159.39
+     - 11.12 to 1671.39
+     - x 1396.82, y 11.12 to 159.39
    * - VSS
      - Base
      - TopMetal1
@@ -416,8 +418,12 @@ the two tile-table SRAMs.
      - 2.20
      - 23.68 to 2745.28
      - 75.60
-     - 10.71 to 1675.17
+     - 10.71 to 1670.98
      - none
+
+The straps of the net whose Metal1 rail runs along the north core edge end 0.63 um above that
+edge, and those of the other net end at the top of that rail. In the base this rail is VSS. Rev B
+has an odd number of rows, so its north rail is VDD, and the two strap ends change places.
 
 Feed points and IR drop
 -----------------------
@@ -475,8 +481,8 @@ of the tree. The clock pins are given in the following table.
 =====  ==========  ======  ================  =========================================
 Clock  Pin         Layer   x (um)            Tree
 =====  ==========  ======  ================  =========================================
-gclk   gclk        Metal4  1394.88           Trunk to the core centre, four quadrants
-fclk   fclk        Metal4  2167.68           Local tree of the fabric domain
+gclk   gclk        Metal4  1396.32           Trunk to the core centre, four quadrants
+fclk   fclk        Metal4  2169.12           Local tree of the fabric domain
 =====  ==========  ======  ================  =========================================
 
 The SDC models each clock pin as driven by an sg13g2_buf_4, with a 50% duty cycle. The two
@@ -492,7 +498,8 @@ and the 15 SRAM clock pins (the two tile-table SRAMs have two each). The followi
 from flow/clock_report.tcl on the final database of the stage-split run of commit 7df51d5 with
 sign-off's parasitics (run record stage-split sign-off with the post-route repair as a stage of
 its own), not from a clean build. The func and shift modes give the same figures. The table will
-be replaced by the clock table that the views of the final run contain (section 7).
+be replaced by the clock table that the views of the final run contain (section 7). Rev B has
+no clock table yet, as it comes from the sign-off run of Rev B.
 
 =====  =======  =========  =====  ============  =========  ============  =========
 Clock  Corner   Sinks      Count  Minimum (ns)  Mean (ns)  Maximum (ns)  Skew (ns)
@@ -877,7 +884,7 @@ shortens every output delay by that mean.
 Layout figures
 --------------
 
-Every figure of this document that depends on the layout (outline, pins, clock table, reference
-arrival, IR drop, chain lengths) comes from the run that the project README names in its status
-section. The figures will be replaced by those of the final sign-off run of each revision, and its
-clock table view then replaces section 3.2.
+The outline and the pins of both revisions come from the databases named in section 1.2. The
+other figures of this document that depend on the layout (clock table, reference arrival, IR
+drop, chain lengths) come from the runs named with them. They will be replaced by those of the
+final sign-off run of each revision, and its clock table view then replaces section 3.2.
