@@ -1123,37 +1123,39 @@ script takes the area of the synthesized cells with scan flops (C) and of the ma
 the core 1.6 times as wide as it is high, rounded to whole sites of 0.48 um and rows of 3.78 um.
 The core margin of 10 um is rounded the same way, to 10.08 um (21 sites) at the sides and
 11.34 um (3 rows) at the top and bottom. The origin is the south-west corner of the die. The
-base width follows the synthesized area, so it moves by a few sites with each synthesis
-(2,768.64 um at commit 9998272, 2,769.12 um in the first clean build).
+base width follows the synthesized area, so it moves by a few sites with each synthesis. It was
+2,768.64 um at commit 9998272 and 2,769.12 um in the first clean build, and it is 2,772.48 um in
+the final layout of commit 7df51d5.
 
 Rev B is built with the final core size of the base, so that its width and south edge equal the
 base's exactly. The rasterizer takes 4% of the height along the north edge. The Rev B core
 height is therefore 96% of the base core height rounded down to whole rows, so that at least 4%
 is given. For the base core of 458 rows this is 0.96 x 458 = 439.68, so 439 rows are kept and
 19 rows (71.82 um) are removed, 4.15% of the core height and 4.09% of the die height. Rounding to
-the nearest row would keep 440 rows and remove only 3.93%.
+the nearest row would keep 440 rows and remove only 3.93%. The Rev B flow passes the base core
+size of 2,772.48 x 1,731.24 um and a height factor of 0.96 to the floorplan script, which rounds
+down. The Rev B pin check requires this rounding and fails a core that is one row higher.
 
-The outlines are given in the following table for the base core of the first clean build, which
-the route stage run again kept.
+The outlines are given in the following table. The base figures were read from the final
+database of commit 7df51d5 in the stage-split run (run record Stage-split sign-off with the
+post-route repair as a stage of its own), which the clean make signoff of that commit built
+again exactly. The Rev B figures were read from the floorplan database of ``make signoff-revb``
+at commit 1b350f0. A full row holds 5,776 sites of 0.48 um in both outlines.
 
 =========  ===================  ===================  ================  ===================
 Outline    Die (um)             Core (um)            Core origin (um)  Rows x sites
 =========  ===================  ===================  ================  ===================
-Base       2789.28 x 1753.92    2769.12 x 1731.24    (10.08, 11.34)    458 x 5769
-Rev B      2789.28 x 1682.10    2769.12 x 1659.42    (10.08, 11.34)    439 x 5769
+Base       2792.64 x 1753.92    2772.48 x 1731.24    (10.08, 11.34)    458 x 5776
+Rev B      2792.64 x 1682.10    2772.48 x 1659.42    (10.08, 11.34)    439 x 5776
 =========  ===================  ===================  ================  ===================
-
-The Rev B flow passes the base core size and a height factor of 0.96 to the floorplan script.
-The Rev B trial (run record Rev B flow on a stand-in base) ran with a script that rounds to the
-nearest row and took 440 rows, a core of 2,769.12 x 1,663.20 um. Figures marked as trial figures
-in this document come from that outline, which is one row higher than the one above. The
-floorplan script and the Rev B pin check must round down before Rev B is built for sign-off.
 
 Clock tree, hold, SRAM pin and repair buffers add 15 to 20% to the cell area on this kit, so the
 base lands at (M + 1.20 C) / (2 (C + M)), which lies between 50% and 60% and rises with the share
-of the cells. Rev B starts near 50% / 0.958 = 52.2%, a little higher because its start netlist
-already holds the tie cells (52.5% in the trial), and lands at the base figure divided by 0.958,
-near 55%. The measured utilization of both outlines is given in section 13.5.
+of the cells. The final base layout holds 53.7%. Rev B would start at 50% / 0.958 = 52.2%. It
+starts a little higher, at 52.6% in the floorplan of ``make signoff-revb`` at commit 1b350f0,
+because its start netlist already holds the tie cells. If Rev B adds what the base added, it
+lands at the base figure divided by 0.958, near 56%. The measured utilization of both outlines
+is given in section 13.5.
 
 Placement
 ---------
@@ -1187,11 +1189,63 @@ the following table. Both outlines use the same arrangement.
      - Tile-table banks (MX, pins up) left and right of the gclk pin, ahb_registers and the
        fabric side of clock_crossing near the ahb_* pins
 
-The macro placement script places every macro from the core size, so it serves both outlines
-unchanged. Row N1 is flush with the north core edge and rows N2 and N3 follow it down. The tile
-tables stay on the south core edge and the lower stack SRAM on their pin channel. The upper
-stack SRAM keeps its distance below row N3. In Rev B the north band therefore moves down with
-the north edge, and the lane channel between the two stack SRAMs loses the removed height.
+The macro placement script (flow/macros.tcl) places every macro from the core size, so it
+serves both outlines without a case of its own for Rev B. Rev B differs only in the core height
+that flow/floorplan.tcl gives it, and the x positions of all macros are the same in both
+outlines. The rows of Rev B are removed along the north edge, where the rasterizer lies, and the
+edge banks feed the read port on that edge. Row N1 is therefore placed flush with the north core
+edge, and rows N2 and N3 follow it down with the same channel and halo, so that the whole north
+band moves down with the edge and keeps its short paths to the rd_* pins. The tile tables stay
+on the south core edge beside the gclk and ahb_* pins, and the lower stack SRAM stays on their
+pin channel. The upper stack SRAM keeps its reserve below row N3 for the wiring between the
+middle and the north gaps. The lane channel between the two stack SRAMs thus takes the whole
+loss of height, and no other channel narrows.
+
+The macro positions are given in the following table, as the lower left corner of each macro
+measured from the south-west corner of the core. They were read from the same databases as the
+outlines in section 12.2. Rows N2 and N3 and the upper stack SRAM move down by 72.00 um in
+Rev B, and row N1 by the 71.82 um removed. The difference of 0.18 um is the rounding of the
+pin edges to the route grid (section 12.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 28 15 15
+
+   * - Macros
+     - Orientation
+     - x (um)
+     - Base y (um)
+     - Rev B y (um)
+   * - Row N1, banks 0, 1 and 2
+     - R0
+     - 104.64, 994.08, 1883.04
+     - 1539.90
+     - 1468.08
+   * - Row N2, banks 3, 4 and 5
+     - MX
+     - 104.64, 994.08, 1883.04
+     - 1187.42
+     - 1115.42
+   * - Row N3, banks 6 and 7, link table
+     - R0
+     - 104.64, 994.08, 1883.04
+     - 981.76
+     - 909.76
+   * - Upper stack SRAM
+     - R0
+     - 420.00
+     - 758.56
+     - 686.56
+   * - Lower stack SRAM
+     - MX
+     - 420.00
+     - 198.40
+     - 198.40
+   * - Tile tables, even and odd
+     - MX
+     - 653.28, 1416.48
+     - 0.00
+     - 0.00
 
 Pins are placed by script from port queries. seg_* go on the west edge, rd_* on the north edge
 over the gaps of row N1, ahb_*, the clocks and the resets on the south edge with gclk at its
@@ -1216,12 +1270,12 @@ the mouths of the inner gaps, since Metal3 keeps only part of its tracks there. 
 therefore at least 160 um and both figures are rounded up to the route grid of 7.2 um (run
 record Route-ready placement). Every macro pin edge ends 0.5 um into a route cell, so that no
 pin's route cell is half macro. Because row N1 follows the north edge, the rounding differs
-between the outlines. The channel is 161.32 um in Rev B (165.10 um in the trial outline), and
-the halo stays at 14.32 um.
+between the outlines. The channel is 161.32 um in Rev B, and the halo stays at 14.32 um.
 
-Row N1 holds 3 x 784.48 = 2,353.4 um of macros, and the rest of the core width is left in four
-equal gaps of 103.9 um, the same in both outlines. The 78 rd_* pins lie over the two inner gaps.
-Row N3 holds 2 x 784.48 + 236.8 = 1,805.8 um.
+Row N1 holds 3 x 784.48 = 2,353.44 um of macros, and the rest of the core width, 419.04 um, is
+left in four gaps of 104.76 um each in the plan. The banks are placed on whole sites, so the gaps
+measure 104.64, 104.96, 104.48 and 104.96 um from west to east, the same in both outlines. The
+78 rd_* pins lie over the two inner gaps. Row N3 holds 2 x 784.48 + 236.8 = 1,805.8 um.
 
 Channels
 --------
@@ -1248,9 +1302,49 @@ edge, and the fixed parts of that column are given below.
    total                                     1,235.2 um
 
 With a core height H, the lane channel takes the remaining H - 1,235.2 um less the rounding of
-the macro positions to the route grid. This gives 495.8 um in the base and 423.8 um in Rev B, in
-the trial outline as well. The floorplan check script reports the lane channel width and its
-local cell density in both outlines.
+the macro positions to the route grid. This gives 495.8 um in the base and 423.8 um in Rev B.
+The floorplan check script (flow/check_floorplan.tcl) holds the lane channel to at least
+150 um. flow/revb_channels.tcl measures every channel of the plan and the cell density of the
+lane channel, counted inside the 10 um halo of the stack SRAMs and across their width.
+
+The channel widths are given in the following table, measured by flow/revb_channels.tcl
+between the macro outlines. The base column was measured on the final database of commit
+7df51d5 in the stage-split run, and the Rev B column on the floorplan database of
+``make signoff-revb`` at commit 1b350f0. The macros are fixed at the floorplan, so the later
+stages keep these widths. The lane channel densities are given in section 13.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Channel
+     - Base (um)
+     - Rev B (um)
+     - Change (um)
+   * - North gap between banks 0 and 1
+     - 104.96
+     - 104.96
+     - 0
+   * - N1/N2 channel, bank 0 to bank 3
+     - 161.14
+     - 161.32
+     - +0.18
+   * - N2/N3 halo, bank 3 to bank 6
+     - 14.32
+     - 14.32
+     - 0
+   * - Row N3 to the upper stack SRAM
+     - 158.84
+     - 158.84
+     - 0
+   * - Lane channel, between the stack SRAMs
+     - 495.80
+     - 423.80
+     - -72.00
+   * - Lower stack SRAM to the tile tables
+     - 61.43
+     - 61.43
+     - 0
 
 Rev B
 -----
@@ -1264,8 +1358,10 @@ stages. The chains are checked against the base instead of being stitched again.
 The sign-off configuration of Rev B includes the same limits as the base. It names the base's
 final netlist as the frozen start, keeps the logic, and proves the Rev B netlist equivalent to
 the base's synthesized netlist. The Rev B pin check compares the signal pins and the outline with
-the base's. The Rev B trial passed the frozen and equivalence checks at global route (run record
-Rev B flow on a stand-in base).
+the base's, and it passed on the floorplan of ``make signoff-revb`` at commit 1b350f0 with all
+334 signal pins compared. The frozen and equivalence checks have not yet been run on the
+439-row outline. They were passed at global route by an earlier trial in an outline of 440 rows
+(run record Rev B flow on a stand-in base).
 
 Clocking and power
 ==================
@@ -1400,9 +1496,14 @@ Layout figures
 --------------
 
 The figures of the latest layouts are given in the following table, each with the run that made
-it. They will be replaced by those of the final sign-off run of each outline. The Rev B figures
-come from the trial outline of 440 rows, and its tree was built before the SRAM feed groups and
-the branch spacing.
+it. They will be replaced by those of the final sign-off run of each outline. The base
+utilization, lane channel density and SRAM pin buffers were read from the databases of the
+stage-split run of commit 7df51d5, whose stages before routing the clean make signoff of that
+commit built again. Utilization is the area of all cells and SRAMs over the core, by the formula
+of flow/check_floorplan.tcl, and the lane channel density comes from flow/revb_channels.tcl. The
+Rev B column holds the figures of ``make signoff-revb`` at commit 1b350f0 in the 439-row outline
+up to the end of its tree stage, which was as far as that run had come. The figures beyond that
+stage are marked as not yet measured.
 
 .. list-table::
    :header-rows: 1
@@ -1410,49 +1511,64 @@ the branch spacing.
 
    * - Figure
      - Base
-     - Rev B, trial
+     - Rev B
      - Run
-   * - Utilization at placement, after the tree, at global route
-     - 51.4%, 52.8%, 53.1%
-     - 53.5%, 55.0%, 55.1%
-     - Rev B flow on a stand-in base (base: route stage run again)
+   * - Utilization at floorplan, at placement, after the tree
+     - 51.4%, 51.8%, 53.2%
+     - 52.6%, 54.1%, 55.6%
+     - Base: stage-split run of commit 7df51d5. Rev B: make signoff-revb at commit 1b350f0
+   * - Utilization at global route, final
+     - 53.4%, 53.7%
+     - not yet measured
+     - Base: stage-split run of commit 7df51d5
    * - Lane channel density at placement, after the tree
-     - 48.4%, 51.5%
-     - 49.9%, 53.1%
-     - Rev B flow on a stand-in base
+     - 47.7%, 50.6%
+     - 50.5%, 53.7%
+     - Base: stage-split run of commit 7df51d5. Rev B: make signoff-revb at commit 1b350f0
+   * - Lane channel density, final
+     - 51.1%
+     - not yet measured
+     - Base: stage-split run of commit 7df51d5
    * - gclk insertion min / mean / max at slow, SRAM pins included (ns)
      - 1.706 / 1.947 / 2.209
-     - 2.051 / 2.384 / 2.711
+     - not yet measured
      - Base: gclk skew on the routed layout, detailed route before the post-route repair, flow
-       extraction. Rev B: trial at global route, placement parasitics
+       extraction
    * - gclk skew at slow, SRAM pins included (ns)
      - 0.502
-     - 0.660 (fails)
+     - not yet measured
      - As above
    * - gclk skew at slow, sign-off extraction (ns)
      - 0.719, tree before the SRAM feed groups
-     -
+     - not yet measured
      - Route stage again with the stronger repair buffers
    * - SRAM feeds, gclk branch nets with double spacing
      - 8, 448
-     - 2, none
-     - gclk skew on the routed layout, Rev B flow on a stand-in base
+     - not yet measured
+     - gclk skew on the routed layout
    * - Hold buffers
      - 1,439
-     - 1,411
-     - gclk skew on the routed layout, Rev B flow on a stand-in base
+     - not yet measured
+     - gclk skew on the routed layout
    * - SRAM pin buffers, outputs and inputs
-     - 712 and 875
-     - not built
-     - SRAM pin buffers at placement
+     - 712 and 877
+     - 712 and 877
+     - Base: stage-split run of commit 7df51d5. Rev B: make signoff-revb at commit 1b350f0
    * - Static IR drop, worst net (VSS)
      - 0.24% (2.9 mV) at 46.5 mW
-     - not run
+     - not yet measured
      - First clean sign-off run
    * - Feed points, VDD and VSS together
      - 658
-     - 586
-     - First clean sign-off run, Rev B flow on a stand-in base
+     - 585
+     - Base: first clean sign-off run. Rev B: flow/feed_points.tcl on the floorplan of
+       make signoff-revb at commit 1b350f0, as in its sign-off configuration
+
+With 4.15% less core height, Rev B stands 2.3 points of utilization above the base at
+placement and 2.4 points after the tree, and its lane channel is about 3 points denser. An
+earlier Rev B trial in an outline of 440 rows, built before the SRAM feed groups and the branch
+spacing, is described in the run record Rev B flow on a stand-in base. Its figures belong to
+that outline and are not repeated here.
 
 Verification models
 ===================
