@@ -204,8 +204,11 @@ set extracted 5_2_route_unrepaired
 # if the second leaves a miss, repairs on an extraction whose clock nets no
 # longer change: in a trial of two rounds the second round's chain changes,
 # whose nets the hold repair could only estimate, left hold at fast 25 ps
-# short after routing.
-set eco_rounds       3
+# short after routing. A fourth round runs only if the third leaves a miss.
+# In Rev B the third round's fanout repair drove a routed net of ten loads
+# with sg13g2_dlygate4sd3_1 (0.425 pF against 0.300 pF, 2.8 ns slew), which
+# only the extraction after that round showed.
+set eco_rounds       4
 set eco_clock_rounds 2
 for {set round 1} {$round <= $eco_rounds} {incr round} {
 
