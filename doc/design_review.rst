@@ -122,8 +122,8 @@ design.
        3.06 ns with the platform's clock-wire RC, against the 3.0 ns cap, and at 2.25 ns with
        Metal4 and Metal5 RC.
      - medium
-     - The trunk is routed on Metal4 and Metal5 under a double-width rule, and gates are cloned
-       at the leaves where needed.
+     - The trunk is routed on Metal4 and Metal5, and gates are cloned at the leaves where
+       needed.
      - clock insertion script on the routed layout, SRAM clock pins included, at every corner
    * - 12
      - The SRAM data input hold is about 1.05 ns against 0.39 ns clock-to-output of a flop, so

@@ -1378,8 +1378,10 @@ slow corner, SRAM clock pins included, and a skew within 0.6 ns, in both outline
 
 With the platform's default clock-wire RC a route of 3.1 mm models at 3.06 ns, over the cap.
 With Metal4 and Metal5 RC it models at 2.25 ns, so every clock net above the leaves is routed on
-Metal4 and Metal5. The trunk buffers are sg13g2_buf_16, and the trunk nets take a rule of double
-width and double spacing. The parts of the tree are given in the following table.
+Metal4 and Metal5. The trunk buffers are sg13g2_buf_16, and the trunk nets are routed at minimum
+width. A rule of double width and spacing on them stopped global routing with GRT-0183 in the
+base, and in the first Rev B build the router left the gclk pin open under it. The parts of the
+tree are given in the following table.
 
 .. list-table::
    :header-rows: 1

@@ -3,8 +3,7 @@
 # ============================================================================
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
+set core [$block getCoreArea]
 
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
 set feed_master  [[ord::get_db] findMaster sg13g2_buf_8]
@@ -17,20 +16,6 @@ set feed_master  [[ord::get_db] findMaster sg13g2_buf_8]
 # layers.
 set_routing_layers -clock Metal4-Metal5
 set_wire_rc -clock -layers {Metal4 Metal5}
-
-# Trunk rule at double width and double spacing
-set tech   [[ord::get_db] getTech]
-set widths {}
-set spaces {}
-foreach layer_name {Metal4 Metal5} {
-  set layer [$tech findLayer $layer_name]
-  lappend widths $layer_name [expr {2.0 * [$layer getWidth] / $dbu}]
-  lappend spaces $layer_name [expr {2.0 * [$layer getSpacing] / $dbu}]
-}
-if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
-  create_ndr -name clock_trunk -width $widths -spacing $spaces
-}
-set trunk_rule [$block findNonDefaultRule clock_trunk]
 
 # ----------------------------------------------------------------------------
 # Helpers
@@ -229,7 +214,6 @@ foreach iterm [$gclk_net getITerms] {
 set ::clock_tap_nets {}
 set port_net   [clock_buffer gclk_trunk_port $trunk_master $pin_x [$core yMin] $gclk_net]
 set centre_net [clock_buffer gclk_trunk_centre $trunk_master $quadrant_centre_x $quadrant_centre_y $port_net]
-set trunk_nets [list $gclk_net $port_net $centre_net]
 
 # Each half buffer stands midway between its two taps. The gate feeds hang
 # from the centre, one level above the taps, because a gate adds about a
@@ -252,7 +236,6 @@ foreach half {west east} {
       lassign [clock_centroid $group] x y
       set feed_net [clock_buffer gclk_gate_feed_${quadrant}_[expr {$first / 8}] $feed_master $x $y $centre_net]
       foreach iterm $group { $iterm connect $feed_net }
-      lappend trunk_nets $feed_net
     }
   }
   if {![llength $taps]} continue
@@ -265,21 +248,18 @@ foreach half {west east} {
   }
   set half_net [clock_buffer gclk_trunk_$half $trunk_master \
     [expr {$sum_x / [llength $taps]}] [expr {$sum_y / [llength $taps]}] $centre_net]
-  lappend trunk_nets $half_net
   foreach tap $taps {
     lassign $tap quadrant registers point
     set tap_net [clock_buffer gclk_tap_$quadrant $trunk_master {*}$point $half_net]
     foreach iterm $registers { $iterm connect $tap_net }
     lappend ::clock_tap_nets $tap_net
     lappend ::clock_balance_roots $tap_net
-    lappend trunk_nets $tap_net
   }
 }
 
-# The tap nets are rebuilt by the tree builder, so the rule stops above them
-foreach net $trunk_nets {
-  if {$net ni $::clock_tap_nets} { $net setNonDefaultRule $trunk_rule }
-}
+# The trunk keeps minimum width. A double-width rule on it stopped global
+# routing with GRT-0183 in the base, and in Rev B, where it stayed on, the
+# router left the gclk pin open and a min-area piece on gclk_trunk_centre_net.
 
 # ----------------------------------------------------------------------------
 # fclk root

@@ -423,11 +423,11 @@ proc clock_steps {delay unit chain} {
 
 # FastRoute can stop with GRT-0183 (heap underflow in 3D maze routing) on a
 # clock net with a non-default rule, after congestion has made it drop the
-# rule of other nets. The route is then repeated with the trunk rule taken
-# off, and if it stops again, with the branch rule taken off as well.
+# rule of other nets. The route is then repeated with the branch rule taken
+# off.
 proc clock_global_route {} {
   set block [ord::get_db_block]
-  foreach rule_name {"" clock_trunk clock_branch} {
+  foreach rule_name {"" clock_branch} {
     if {$rule_name ne ""} {
       set rule [$block findNonDefaultRule $rule_name]
       set count 0

@@ -67,13 +67,32 @@ stage  = "layout"
 reason = "scan flops and chains come from the base layout, which stitched them after global placement"
 
 # ----------------------------------------------------------------------------
+# Port budgets beside the specification's
+# ----------------------------------------------------------------------------
+# frst_n is the HRESETn of the AHB-Lite port, released on fclk, so it is held
+# to the bus's input budget.
+[[timing.port]]
+name     = "frst_n"
+modes    = ["func"]
+input_ns = [0.0, 6.25]
+
+# ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "reset"
-from   = ["grst_n", "frst_n"]
+from   = ["grst_n"]
 modes  = ["func"]
-reason = "each raw reset reaches only its own reset synchronizer and the other domain's reset copy"
+reason = "grst_n reaches only its own reset synchronizer and the fabric copy of the graphics reset"
+
+# The entry names only the graphics copy as its end. Without that, naming the
+# port would make it asynchronous at the fabric flops as well.
+[[crossing]]
+scheme = "reset"
+from   = ["frst_n"]
+to     = ["u_clock_crossing.u_fabric_running_sync.*"]
+modes  = ["func"]
+reason = "frst_n is timed on fclk and resets the fabric flops directly, and in the graphics domain it reaches only the two-flop graphics copy of the fabric reset"
 
 [[crossing]]
 scheme = "synchroniser"
