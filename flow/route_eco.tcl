@@ -205,9 +205,6 @@ set extracted 5_2_route_unrepaired
 # longer change: in a trial of two rounds the second round's chain changes,
 # whose nets the hold repair could only estimate, left hold at fast 25 ps
 # short after routing. A fourth round runs only if the third leaves a miss.
-# In Rev B the third round's fanout repair drove a routed net of ten loads
-# with sg13g2_dlygate4sd3_1 (0.425 pF against 0.300 pF, 2.8 ns slew), which
-# only the extraction after that round showed.
 set eco_rounds       4
 set eco_clock_rounds 2
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -246,7 +243,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     $eco_driver_buffer {sg13g2_buf_1 sg13g2_buf_2}] driver_sized driver_buffers
   puts "ECO round $round drivers sized up $driver_sized, buffered $driver_buffers"
 
+  # Delay cells serve the hold repair only. With the two weakest buffers left
+  # out, the design repair took sg13g2_dlygate4sd3_1 as a fanout buffer, and in
+  # Rev B one drove a routed net of ten loads (0.425 pF against 0.300 pF, 2.8 ns
+  # slew), which only the next extraction showed.
+  set_dont_use sg13g2_dlygate*
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+  unset_dont_use sg13g2_dlygate*
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -verbose
 
