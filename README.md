@@ -10,47 +10,46 @@ ship: the base and Rev B, 4% lower along the north edge.
 
 <img src="runs/routed_base.png" width="450" alt="Routed base layout">
 
-The picture shows the final GDS of the base revision from the stage-split run of commit
-7df51d5 (runs/signoff_stage3.rst): the edge-store banks and the link table in the north band,
+The picture shows the final GDS of the base revision from the clean `make signoff` of commit
+1b350f0 (runs/signoff_clean4.rst): the edge-store banks and the link table in the north band,
 the lane's two stack SRAMs west of the middle and the two tile-table banks south. The design is
 documented in doc/specification.rst, its ports and registers in doc/interface.rst, its review in
 doc/design_review.rst and the hand-off to the top level in doc/integration.rst.
 
 ## 1. Status
 
-The design is **not signed off**: no clean `make signoff` has ended since the first one (commit
-6804828). The figures below come from commit **7df51d5** (flow) on the stage-split run of
-runs/signoff_stage3.rst: the placement and tree of the clean builds, then the post-route repair
-as a stage of its own, finishing and sign-off stage by stage. There every sign-off check that ran
-passes except `electrical`, which failed only on its stale pending row (no slew or capacitance
-miss is left; the row is removed), and the project's clock report, floorplan check and scan
-flush pass. DRC (3725 s) and LVS pass on its GDS.
+The base revision is **signed off at commit 1b350f0**. A clean `make signoff` of that commit (a
+fresh clone, an empty build folder) ended in `SIGNOFF PASS erodium_bin: 30 passed` in the func
+and shift modes at every corner, with signoff/pending empty, and the project's scan flush,
+four-state check, clock report and floorplan check passed in the same run
+(runs/signoff_clean4.rst). runs/signoff.csv is the record that run wrote with `--record`.
 
-The clean runs of this session (commits 2ae11c6 and c92509d) stopped in the route stage with
-signal 11 in the router's pin access, in the first round of the post-route repair inside the
-route stage's session. The same repair ran clean three times on the same database loaded in a
-new session, so it is now a stage of its own after detailed routing (flow/route_eco_stage.tcl,
-commit 7df51d5). The clean `make signoff` of commit 7df51d5 (runs/signoff_clean3.rst) then
-built the layout without fault: its repair printed the stage-split run's figures line for line,
-its views passed their check (VIEWS PASS), and its sign-off run was still in DRC at this
-landing. Its `electrical` check failed only on the pending row that the commit still held
-("nothing fails under the pending row"), which is removed since, so that run cannot end in
-SIGNOFF PASS; the next clean run of the present commit can.
+Rev B is **not signed off**. Its first build from the signed-off base (make signoff-revb of
+commit 1b350f0) passed its pin check, frozen logic, equivalence, slack, IR drop, macros and the
+clock checks, but failed four checks for three causes, each fixed since at its cause:
 
-Open work is listed in signoff/pending with its figures. The items of the closure work stand as
-follows.
+| Rev B miss | Cause | Fix |
+|---|---|---|
+| `parasitics`, `routing` and `lvs`: gclk and gclk_trunk_centre_net open | the trunk's double-width rule, which GRT-0183 had taken off in the base, stayed on in Rev B, and the router left the gclk pin and one trunk branch unconnected | trunk at minimum width in both revisions (commit 7662d14) |
+| `electrical`: 10 slew and 1 capacitance misses on one net | the repair's last round took sg13g2_dlygate4sd3_1 as a fanout buffer for a routed net of ten loads (0.425 pF against 0.300 pF, 2.8 ns slew) | delay cells kept out of the design repair (commit 376bc1a); a fourth repair round if the third leaves a miss (commit ee35f76) |
+| `crossings` and `sdc` on frst_n | the Rev B configuration still had the reset entries from before the frst_n fix | frst_n entries as in the base's (commit 7662d14); both checks pass on that build |
+
+These three flow changes reach the base as well: its repair took ten delay cells as fanout
+buffers that passed there, and the trunk rule no longer has to be taken off. The base layout of
+the present commit is therefore not the signed-off one until a clean `make signoff` of it passes
+again. A Rev B build of the present flow was running at this landing (see the table below).
 
 | Item | State |
 |---|---|
 | AHB transfer in the first fclk cycles after frst_n rises | fixed: frst_n follows the AHB-Lite HRESETn rule (commit 5189866); bench run reset_first_cycles fails on the earlier RTL and passes; the changed reset sections were reviewed (findings D to K) |
-| `rtl` proof of u_affine_transform | fixed at the cause: flops keep their RTL names (flow/synth_registers.tcl), and constant carry-save bits left the RTL (commit 2e59ae8); `rtl` passes on the synthesized netlist and on the stage-split final layout |
-| gclk skew | fixed after routing: each repair round corrects the tree's delay chains on its own extraction (flow/clock_route.tcl, runs/route_clock_balance.rst); 0.655 ns before, 0.400 ns at slow on the stage-split run, insertion 2.410 ns at most; clock report passes |
-| Slew and capacitance | SRAM pins fixed at placement (runs/sram_pins.rst); the six write-data misses that moved to u_append_odd were nets whose detour repair_design could not see: each repair round now reads every driver's load from its extraction and sizes or buffers it (runs/route_clock_balance.rst); no miss on the stage-split run |
-| Run record runs/signoff.csv | open: it comes from the first clean run that ends (pending row) |
-| Clean `make signoff` with SIGNOFF PASS | open: the clean run of commit 7df51d5 built the layout and views; its verdict cannot be PASS (stale pending row) and had not come at this landing |
-| Rev B | flow, pin check (now also seen failing on a core one row too high) and sign-off configuration written; feed-point table renewed; views and record steps added to `make signoff-revb`; a trial from the stage-split base passed its pin, placement and floorplan checks and the tree stage and was routing at this landing; not built from a signed-off base |
-| Hand-off views | base: LEF and Liberty of the clean run of commit 7df51d5 committed under views/base (VIEWS PASS), named under [[rebuilt]]; `rebuilt` passed against that run's build; `make signoff` builds them before its sign-off run. Rev B: none yet |
-| Release 1.0 | waits for both revisions' SIGNOFF PASS |
+| `rtl` proof of u_affine_transform | fixed at the cause: flops keep their RTL names (flow/synth_registers.tcl), and constant carry-save bits left the RTL (commit 2e59ae8); `rtl` passes in the clean run |
+| gclk skew | fixed after routing: each repair round corrects the tree's delay chains on its own extraction (flow/clock_route.tcl, runs/route_clock_balance.rst); 0.400 ns at slow, 0.286 typical, 0.275 fast in the clean run; clock report passes |
+| Slew and capacitance | SRAM pins fixed at placement (runs/sram_pins.rst), write-data detours by the repair's driver step (runs/route_clock_balance.rst); no miss in the clean run |
+| Run record runs/signoff.csv | written by the clean run of commit 1b350f0 (base rows); Rev B's rows come from its own clean run |
+| Clean `make signoff` with SIGNOFF PASS | base: passed at commit 1b350f0; to be repeated at the release commit because of the flow changes above |
+| Rev B | first build failed as above; fixes committed; a build of commit 376bc1a from the signed-off base was running at this landing, not signed off |
+| Hand-off views | base: LEF and Liberty under views/base, named under [[rebuilt]]; `rebuilt` passed in the clean run. Rev B: none committed yet |
+| Release 1.0 | waits for both revisions' SIGNOFF PASS from one clean checkout |
 
 The RTL was first frozen at commit 1d89285. The freeze was **declared again at commit 2e59ae8**
 for two reasons: AHB writes in the first two fclk cycles after frst_n rose were lost (review
@@ -60,9 +59,9 @@ no flat-timing script across a hierarchy is needed.
 
 ## 2. Targets and measured results
 
-The following table sets the specification's targets against the latest measured figures of
-the base revision. Unless named otherwise, the figures come from the stage-split run of commit
-7df51d5 (runs/signoff_stage3.rst), which is not a clean `make signoff`.
+The following table sets the specification's targets against the measured figures of the base
+revision. Unless named otherwise, the figures come from the clean `make signoff` of commit
+1b350f0 (runs/signoff_clean4.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -81,7 +80,7 @@ the base revision. Unless named otherwise, the figures come from the stage-split
 | Mutants | 85% of 30, 70% of 20 control | 93.3%, 95.0% | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.38% lines, 98.65% branches | sign-off `coverage` |
 | DRC, LVS | clean | pass (SRAMs are black boxes; density not checked) | sign-off decks |
-| Rev B | 4% lower, pins kept, near 55% | trial on an earlier layout: 55.2% routed, pins pass, skew 0.662 ns, 4 slew and 7 capacitance misses (before this session's repair changes) | runs/revb_flow.rst |
+| Rev B | 4% lower, pins kept, near 55%, every base target | first build from the signed-off base: 439 rows (4.15% lower), pins pass, 55.6% after the tree, frozen logic and equivalence pass, slack met; skew 0.487 ns after the repair; failed on two open clock nets and one overloaded net (section 1) | runs/revb_signoff_first.rst |
 
 `NUM_LANES` is 1. The first synthesis of the whole top gave 69,032 cells with two lanes and
 53,279 with one, so one lane comes nearest the planned 32,000 cells. The design therefore
@@ -90,9 +89,9 @@ correction is given in doc/specification.rst, section 1.1.
 
 ## 3. Known weaknesses
 
-- The figures of section 2 do not come from one clean `make signoff` run, and runs/signoff.csv
-  has not been written. The post-route repair as a stage of its own (flow/route_eco_stage.tcl)
-  has run only as the equivalent trial script, at six threads rather than eight.
+- The base was signed off at commit 1b350f0. The flow changes made since for Rev B (trunk at
+  minimum width, delay cells out of the design repair, a fourth repair round) also change the
+  base's build, which has not been run again at the present commit.
 - Router fault: the repair's detailed route inside the route stage's session stopped twice
   with signal 11 in pin access; the cause inside the router was not traced, only avoided.
 - The chain correction adds 105 delay cells after routing and rounds to whole cells, so it can
@@ -106,8 +105,8 @@ correction is given in doc/specification.rst, section 1.1.
 - The throughput figures rest on 5,800 qualifying lane cycles and 2,048 cycles with both append
   queues busy. The entries window has almost no room to grow, because one frame without
   overflow holds 4,096 entries.
-- The GRT-0183 workaround takes the trunk's double-width rule off when the router stops, so the
-  trunk then runs at minimum width. It was needed on the current placement.
+- The trunk runs at minimum width in both revisions. The GRT-0183 handler is kept for the
+  branch rule, which it takes off if the router stops on a branch net.
 - The hand-off SDC files source the sign-off command's helper for the port budgets
   (doc/integration.rst).
 - The IR-drop feed points come from flow/feed_points.tcl with an assumed 200 um pitch of the top
