@@ -1359,9 +1359,8 @@ The sign-off configuration of Rev B includes the same limits as the base. It nam
 final netlist as the frozen start, keeps the logic, and proves the Rev B netlist equivalent to
 the base's synthesized netlist. The Rev B pin check compares the signal pins and the outline with
 the base's, and it passed on the floorplan of ``make signoff-revb`` at commit 1b350f0 with all
-334 signal pins compared. The frozen and equivalence checks have not yet been run on the
-439-row outline. They were passed at global route by an earlier trial in an outline of 440 rows
-(run record Rev B flow on a stand-in base).
+334 signal pins compared. The frozen and equivalence checks passed on the final layout of that
+first Rev B build (run record First Rev B build from the signed-off base).
 
 Clocking and power
 ==================
@@ -1532,34 +1531,29 @@ stage are marked as not yet measured.
      - not yet measured
      - Base: stage-split run of commit 7df51d5
    * - gclk insertion min / mean / max at slow, SRAM pins included (ns)
-     - 1.706 / 1.947 / 2.209
+     - 2.011 / 2.179 / 2.410
      - not yet measured
-     - Base: gclk skew on the routed layout, detailed route before the post-route repair, flow
-       extraction
-   * - gclk skew at slow, SRAM pins included (ns)
-     - 0.502
+     - Base: clock report on sign-off's extraction in the clean make signoff of commit 1b350f0
+   * - gclk skew at slow, typical and fast, SRAM pins included (ns)
+     - 0.400, 0.286, 0.275
      - not yet measured
      - As above
-   * - gclk skew at slow, sign-off extraction (ns)
-     - 0.719, tree before the SRAM feed groups
+   * - SRAM feeds, gclk nets with a non-default rule
+     - 8, 425
      - not yet measured
-     - Route stage again with the stronger repair buffers
-   * - SRAM feeds, gclk branch nets with double spacing
-     - 8, 448
-     - not yet measured
-     - gclk skew on the routed layout
+     - Base: final database of the clean make signoff of commit 1b350f0
    * - Hold buffers
-     - 1,439
+     - 2,408
      - not yet measured
-     - gclk skew on the routed layout
+     - As above
    * - SRAM pin buffers, outputs and inputs
      - 712 and 877
      - 712 and 877
      - Base: stage-split run of commit 7df51d5. Rev B: make signoff-revb at commit 1b350f0
-   * - Static IR drop, worst net (VSS)
-     - 0.24% (2.9 mV) at 46.5 mW
+   * - Static IR drop, worst net (VDD)
+     - 0.16% (1.94 mV) at 43.90 mW
      - not yet measured
-     - First clean sign-off run
+     - Base: clean make signoff of commit 1b350f0
    * - Feed points, VDD and VSS together
      - 658
      - 585
