@@ -39,8 +39,30 @@ The views step stopped at its parasitics run, and the sign-off run failed these 
    FAIL  sdc          20 of 21 items passed, 506 s
            fail input_delay/func: frst_n: no [[timing.port]] gives input_ns (the SDC has [0, 6.25] ns against the mean clock arrival at slow_1p08V_125C)
 
-frozen, equiv, slack, corners, clocks, constrained, exceptions, power, ir, macros, gatesim, rtl
-and mutants passed.
+DRC (3508 s) failed only where the two open nets are:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 5 items passed, 3508 s
+           fail rule/M4.b: 1 of '5.17. M4.b: Min. Metal4 space or notch: 0.21 μm.' at (1396.32, 1.06) in erodium_bin
+           fail rule/M4.d: 2 of 'Min. Metal4 area (µm²) = 0.144' at (1228.32, 655.62) in erodium_bin, (1396.32, 1.26) in erodium_bin
+
+frozen, equiv, slack, corners, clocks, constrained, exceptions, power, ir, macros, gatesim,
+rtl, mutants and goals passed, and the verdict was ``SIGNOFF FAIL erodium_bin_revb: 23
+passed``. The project's scripts of the same target passed:
+
+.. code-block:: text
+
+   core 2772.5 x 1659.4 um, ratio 1.671, utilization 55.9% (start 52.1%)
+   lane channel 423.8 um
+   CHECK PASS
+   CLOCK gclk func  slow all       sinks  7106  min  2.049  mean  2.253  max  2.537  skew  0.487
+   CLOCK gclk func  typ  all       sinks  7106  min  1.258  mean  1.411  max  1.619  skew  0.360
+   CLOCK gclk func  fast all       sinks  7106  min  0.827  mean  0.943  max  1.097  skew  0.270
+   CLOCK PASS
+
+The first line is the floorplan check on the final layout, the project's utilization figure
+(all cells and SRAMs over the core).
 
 Causes and fixes
 ----------------
