@@ -80,7 +80,7 @@ revision. Unless named otherwise, the figures come from the clean `make signoff`
 | Mutants | 85% of 30, 70% of 20 control | 93.3%, 95.0% | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.38% lines, 98.65% branches | sign-off `coverage` |
 | DRC, LVS | clean | pass (SRAMs are black boxes; density not checked) | sign-off decks |
-| Rev B | 4% lower, pins kept, near 55%, every base target | first build from the signed-off base: 439 rows (4.15% lower), pins pass, 55.6% after the tree, frozen logic and equivalence pass, slack met; skew 0.487 ns after the repair; failed on two open clock nets and one overloaded net (section 1) | runs/revb_signoff_first.rst |
+| Rev B | 4% lower, pins kept, near 55%, every base target | first build from the signed-off base: 439 rows (4.15% lower), pins pass, 55.9% final utilization by the floorplan check, frozen logic and equivalence pass, slack met, gclk skew 0.487 ns at slow (clock report passes); failed on two open clock nets (also in DRC) and one overloaded net (section 1) | runs/revb_signoff_first.rst |
 
 `NUM_LANES` is 1. The first synthesis of the whole top gave 69,032 cells with two lanes and
 53,279 with one, so one lane comes nearest the planned 32,000 cells. The design therefore
