@@ -422,13 +422,16 @@ proc clock_steps {delay unit chain} {
 }
 
 # FastRoute can stop with GRT-0183 (heap underflow in 3D maze routing) on a
-# clock net with a non-default rule, after congestion has made it drop the
-# rule of other nets. The route is then repeated with the branch rule taken
-# off.
+# clock net, after congestion has made it drop the rule of other nets. In the
+# base it stops so on gclk_trunk_east_net at the first call, with or without
+# a rule on the trunk, and a second call has routed. The route is repeated
+# once as it is, and then with the branch rule taken off.
 proc clock_global_route {} {
   set block [ord::get_db_block]
-  foreach rule_name {"" clock_branch} {
-    if {$rule_name ne ""} {
+  foreach rule_name {"" repeat clock_branch} {
+    if {$rule_name eq "repeat"} {
+      utl::warn FLW 929 "GRT-0183 in the clock route: route repeated"
+    } elseif {$rule_name ne ""} {
       set rule [$block findNonDefaultRule $rule_name]
       set count 0
       foreach net [$block getNets] {
