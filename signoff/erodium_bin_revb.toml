@@ -727,3 +727,17 @@ sources.VSS = [
   ["TopMetal1", 2745.28, 1300.00],
   ["TopMetal1", 2745.28, 1500.00],
 ]
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The LEF and Liberty under views/revb come from make views REVISION=revb
+# (flow/views.tcl, flow/timing_model.tcl) in the clean make signoff-revb of
+# commit 376bc1a, which builds them again before each sign-off run.
+[[rebuilt]]
+committed = "views/revb/erodium_bin.lef"
+built     = "build/views/revb/erodium_bin.lef"
+
+[[rebuilt]]
+committed = "views/revb/erodium_bin_*.lib"
+built     = "build/views/revb/erodium_bin_*.lib"
