@@ -438,36 +438,34 @@ eight rows of feed points, from y = 100 to 1500 um.
 
 The 3% limit of the specification is the block's share of the static drop, from the feed points
 to the cells. The drop of the top-level grid up to the feed points is outside it. The figures are
-given in the following table. They come from the first clean sign-off run (commit 6804828,
-run record First clean sign-off run), and the route stage run again gave the same figures to the
-digits shown. They will be replaced by the final run's.
+given in the following table. The base figures come from the clean make signoff of commit
+1b350f0 (run record Clean make signoff of commit 1b350f0), and the Rev B figures from the clean
+make signoff-revb of commit 376bc1a (run record Clean make signoff-revb of commit 376bc1a).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 12 32
+   :widths: 34 22 22 12
 
    * - Figure
-     - Value
+     - Base
+     - Rev B
      - Limit
-     - Run
    * - Power on the workload, func, typical
-     - 46.5 mW
+     - 43.9 mW
+     - 44.3 mW
      -
-     - First clean sign-off run, 6804828
-   * - Static IR drop, VSS (worst net)
-     - 0.24% (2.9 mV)
-     - 3%
-     - First clean sign-off run, 6804828
    * - Static IR drop, VDD
-     - 0.11% (1.4 mV)
+     - 0.16% (1.94 mV)
+     - 0.11% (1.32 mV)
      - 3%
-     - First clean sign-off run, 6804828
+   * - Static IR drop, VSS
+     - 0.16% (1.86 mV)
+     - 0.18% (2.16 mV)
+     - 3%
    * - Feed points, VDD and VSS
      - 325 and 333
+     - 289 and 296
      -
-     - First clean sign-off run, 6804828
-
-Rev B has no IR-drop figure yet.
 
 Clocks
 ======
@@ -495,25 +493,33 @@ Clock table
 The insertion delay is the late arrival of the rising edge at every clock sink, counted from the
 clock pin, and the skew is the maximum less the minimum. The sinks are the register clock pins
 and the 15 SRAM clock pins (the two tile-table SRAMs have two each). The following table comes
-from flow/clock_report.tcl on the final database of the stage-split run of commit 7df51d5 with
-sign-off's parasitics (run record stage-split sign-off with the post-route repair as a stage of
-its own), not from a clean build. The func and shift modes give the same figures. The table will
-be replaced by the clock table that the views of the final run contain (section 7). Rev B has
-no clock table yet, as it comes from the sign-off run of Rev B.
+from flow/clock_report.tcl with sign-off's parasitics on the final databases of the clean make
+signoff of commit 1b350f0 (base) and the clean make signoff-revb of commit 376bc1a (Rev B). The
+same figures are in the clock table of each revision's views (section 7). The func and shift
+modes give the same figures.
 
-=====  =======  =========  =====  ============  =========  ============  =========
-Clock  Corner   Sinks      Count  Minimum (ns)  Mean (ns)  Maximum (ns)  Skew (ns)
-=====  =======  =========  =====  ============  =========  ============  =========
-gclk   slow     all        7106   2.011         2.179      2.410         0.400
-gclk   slow     SRAM pins  15     2.059         2.157      2.317         0.258
-gclk   typical  all        7106   1.275         1.387      1.561         0.286
-gclk   typical  SRAM pins  15     1.303         1.398      1.561         0.258
-gclk   fast     all        7106   0.839         0.934      1.115         0.275
-gclk   fast     SRAM pins  15     0.868         0.966      1.115         0.247
-fclk   slow     all        285    0.744         0.766      0.793         0.048
-fclk   typical  all        285    0.463         0.478      0.494         0.031
-fclk   fast     all        285    0.309         0.319      0.329         0.020
-=====  =======  =========  =====  ============  =========  ============  =========
+========  =====  =======  =========  =====  ============  =========  ============  =========
+Revision  Clock  Corner   Sinks      Count  Minimum (ns)  Mean (ns)  Maximum (ns)  Skew (ns)
+========  =====  =======  =========  =====  ============  =========  ============  =========
+Base      gclk   slow     all        7106   2.011         2.179      2.410         0.400
+Base      gclk   slow     SRAM pins  15     2.059         2.157      2.317         0.258
+Base      gclk   typical  all        7106   1.275         1.387      1.561         0.286
+Base      gclk   typical  SRAM pins  15     1.303         1.398      1.561         0.258
+Base      gclk   fast     all        7106   0.839         0.934      1.115         0.275
+Base      gclk   fast     SRAM pins  15     0.868         0.966      1.115         0.247
+Base      fclk   slow     all        285    0.744         0.766      0.793         0.048
+Base      fclk   typical  all        285    0.463         0.478      0.494         0.031
+Base      fclk   fast     all        285    0.309         0.319      0.329         0.020
+Rev B     gclk   slow     all        7106   2.153         2.303      2.533         0.379
+Rev B     gclk   slow     SRAM pins  15     2.153         2.223      2.376         0.222
+Rev B     gclk   typical  all        7106   1.346         1.458      1.712         0.366
+Rev B     gclk   typical  SRAM pins  15     1.361         1.428      1.495         0.134
+Rev B     gclk   fast     all        7106   0.874         0.981      1.222         0.349
+Rev B     gclk   fast     SRAM pins  15     0.919         0.977      1.044         0.125
+Rev B     fclk   slow     all        285    0.543         0.686      0.705         0.162
+Rev B     fclk   typical  all        285    0.339         0.429      0.439         0.100
+Rev B     fclk   fast     all        285    0.224         0.284      0.290         0.067
+========  =====  =======  =========  =====  ============  =========  ============  =========
 
 The specification limits the gclk tree at the slow corner to 3.0 ns of insertion and 0.6 ns of
 skew; both are met, and the project's clock report passes in both modes. The tree's delay

@@ -8,10 +8,11 @@ and the rasterizer reads the lists one tile at a time. The block is one flat lev
 clocked at 115 MHz, with an AHB-Lite port on an asynchronous 80 MHz fabric clock. Two outlines
 ship: the base and Rev B, 4% lower along the north edge.
 
-<img src="runs/routed_base.png" width="450" alt="Routed base layout">
+<img src="runs/routed_base.png" width="400" alt="Routed base layout"> <img src="runs/routed_revb.png" width="400" alt="Routed Rev B layout">
 
-The picture shows the final GDS of the base revision from the clean `make signoff` of commit
-1b350f0 (runs/signoff_clean4.rst): the edge-store banks and the link table in the north band,
+The pictures show the final GDS of the base revision from the clean `make signoff` of commit
+1b350f0 (runs/signoff_clean4.rst) and of Rev B from the clean `make signoff-revb` of commit
+376bc1a (runs/revb_signoff_clean.rst): the edge-store banks and the link table in the north band,
 the lane's two stack SRAMs west of the middle and the two tile-table banks south. The design is
 documented in doc/specification.rst, its ports and registers in doc/interface.rst, its review in
 doc/design_review.rst and the hand-off to the top level in doc/integration.rst.
