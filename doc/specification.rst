@@ -1502,9 +1502,9 @@ utilization, lane channel density and SRAM pin buffers were read from the databa
 stage-split run of commit 7df51d5, whose stages before routing the clean make signoff of that
 commit built again. Utilization is the area of all cells and SRAMs over the core, by the formula
 of flow/check_floorplan.tcl, and the lane channel density comes from flow/revb_channels.tcl. The
-Rev B column holds the figures of ``make signoff-revb`` at commit 1b350f0 in the 439-row outline
-up to the end of its tree stage, which was as far as that run had come. The figures beyond that
-stage are marked as not yet measured.
+Rev B figures up to the tree stage come from ``make signoff-revb`` at commit 1b350f0 and the
+later ones from the clean ``make signoff-revb`` of commit 376bc1a, both in the 439-row outline.
+The two runs place alike, and their tree stages differ only in the trunk's routing rule.
 
 .. list-table::
    :header-rows: 1
@@ -1520,8 +1520,9 @@ stage are marked as not yet measured.
      - Base: stage-split run of commit 7df51d5. Rev B: make signoff-revb at commit 1b350f0
    * - Utilization at global route, final
      - 53.4%, 53.7%
-     - not yet measured
-     - Base: stage-split run of commit 7df51d5
+     - not measured, 55.9%
+     - Base: stage-split run of commit 7df51d5. Rev B final: floorplan check of the clean make
+       signoff-revb of commit 376bc1a
    * - Lane channel density at placement, after the tree
      - 47.7%, 50.6%
      - 50.5%, 53.7%
@@ -1532,28 +1533,30 @@ stage are marked as not yet measured.
      - Base: stage-split run of commit 7df51d5
    * - gclk insertion min / mean / max at slow, SRAM pins included (ns)
      - 2.011 / 2.179 / 2.410
-     - not yet measured
-     - Base: clock report on sign-off's extraction in the clean make signoff of commit 1b350f0
+     - 2.153 / 2.303 / 2.533
+     - Clock report on sign-off's extraction. Base: clean make signoff of commit 1b350f0.
+       Rev B: clean make signoff-revb of commit 376bc1a
    * - gclk skew at slow, typical and fast, SRAM pins included (ns)
      - 0.400, 0.286, 0.275
-     - not yet measured
+     - 0.379, 0.366, 0.349
      - As above
    * - SRAM feeds, gclk nets with a non-default rule
      - 8, 425
-     - not yet measured
-     - Base: final database of the clean make signoff of commit 1b350f0
+     - 8, 464
+     - Final databases of the same runs
    * - Hold buffers
      - 2,408
-     - not yet measured
+     - 1,925
      - As above
    * - SRAM pin buffers, outputs and inputs
      - 712 and 877
      - 712 and 877
      - Base: stage-split run of commit 7df51d5. Rev B: make signoff-revb at commit 1b350f0
-   * - Static IR drop, worst net (VDD)
-     - 0.16% (1.94 mV) at 43.90 mW
-     - not yet measured
-     - Base: clean make signoff of commit 1b350f0
+   * - Static IR drop, worst net
+     - 0.16% (1.94 mV) on VDD at 43.90 mW
+     - 0.18% (2.16 mV) on VSS at 44.3 mW
+     - Base: clean make signoff of commit 1b350f0. Rev B: clean make signoff-revb of commit
+       376bc1a
    * - Feed points, VDD and VSS together
      - 658
      - 585
