@@ -1504,7 +1504,8 @@ commit built again. Utilization is the area of all cells and SRAMs over the core
 of flow/check_floorplan.tcl, and the lane channel density comes from flow/revb_channels.tcl. The
 Rev B figures up to the tree stage come from ``make signoff-revb`` at commit 1b350f0 and the
 later ones from the clean ``make signoff-revb`` of commit 376bc1a, both in the 439-row outline.
-The two runs place alike, and their tree stages differ only in the trunk's routing rule.
+The two runs use the same placement scripts, and their tree stages differ only in the trunk's
+routing rule.
 
 .. list-table::
    :header-rows: 1
