@@ -45,3 +45,28 @@ Sign-off
    PASS  slack        36 of 36 items passed, 170 s
    PASS  clocks       16 of 16 items passed, 340 s
    PASS  sdc          21 of 21 items passed, 341 s
+   PASS  ir           2 of 2 items passed, 667 s
+   PASS  lvs          13 of 13 items passed, 780 s
+   PASS  drc          3 of 3 items passed, 2951 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_steps_per_lane_cycle=1 bench_entries_per_cycle=2 bench_cycles=8508 synth_cells=49684 die_area_um2=4.6975e+06 core_area_um2=4.6007e+06 cell_area_um2=1.034e+06 wire_length_um=3.675e+06 power_mw=44.285 period_ns=8.695 setup_slack_ns=0.22862 hold_slack_ns=0.063319 timed_endpoints=32529 exceptions=13 excepted_endpoints=874 max_delays_ns=8.695
+   SIGNOFF PASS erodium_bin_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every other check passed as well. rebuilt had nothing to judge, since the commit named no Rev B
+view yet; the views this run built are committed under views/revb since, and a run of
+``rebuilt`` alone against this build passed 4 of 4. The IR drop was 0.11% (1.32 mV) on VDD and
+0.18% (2.16 mV) on VSS at 44.3 mW, with 289 and 296 feed points. The Rev B rows of
+runs/signoff.csv are the ones this run wrote.
+
+The clock report of the same target passed in both modes:
+
+.. code-block:: text
+
+   CLOCK gclk func  slow all       sinks  7106  min  2.153  mean  2.303  max  2.533  skew  0.379
+   CLOCK gclk func  typ  all       sinks  7106  min  1.346  mean  1.458  max  1.712  skew  0.366
+   CLOCK gclk func  fast all       sinks  7106  min  0.874  mean  0.981  max  1.222  skew  0.349
+   CLOCK PASS
+
+The run ended at 07:56 UTC with exit status 0. Density and the kit's stricter antenna deck were
+not checked. The views check noted 499 drivers without parasitics in each corner, not traced.
+Rev B's fclk skew (0.162 ns at slow, against the base's 0.048 ns) was not traced either.

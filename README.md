@@ -23,22 +23,30 @@ The base revision is **signed off at commit 1b350f0**. A clean `make signoff` of
 fresh clone, an empty build folder) ended in `SIGNOFF PASS erodium_bin: 30 passed` in the func
 and shift modes at every corner, with signoff/pending empty, and the project's scan flush,
 four-state check, clock report and floorplan check passed in the same run
-(runs/signoff_clean4.rst). runs/signoff.csv is the record that run wrote with `--record`.
+(runs/signoff_clean4.rst). The base rows of runs/signoff.csv are the record that run wrote with
+`--record`.
 
-Rev B is **not signed off**. Its first build from the signed-off base (make signoff-revb of
-commit 1b350f0) passed its pin check, frozen logic, equivalence, slack, IR drop, macros and the
-clock checks, but failed four checks for three causes, each fixed since at its cause:
+Rev B is **signed off at commit 376bc1a**, built from the signed-off base of commit 1b350f0. A
+clean `make signoff-revb` of that commit ended in `SIGNOFF PASS erodium_bin_revb: 30 passed` in
+both modes at every corner, with its pin check, the frozen logic check against the base's final netlist, equivalence with the
+base's synthesized netlist, its floorplan check (55.9% final utilization) and its clock report
+(skew 0.379 ns at slow) passing in the same run (runs/revb_signoff_clean.rst). Its first build,
+from commit 1b350f0, had failed four checks for three causes, each fixed at its cause
+(runs/revb_signoff_first.rst):
 
-| Rev B miss | Cause | Fix |
+| Rev B miss in the first build | Cause | Fix |
 |---|---|---|
-| `parasitics`, `routing` and `lvs`: gclk and gclk_trunk_centre_net open | the trunk's double-width rule, which GRT-0183 had taken off in the base, stayed on in Rev B, and the router left the gclk pin and one trunk branch unconnected | trunk at minimum width in both revisions (commit 7662d14) |
+| `parasitics`, `routing`, `lvs` and `drc`: gclk and gclk_trunk_centre_net open | the trunk's double-width rule, which GRT-0183 had taken off in the base, stayed on in Rev B, and the router left the gclk pin and one trunk branch unconnected | trunk at minimum width in both revisions (commit 7662d14) |
 | `electrical`: 10 slew and 1 capacitance misses on one net | the repair's last round took sg13g2_dlygate4sd3_1 as a fanout buffer for a routed net of ten loads (0.425 pF against 0.300 pF, 2.8 ns slew) | delay cells kept out of the design repair (commit 376bc1a); a fourth repair round if the third leaves a miss (commit ee35f76) |
-| `crossings` and `sdc` on frst_n | the Rev B configuration still had the reset entries from before the frst_n fix | frst_n entries as in the base's (commit 7662d14); both checks pass on that build |
+| `crossings` and `sdc` on frst_n | the Rev B configuration still had the reset entries from before the frst_n fix | frst_n entries as in the base's (commit 7662d14) |
 
-These three flow changes reach the base as well: its repair took ten delay cells as fanout
-buffers that passed there, and the trunk rule no longer has to be taken off. The base layout of
-the present commit is therefore not the signed-off one until a clean `make signoff` of it passes
-again. A Rev B build of the present flow was running at this landing (see the table below).
+The flow changes for Rev B reach the base as well: its repair had taken ten delay cells as
+fanout buffers, which passed there, and without the trunk rule the base's first clock route
+still stops with GRT-0183, so the route is now repeated as it is before any rule is taken off
+(commit 1712385). The base layout of the present commit is therefore not the signed-off one
+until a clean `make signoff` of it passes. Such a run of commit 1712385 was started and had not
+ended at this landing. Release 1.0 needs both revisions signed off from one clean checkout of
+one commit, so it waits for that run and for Rev B built from its base.
 
 | Item | State |
 |---|---|
@@ -46,11 +54,11 @@ again. A Rev B build of the present flow was running at this landing (see the ta
 | `rtl` proof of u_affine_transform | fixed at the cause: flops keep their RTL names (flow/synth_registers.tcl), and constant carry-save bits left the RTL (commit 2e59ae8); `rtl` passes in the clean run |
 | gclk skew | fixed after routing: each repair round corrects the tree's delay chains on its own extraction (flow/clock_route.tcl, runs/route_clock_balance.rst); 0.400 ns at slow, 0.286 typical, 0.275 fast in the clean run; clock report passes |
 | Slew and capacitance | SRAM pins fixed at placement (runs/sram_pins.rst), write-data detours by the repair's driver step (runs/route_clock_balance.rst); no miss in the clean run |
-| Run record runs/signoff.csv | written by the clean run of commit 1b350f0 (base rows); Rev B's rows come from its own clean run |
+| Run record runs/signoff.csv | base rows from the clean run of commit 1b350f0, Rev B rows from the clean run of commit 376bc1a, each written with `--record` |
 | Clean `make signoff` with SIGNOFF PASS | base: passed at commit 1b350f0; to be repeated at the release commit because of the flow changes above |
-| Rev B | first build failed as above; fixes committed; a build of commit 376bc1a from the signed-off base was running at this landing, not signed off |
-| Hand-off views | base: LEF and Liberty under views/base, named under [[rebuilt]]; `rebuilt` passed in the clean run. Rev B: none committed yet |
-| Release 1.0 | waits for both revisions' SIGNOFF PASS from one clean checkout |
+| Rev B | signed off at commit 376bc1a (runs/revb_signoff_clean.rst) |
+| Hand-off views | LEF and Liberty of both revisions under views/base and views/revb (VIEWS PASS), named under [[rebuilt]]; `rebuilt` passed for the base in its clean run and for Rev B against its clean run's build |
+| Release 1.0 | waits for both revisions' SIGNOFF PASS from one clean checkout of one commit |
 
 The RTL was first frozen at commit 1d89285. The freeze was **declared again at commit 2e59ae8**
 for two reasons: AHB writes in the first two fclk cycles after frst_n rose were lost (review
@@ -81,7 +89,7 @@ revision. Unless named otherwise, the figures come from the clean `make signoff`
 | Mutants | 85% of 30, 70% of 20 control | 93.3%, 95.0% | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.38% lines, 98.65% branches | sign-off `coverage` |
 | DRC, LVS | clean | pass (SRAMs are black boxes; density not checked) | sign-off decks |
-| Rev B | 4% lower, pins kept, near 55%, every base target | first build from the signed-off base: 439 rows (4.15% lower), pins pass, 55.9% final utilization by the floorplan check, frozen logic and equivalence pass, slack met, gclk skew 0.487 ns at slow (clock report passes); failed on two open clock nets (also in DRC) and one overloaded net (section 1) | runs/revb_signoff_first.rst |
+| Rev B | 4% lower, pins kept, near 55%, every base target | 439 rows (4.15% lower), pins pass, 55.9% final utilization (floorplan check), frozen logic and equivalence pass, setup +0.229 ns and hold +0.063 ns at sign-off, gclk 2.153 to 2.533 ns, skew 0.379 ns at slow (0.366 typical, 0.349 fast), IR 0.18% at 44.3 mW, no electrical miss | clean make signoff-revb of commit 376bc1a (runs/revb_signoff_clean.rst) |
 
 `NUM_LANES` is 1. The first synthesis of the whole top gave 69,032 cells with two lanes and
 53,279 with one, so one lane comes nearest the planned 32,000 cells. The design therefore
@@ -90,9 +98,14 @@ correction is given in doc/specification.rst, section 1.1.
 
 ## 3. Known weaknesses
 
-- The base was signed off at commit 1b350f0. The flow changes made since for Rev B (trunk at
-  minimum width, delay cells out of the design repair, a fourth repair round) also change the
-  base's build, which has not been run again at the present commit.
+- The base was signed off at commit 1b350f0 and Rev B at commit 376bc1a. The flow changes made
+  for Rev B (trunk at minimum width, delay cells out of the design repair, a fourth repair round,
+  a plain repeat of the clock route after GRT-0183) also change the base's build, which has not
+  yet passed at the present commit, so the release waits.
+- In Rev B five u_list_reader registers on local leaf buffers below gclk_tap_ne arrived 0.4 ns
+  after every other register on the first extraction. The repair's chain correction absorbed it,
+  but the cause of the detour was not traced. Rev B's fclk skew is 0.162 ns at slow against the
+  base's 0.048 ns, also not traced (the limit is 0.6 ns).
 - Router fault: the repair's detailed route inside the route stage's session stopped twice
   with signal 11 in pin access; the cause inside the router was not traced, only avoided.
 - The chain correction adds 105 delay cells after routing and rounds to whole cells, so it can
