@@ -105,7 +105,11 @@ correction is given in doc/specification.rst, section 1.1.
 - In Rev B five u_list_reader registers on local leaf buffers below gclk_tap_ne arrived 0.4 ns
   after every other register on the first extraction. The repair's chain correction absorbed it,
   but the cause of the detour was not traced. Rev B's fclk skew is 0.162 ns at slow against the
-  base's 0.048 ns, also not traced (the limit is 0.6 ns).
+  base's 0.048 ns (the limit is 0.6 ns). A timing session on the final layout of the Rev B run of
+  commit 376bc1a with its sign-off parasitics at slow showed the cause: the tree stage hung three
+  fclk registers (u_clock_crossing/status_entry_cycles[2], status_entry_count[22] and
+  u_ahb_registers/hrdata[0]) directly on the level-3 buffer clkbuf_3_3_0_fclk_root_net instead of
+  on a leaf buffer, so they arrive at 0.543 ns against 0.665 to 0.705 ns for the other 282.
 - Router fault: the repair's detailed route inside the route stage's session stopped twice
   with signal 11 in pin access; the cause inside the router was not traced, only avoided.
 - The chain correction adds 105 delay cells after routing and rounds to whole cells, so it can
@@ -121,6 +125,13 @@ correction is given in doc/specification.rst, section 1.1.
   overflow holds 4,096 entries.
 - The trunk runs at minimum width in both revisions. The GRT-0183 handler is kept for the
   branch rule, which it takes off if the router stops on a branch net.
+- The views check notes 526 drivers without parasitics in each corner of the base (499 in Rev B).
+  In the base views of the clean `make signoff` of commit 1712385, read with the timing
+  engine's annotation report at typical, they are 416 clock-tree dummy load cells (clkload*)
+  whose outputs drive nothing, 72 SRAM read-data outputs that the design leaves unused (64
+  B_DOUT, 8 A_DOUT) and 38 input ports that the logic does not read (ahb_haddr[1:0],
+  ahb_hsize[2:0], ahb_htrans[0], ahb_hwdata[31:12] and the reserved seg_data[139:128]). Each is a
+  driver without a load, so it has no wire to extract. The Rev B figure was not broken down.
 - The hand-off SDC files source the sign-off command's helper for the port budgets
   (doc/integration.rst).
 - The IR-drop feed points come from flow/feed_points.tcl with an assumed 200 um pitch of the top

@@ -6,7 +6,7 @@ session with that corner alone. `make views-install` copies them here.
 
 | Folder | Source |
 |---|---|
-| base/ | clean `make signoff` of commit 7df51d5; its read-back check ended VIEWS PASS, and the clean run of commit 1b350f0 rebuilt them equal |
+| base/ | LEF: clean `make signoff` of commit 7df51d5, unchanged since. Liberty: clean `make signoff` of commit 1712385, whose flow is the one of the present commit; its read-back check ended VIEWS PASS, and a sign-off run on that build with these files passed `rebuilt` 4 of 4 |
 | revb/ | clean `make signoff-revb` of commit 376bc1a from the base of commit 1b350f0; its read-back check ended VIEWS PASS |
 
 Sign-off's rebuilt check compares these files with the ones that `make signoff` and
