@@ -43,10 +43,14 @@ from commit 1b350f0, had failed four checks for three causes, each fixed at its 
 The flow changes for Rev B reach the base as well: its repair had taken ten delay cells as
 fanout buffers, which passed there, and without the trunk rule the base's first clock route
 still stops with GRT-0183, so the route is now repeated as it is before any rule is taken off
-(commit 1712385). The base layout of the present commit is therefore not the signed-off one
-until a clean `make signoff` of it passes. Such a run of commit 1712385 was started and had not
-ended at this landing. Release 1.0 needs both revisions signed off from one clean checkout of
-one commit, so it waits for that run and for Rev B built from its base.
+(commit 1712385). A clean `make signoff` of commit 1712385, whose flow is the present one,
+ended in `SIGNOFF PASS erodium_bin: 30 passed` with the scan flush, four-state check, clock
+report (skew 0.382 ns at slow) and floorplan check (53.5%) passing; its sign-off steps were run
+again on the same build after the machine's session had stopped the first sign-off run during
+DRC (runs/signoff_clean5.rst). Its Liberty files are committed under views/base and its record
+rows are the base rows of runs/signoff.csv. Release 1.0 needs both revisions signed off from one
+clean checkout of one commit, so it waits for Rev B built from this base and for the release
+runs.
 
 | Item | State |
 |---|---|
@@ -54,8 +58,8 @@ one commit, so it waits for that run and for Rev B built from its base.
 | `rtl` proof of u_affine_transform | fixed at the cause: flops keep their RTL names (flow/synth_registers.tcl), and constant carry-save bits left the RTL (commit 2e59ae8); `rtl` passes in the clean run |
 | gclk skew | fixed after routing: each repair round corrects the tree's delay chains on its own extraction (flow/clock_route.tcl, runs/route_clock_balance.rst); 0.400 ns at slow, 0.286 typical, 0.275 fast in the clean run; clock report passes |
 | Slew and capacitance | SRAM pins fixed at placement (runs/sram_pins.rst), write-data detours by the repair's driver step (runs/route_clock_balance.rst); no miss in the clean run |
-| Run record runs/signoff.csv | base rows from the clean run of commit 1b350f0, Rev B rows from the clean run of commit 376bc1a, each written with `--record` |
-| Clean `make signoff` with SIGNOFF PASS | base: passed at commit 1b350f0; to be repeated at the release commit because of the flow changes above |
+| Run record runs/signoff.csv | base rows from the clean run of commit 1712385, Rev B rows from the clean run of commit 376bc1a, each written with `--record` |
+| Clean `make signoff` with SIGNOFF PASS | base: passed at commit 1b350f0 and again at commit 1712385, whose flow is the present one (runs/signoff_clean5.rst) |
 | Rev B | signed off at commit 376bc1a (runs/revb_signoff_clean.rst) |
 | Hand-off views | LEF and Liberty of both revisions under views/base and views/revb (VIEWS PASS), named under [[rebuilt]]; `rebuilt` passed for the base in its clean run and for Rev B against its clean run's build |
 | Release 1.0 | waits for both revisions' SIGNOFF PASS from one clean checkout of one commit |
