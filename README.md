@@ -11,7 +11,7 @@ ship: the base and Rev B, 4% lower along the north edge.
 <img src="runs/routed_base.png" width="400" alt="Routed base layout"> <img src="runs/routed_revb.png" width="400" alt="Routed Rev B layout">
 
 The pictures show the final GDS of the base revision from the clean `make signoff` of commit
-1b350f0 (runs/signoff_clean4.rst) and of Rev B from the clean `make signoff-revb` of commit
+1712385 (runs/signoff_clean5.rst) and of Rev B from the clean `make signoff-revb` of commit
 376bc1a (runs/revb_signoff_clean.rst): the edge-store banks and the link table in the north band,
 the lane's two stack SRAMs west of the middle and the two tile-table banks south. The design is
 documented in doc/specification.rst, its ports and registers in doc/interface.rst, its review in
