@@ -74,20 +74,20 @@ no flat-timing script across a hierarchy is needed.
 
 The following table sets the specification's targets against the measured figures of the base
 revision. Unless named otherwise, the figures come from the clean `make signoff` of commit
-1b350f0 (runs/signoff_clean4.rst).
+1712385 (runs/signoff_clean5.rst), whose flow is the present one.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Graphics clock (gclk) | 8.695 ns | setup met at every corner in both modes, worst slack +0.261 ns | sign-off `slack` |
+| Graphics clock (gclk) | 8.695 ns | setup met at every corner in both modes, worst slack +0.185 ns | sign-off `slack` |
 | Fabric clock (fclk) | 12.5 ns | met (included in the figure above) | same |
-| Hold | no negative slack, slow and fast | met, worst +0.072 ns | same |
+| Hold | no negative slack, slow and fast | met, worst +0.037 ns | same |
 | Setup uncertainty | 0.26 ns gclk, 0.38 ns fclk | in constraints/func.sdc; `sdc` passes | same |
 | Port budgets | 3.5, 3.9, 6.25, 4.3 ns; frst_n 6.25 ns | in constraints/func.sdc through `at_mean_arrival`; `sdc` and `clocks` pass | same |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | no miss | sign-off `electrical` |
-| Cells | about 32,000 planned | 49,684 synthesized (about 50,000, doc/specification.rst, section 1.1); 68,094 placed with tree, repair and scan | same run |
-| Outline | about 1.6:1, 50% starting utilization, die at most 4,950,000 um2 | core 2772.48 x 1731.24 um, 50.0% start, 53.7% routed with macros, die 4,898,067 um2 | sign-off `size`, `goals` |
-| Clock insertion, skew | 3.0 ns, 0.6 ns | gclk 2.011 to 2.410 ns, skew 0.400 ns at slow (0.286 typical, 0.275 fast), SRAM pins included, both modes | clock report |
-| IR drop | 3% per rail | 0.16% (1.94 mV) at 43.90 mW, feed points from an assumed 200 um top-level strap pitch | sign-off `ir` |
+| Cells | about 32,000 planned | 49,684 synthesized (about 50,000, doc/specification.rst, section 1.1); 67,629 placed with tree, repair and scan | same run |
+| Outline | about 1.6:1, 50% starting utilization, die at most 4,950,000 um2 | core 2772.48 x 1731.24 um, 50.0% start, 53.5% routed with macros, die 4,898,067 um2 | sign-off `size`, `goals` |
+| Clock insertion, skew | 3.0 ns, 0.6 ns | gclk 1.955 to 2.337 ns, skew 0.382 ns at slow (0.260 typical, 0.190 fast), SRAM pins included, both modes; fclk skew 0.041 ns at slow | clock report |
+| IR drop | 3% per rail | 0.15% (1.82 mV, VSS) at 43.72 mW, feed points from an assumed 200 um top-level strap pitch | sign-off `ir` |
 | Steps per lane cycle | at least 1.0 | 1.000 over 5,800 qualifying lane cycles | bench run workload |
 | Entries per cycle | at least 2.0 | 2.000 over 2,048 cycles with both append queues busy | bench run workload |
 | Mutants | 85% of 30, 70% of 20 control | 93.3%, 95.0% | sign-off `mutants` |
