@@ -439,8 +439,9 @@ eight rows of feed points, from y = 100 to 1500 um.
 The 3% limit of the specification is the block's share of the static drop, from the feed points
 to the cells. The drop of the top-level grid up to the feed points is outside it. The figures are
 given in the following table. The base figures come from the clean make signoff of commit
-1b350f0 (run record Clean make signoff of commit 1b350f0), and the Rev B figures from the clean
-make signoff-revb of commit 376bc1a (run record Clean make signoff-revb of commit 376bc1a).
+1712385 (run record Clean make signoff of commit 1712385), and the Rev B figures from the clean
+make signoff-revb built from that base in the same clone (run record Clean make signoff-revb
+from the base of commit 1712385). Both are the layouts of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -451,16 +452,16 @@ make signoff-revb of commit 376bc1a (run record Clean make signoff-revb of commi
      - Rev B
      - Limit
    * - Power on the workload, func, typical
-     - 43.9 mW
-     - 44.3 mW
+     - 43.7 mW
+     - 43.8 mW
      -
    * - Static IR drop, VDD
-     - 0.16% (1.94 mV)
-     - 0.11% (1.32 mV)
+     - 0.13% (1.59 mV)
+     - 0.08% (0.91 mV)
      - 3%
    * - Static IR drop, VSS
-     - 0.16% (1.86 mV)
-     - 0.18% (2.16 mV)
+     - 0.15% (1.82 mV)
+     - 0.08% (1.01 mV)
      - 3%
    * - Feed points, VDD and VSS
      - 325 and 333
@@ -494,31 +495,31 @@ The insertion delay is the late arrival of the rising edge at every clock sink, 
 clock pin, and the skew is the maximum less the minimum. The sinks are the register clock pins
 and the 15 SRAM clock pins (the two tile-table SRAMs have two each). The following table comes
 from flow/clock_report.tcl with sign-off's parasitics on the final databases of the clean make
-signoff of commit 1b350f0 (base) and the clean make signoff-revb of commit 376bc1a (Rev B). The
+signoff of commit 1712385 (base) and the clean make signoff-revb built from it (Rev B). The
 same figures are in the clock table of each revision's views (section 7). The func and shift
 modes give the same figures.
 
 ========  =====  =======  =========  =====  ============  =========  ============  =========
 Revision  Clock  Corner   Sinks      Count  Minimum (ns)  Mean (ns)  Maximum (ns)  Skew (ns)
 ========  =====  =======  =========  =====  ============  =========  ============  =========
-Base      gclk   slow     all        7106   2.011         2.179      2.410         0.400
-Base      gclk   slow     SRAM pins  15     2.059         2.157      2.317         0.258
-Base      gclk   typical  all        7106   1.275         1.387      1.561         0.286
-Base      gclk   typical  SRAM pins  15     1.303         1.398      1.561         0.258
-Base      gclk   fast     all        7106   0.839         0.934      1.115         0.275
-Base      gclk   fast     SRAM pins  15     0.868         0.966      1.115         0.247
-Base      fclk   slow     all        285    0.744         0.766      0.793         0.048
-Base      fclk   typical  all        285    0.463         0.478      0.494         0.031
-Base      fclk   fast     all        285    0.309         0.319      0.329         0.020
-Rev B     gclk   slow     all        7106   2.153         2.303      2.533         0.379
-Rev B     gclk   slow     SRAM pins  15     2.153         2.223      2.376         0.222
-Rev B     gclk   typical  all        7106   1.346         1.458      1.712         0.366
-Rev B     gclk   typical  SRAM pins  15     1.361         1.428      1.495         0.134
-Rev B     gclk   fast     all        7106   0.874         0.981      1.222         0.349
-Rev B     gclk   fast     SRAM pins  15     0.919         0.977      1.044         0.125
-Rev B     fclk   slow     all        285    0.543         0.686      0.705         0.162
-Rev B     fclk   typical  all        285    0.339         0.429      0.439         0.100
-Rev B     fclk   fast     all        285    0.224         0.284      0.290         0.067
+Base      gclk   slow     all        7106   1.955         2.096      2.337         0.382
+Base      gclk   slow     SRAM pins  15     1.955         2.043      2.198         0.242
+Base      gclk   typical  all        7106   1.234         1.328      1.493         0.260
+Base      gclk   typical  SRAM pins  15     1.240         1.307      1.375         0.135
+Base      gclk   fast     all        7106   0.824         0.894      1.014         0.190
+Base      gclk   fast     SRAM pins  15     0.838         0.896      0.968         0.131
+Base      fclk   slow     all        285    0.748         0.769      0.789         0.041
+Base      fclk   typical  all        285    0.465         0.479      0.491         0.026
+Base      fclk   fast     all        285    0.310         0.320      0.328         0.019
+Rev B     gclk   slow     all        7106   1.872         2.111      2.297         0.425
+Rev B     gclk   slow     SRAM pins  15     1.872         1.972      2.185         0.313
+Rev B     gclk   typical  all        7106   1.191         1.336      1.451         0.260
+Rev B     gclk   typical  SRAM pins  15     1.191         1.256      1.366         0.175
+Rev B     gclk   fast     all        7106   0.804         0.900      0.970         0.166
+Rev B     gclk   fast     SRAM pins  15     0.804         0.859      0.920         0.115
+Rev B     fclk   slow     all        285    0.747         0.768      0.791         0.045
+Rev B     fclk   typical  all        285    0.466         0.478      0.492         0.026
+Rev B     fclk   fast     all        285    0.312         0.318      0.327         0.015
 ========  =====  =======  =========  =====  ============  =========  ============  =========
 
 The specification limits the gclk tree at the slow corner to 3.0 ns of insertion and 0.6 ns of

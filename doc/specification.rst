@@ -1151,7 +1151,7 @@ Rev B      2792.64 x 1682.10    2772.48 x 1659.42    (10.08, 11.34)    439 x 577
 
 Clock tree, hold, SRAM pin and repair buffers add 15 to 20% to the cell area on this kit, so the
 base lands at (M + 1.20 C) / (2 (C + M)), which lies between 50% and 60% and rises with the share
-of the cells. The final base layout holds 53.7%. Rev B would start at 50% / 0.958 = 52.2%. It
+of the cells. The final base layout holds 53.5%. Rev B would start at 50% / 0.958 = 52.2%. It
 starts a little higher, at 52.6% in the floorplan of ``make signoff-revb`` at commit 1b350f0,
 because its start netlist already holds the tie cells. If Rev B adds what the base added, it
 lands at the base figure divided by 0.958, near 56%. The measured utilization of both outlines
@@ -1360,7 +1360,8 @@ final netlist as the frozen start, keeps the logic, and proves the Rev B netlist
 the base's synthesized netlist. The Rev B pin check compares the signal pins and the outline with
 the base's, and it passed on the floorplan of ``make signoff-revb`` at commit 1b350f0 with all
 334 signal pins compared. The frozen and equivalence checks passed on the final layout of that
-first Rev B build (run record First Rev B build from the signed-off base).
+first Rev B build (run record First Rev B build from the signed-off base), and the pin, frozen
+and equivalence checks passed again on the Rev B layout of release 1.0.
 
 Clocking and power
 ==================
@@ -1496,16 +1497,16 @@ block fed from the TopMetal2 straps assumed in the Erodium-BIN Integration, sect
 Layout figures
 --------------
 
-The figures of the latest layouts are given in the following table, each with the run that made
-it. They will be replaced by those of the final sign-off run of each outline. The base
-utilization, lane channel density and SRAM pin buffers were read from the databases of the
-stage-split run of commit 7df51d5, whose stages before routing the clean make signoff of that
-commit built again. Utilization is the area of all cells and SRAMs over the core, by the formula
-of flow/check_floorplan.tcl, and the lane channel density comes from flow/revb_channels.tcl. The
-Rev B figures up to the tree stage come from ``make signoff-revb`` at commit 1b350f0 and the
-later ones from the clean ``make signoff-revb`` of commit 376bc1a, both in the 439-row outline.
-The two runs use the same placement scripts, and their tree stages differ only in the trunk's
-routing rule.
+The figures of the layouts are given in the following table, each with the run that made it.
+The figures after routing come from the layouts of release 1.0: the clean make signoff of commit
+1712385 (base) and the clean make signoff-revb built from that base in the same clone (Rev B).
+The base utilization before routing, the lane channel density before routing and the SRAM pin
+buffers were read from the databases of the stage-split run of commit 7df51d5, whose stages
+before routing the clean make signoff of that commit built again; the placement scripts have not
+changed since. Utilization is the area of all cells and SRAMs over the core, by the formula of
+flow/check_floorplan.tcl, and the lane channel density comes from flow/revb_channels.tcl. The
+Rev B figures up to the tree stage come from ``make signoff-revb`` at commit 1b350f0, in the same
+439-row outline.
 
 .. list-table::
    :header-rows: 1
@@ -1519,45 +1520,42 @@ routing rule.
      - 51.4%, 51.8%, 53.2%
      - 52.6%, 54.1%, 55.6%
      - Base: stage-split run of commit 7df51d5. Rev B: make signoff-revb at commit 1b350f0
-   * - Utilization at global route, final
-     - 53.4%, 53.7%
-     - not measured, 55.9%
-     - Base: stage-split run of commit 7df51d5. Rev B final: floorplan check of the clean make
-       signoff-revb of commit 376bc1a
+   * - Utilization, final
+     - 53.5%
+     - 55.8%
+     - Floorplan check on the final layouts of release 1.0
    * - Lane channel density at placement, after the tree
      - 47.7%, 50.6%
      - 50.5%, 53.7%
      - Base: stage-split run of commit 7df51d5. Rev B: make signoff-revb at commit 1b350f0
    * - Lane channel density, final
      - 51.1%
-     - not yet measured
-     - Base: stage-split run of commit 7df51d5
+     - 53.6%
+     - flow/revb_channels.tcl on the final layouts of release 1.0
    * - gclk insertion min / mean / max at slow, SRAM pins included (ns)
-     - 2.011 / 2.179 / 2.410
-     - 2.153 / 2.303 / 2.533
-     - Clock report on sign-off's extraction. Base: clean make signoff of commit 1b350f0.
-       Rev B: clean make signoff-revb of commit 376bc1a
+     - 1.955 / 2.096 / 2.337
+     - 1.872 / 2.111 / 2.297
+     - Clock report on sign-off's extraction of the layouts of release 1.0
    * - gclk skew at slow, typical and fast, SRAM pins included (ns)
-     - 0.400, 0.286, 0.275
-     - 0.379, 0.366, 0.349
+     - 0.382, 0.260, 0.190
+     - 0.425, 0.260, 0.166
      - As above
-   * - SRAM feeds, gclk nets with a non-default rule
-     - 8, 425
-     - 8, 464
-     - Final databases of the same runs
+   * - SRAM feeds, nets with a non-default rule
+     - 8, 433
+     - 8, 460
+     - Final layouts of release 1.0
    * - Hold buffers
-     - 2,408
-     - 1,925
+     - 1,999
+     - 1,835
      - As above
    * - SRAM pin buffers, outputs and inputs
      - 712 and 877
      - 712 and 877
      - Base: stage-split run of commit 7df51d5. Rev B: make signoff-revb at commit 1b350f0
    * - Static IR drop, worst net
-     - 0.16% (1.94 mV) on VDD at 43.90 mW
-     - 0.18% (2.16 mV) on VSS at 44.3 mW
-     - Base: clean make signoff of commit 1b350f0. Rev B: clean make signoff-revb of commit
-       376bc1a
+     - 0.15% (1.82 mV) on VSS at 43.72 mW
+     - 0.08% (1.01 mV) on VSS at 43.82 mW
+     - Sign-off runs of the layouts of release 1.0
    * - Feed points, VDD and VSS together
      - 658
      - 585
@@ -1565,7 +1563,8 @@ routing rule.
        make signoff-revb at commit 1b350f0, as in its sign-off configuration
 
 With 4.15% less core height, Rev B stands 2.3 points of utilization above the base at
-placement and 2.4 points after the tree, and its lane channel is about 3 points denser. An
+placement and 2.4 points after the tree, and its lane channel is about 3 points denser. The
+final layouts keep the gap: 55.8% against 53.5%, and 53.6% against 51.1% in the lane channel. An
 earlier Rev B trial in an outline of 440 rows, built before the SRAM feed groups and the branch
 spacing, is described in the run record Rev B flow on a stand-in base. Its figures belong to
 that outline and are not repeated here.

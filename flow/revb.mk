@@ -155,3 +155,10 @@ signoff-revb-clock:
 
 feed-points-revb:
 	$(REVB_MAKE) feed-points
+
+# Picture of the final Rev B GDS (runs/routed_revb.png)
+.PHONY: route-image-revb
+
+route-image-revb:
+	IMAGE_GDS=$(REVB_RESULTS)/6_final.gds IMAGE_PNG=runs/routed_revb.png klayout -zz -r $(FLOW_DIR)/layout_gds_image.py
+	test -s runs/routed_revb.png

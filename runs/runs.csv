@@ -40,3 +40,4 @@ route,0.261,0.000,0.072,0,0,1037690,68094,1b350f0,clean make signoff (empty buil
 route,,,,0,,,,1b350f0,Rev B first build (make signoff-revb from the stage-split base of 7df51d5; equal netlist to the signed-off base); sign-off FAIL: gclk and gclk_trunk_centre_net open under the trunk rule (parasitics routing lvs drc); one net of ten loads on a delay cell (10 slew 1 capacitance); stale frst_n entries (crossings sdc); 55.9% final; gclk skew 0.487 ns
 route,0.229,0.000,0.063,0,0,1034000,,376bc1a,Rev B clean make signoff-revb from the signed-off base of 1b350f0; SIGNOFF PASS in func and shift; pins frozen equiv pass; DRC 2951 s and LVS pass; IR 0.18% at 44.3 mW; gclk skew 0.379 ns slow; 55.9% final utilization; Rev B rows of runs/signoff.csv
 route,0.185,0.000,0.037,0,0,1030650,67629,1712385,clean make signoff (empty build folder; sign-off steps run again on the same build after the session stopped its first sign-off run); SIGNOFF PASS in func and shift; rebuilt 4 of 4 with the Liberty of this build; DRC 2997 s and LVS pass; IR 0.15% at 43.72 mW; gclk skew 0.382 ns slow; 53.5% final; scan flush four-state check clock report floorplan check pass; base rows of runs/signoff.csv
+route,0.270,0.000,0.051,0,0,1029180,67606,1712385,Rev B make signoff-revb from the base of the clean run of 1712385 in the same clone; 30 checks pass; rebuilt failed on the earlier Rev B Liberty (replaced in 1ae5a39); pins frozen equiv pass; DRC 3674 s and LVS pass; IR 0.08% at 43.82 mW; gclk skew 0.425 ns slow; 55.8% final; Rev B rows of runs/signoff.csv

@@ -11,28 +11,40 @@ ship: the base and Rev B, 4% lower along the north edge.
 <img src="runs/routed_base.png" width="400" alt="Routed base layout"> <img src="runs/routed_revb.png" width="400" alt="Routed Rev B layout">
 
 The pictures show the final GDS of the base revision from the clean `make signoff` of commit
-1712385 (runs/signoff_clean5.rst) and of Rev B from the clean `make signoff-revb` of commit
-376bc1a (runs/revb_signoff_clean.rst): the edge-store banks and the link table in the north band,
+1712385 (runs/signoff_clean5.rst) and of Rev B from the clean `make signoff-revb` built from
+that base (runs/revb_signoff_clean2.rst), the layouts of release 1.0: the edge-store banks and the link table in the north band,
 the lane's two stack SRAMs west of the middle and the two tile-table banks south. The design is
 documented in doc/specification.rst, its ports and registers in doc/interface.rst, its review in
 doc/design_review.rst and the hand-off to the top level in doc/integration.rst.
 
 ## 1. Status
 
-The base revision is **signed off at commit 1b350f0**. A clean `make signoff` of that commit (a
-fresh clone, an empty build folder) ended in `SIGNOFF PASS erodium_bin: 30 passed` in the func
-and shift modes at every corner, with signoff/pending empty, and the project's scan flush,
-four-state check, clock report and floorplan check passed in the same run
-(runs/signoff_clean4.rst). The base rows of runs/signoff.csv are the record that run wrote with
-`--record`.
+**Release 1.0 is commit 1ae5a39.** In one clone of the repository, a clean `make signoff` built
+the base and `make signoff-revb` built Rev B from that base; then, with the clone at commit
+1ae5a39, `signoff run signoff/erodium_bin.toml --release` ended in
+`SIGNOFF PASS erodium_bin: 31 passed; not applicable: frozen, levels, faults` and
+`signoff run signoff/erodium_bin_revb.toml --release` in
+`SIGNOFF PASS erodium_bin_revb: 32 passed; not applicable: levels, faults`, in the func and shift
+modes at every corner, with signoff/pending empty and `record` within 2% of runs/signoff.csv
+(runs/release-1.0.rst). The commits after 1ae5a39 change only documents, run records and the
+make target of the Rev B picture.
 
-Rev B is **signed off at commit 376bc1a**, built from the signed-off base of commit 1b350f0. A
-clean `make signoff-revb` of that commit ended in `SIGNOFF PASS erodium_bin_revb: 30 passed` in
-both modes at every corner, with its pin check, the frozen logic check against the base's final netlist, equivalence with the
-base's synthesized netlist, its floorplan check (55.9% final utilization) and its clock report
-(skew 0.379 ns at slow) passing in the same run (runs/revb_signoff_clean.rst). Its first build,
-from commit 1b350f0, had failed four checks for three causes, each fixed at its cause
-(runs/revb_signoff_first.rst):
+- Base: the clean `make signoff` of commit 1712385, whose flow is that of the release, ended in
+  `SIGNOFF PASS erodium_bin: 30 passed` with the scan flush, four-state check, clock report
+  (gclk skew 0.382 ns at slow) and floorplan check (53.5%) passing. The machine's session had
+  stopped its first sign-off run during DRC, so the sign-off steps were run again on the same
+  build (runs/signoff_clean5.rst). Its Liberty files are under views/base and its record rows
+  are the base rows of runs/signoff.csv.
+- Rev B: `make signoff-revb` from that base passed its pin check on the floorplan and the final
+  layout, its floorplan check (55.8%), 30 sign-off checks including frozen logic against the
+  base's final netlist and equivalence with the base's synthesized netlist, and its clock report
+  (gclk skew 0.425 ns at slow). `rebuilt` failed there only because the committed Rev B Liberty
+  still came from the earlier Rev B build; the files of this build replaced them in commit
+  1ae5a39 (runs/revb_signoff_clean2.rst).
+
+Earlier, the base was signed off at commit 1b350f0 (runs/signoff_clean4.rst) and Rev B at commit
+376bc1a from that base (runs/revb_signoff_clean.rst). The first Rev B build, from commit 1b350f0,
+had failed four checks for three causes, each fixed at its cause (runs/revb_signoff_first.rst):
 
 | Rev B miss in the first build | Cause | Fix |
 |---|---|---|
@@ -40,29 +52,22 @@ from commit 1b350f0, had failed four checks for three causes, each fixed at its 
 | `electrical`: 10 slew and 1 capacitance misses on one net | the repair's last round took sg13g2_dlygate4sd3_1 as a fanout buffer for a routed net of ten loads (0.425 pF against 0.300 pF, 2.8 ns slew) | delay cells kept out of the design repair (commit 376bc1a); a fourth repair round if the third leaves a miss (commit ee35f76) |
 | `crossings` and `sdc` on frst_n | the Rev B configuration still had the reset entries from before the frst_n fix | frst_n entries as in the base's (commit 7662d14) |
 
-The flow changes for Rev B reach the base as well: its repair had taken ten delay cells as
-fanout buffers, which passed there, and without the trunk rule the base's first clock route
-still stops with GRT-0183, so the route is now repeated as it is before any rule is taken off
-(commit 1712385). A clean `make signoff` of commit 1712385, whose flow is the present one,
-ended in `SIGNOFF PASS erodium_bin: 30 passed` with the scan flush, four-state check, clock
-report (skew 0.382 ns at slow) and floorplan check (53.5%) passing; its sign-off steps were run
-again on the same build after the machine's session had stopped the first sign-off run during
-DRC (runs/signoff_clean5.rst). Its Liberty files are committed under views/base and its record
-rows are the base rows of runs/signoff.csv. Release 1.0 needs both revisions signed off from one
-clean checkout of one commit, so it waits for Rev B built from this base and for the release
-runs.
+These flow changes reach the base as well: its repair had taken ten delay cells as fanout
+buffers, which passed there, and without the trunk rule the base's first clock route still stops
+with GRT-0183, so the route is now repeated as it is before any rule is taken off (commit
+1712385). This is why both revisions were built again for the release.
 
 | Item | State |
 |---|---|
-| AHB transfer in the first fclk cycles after frst_n rises | fixed: frst_n follows the AHB-Lite HRESETn rule (commit 5189866); bench run reset_first_cycles fails on the earlier RTL and passes; the changed reset sections were reviewed (findings D to K) |
-| `rtl` proof of u_affine_transform | fixed at the cause: flops keep their RTL names (flow/synth_registers.tcl), and constant carry-save bits left the RTL (commit 2e59ae8); `rtl` passes in the clean run |
-| gclk skew | fixed after routing: each repair round corrects the tree's delay chains on its own extraction (flow/clock_route.tcl, runs/route_clock_balance.rst); 0.400 ns at slow, 0.286 typical, 0.275 fast in the clean run; clock report passes |
-| Slew and capacitance | SRAM pins fixed at placement (runs/sram_pins.rst), write-data detours by the repair's driver step (runs/route_clock_balance.rst); no miss in the clean run |
-| Run record runs/signoff.csv | base rows from the clean run of commit 1712385, Rev B rows from the clean run of commit 376bc1a, each written with `--record` |
-| Clean `make signoff` with SIGNOFF PASS | base: passed at commit 1b350f0 and again at commit 1712385, whose flow is the present one (runs/signoff_clean5.rst) |
-| Rev B | signed off at commit 376bc1a (runs/revb_signoff_clean.rst) |
-| Hand-off views | LEF and Liberty of both revisions under views/base and views/revb (VIEWS PASS), named under [[rebuilt]]; `rebuilt` passed for the base in its clean run and for Rev B against its clean run's build |
-| Release 1.0 | waits for both revisions' SIGNOFF PASS from one clean checkout of one commit |
+| AHB transfer in the first fclk cycles after frst_n rises | closed: frst_n follows the AHB-Lite HRESETn rule (commit 5189866); bench run reset_first_cycles fails on the earlier RTL and passes; the changed reset sections were reviewed (findings D to K) |
+| `rtl` proof of u_affine_transform | closed at the cause: flops keep their RTL names (flow/synth_registers.tcl), and constant carry-save bits left the RTL (commit 2e59ae8); `rtl` passes in both release runs |
+| gclk skew | closed: each repair round corrects the tree's delay chains on its own extraction (flow/clock_route.tcl, runs/route_clock_balance.rst); 0.382 ns (base) and 0.425 ns (Rev B) at slow in the release layouts; clock report passes |
+| Slew and capacitance | closed: SRAM pins fixed at placement (runs/sram_pins.rst), write-data detours by the repair's driver step (runs/route_clock_balance.rst), delay cells kept out of the design repair; no miss in either release layout |
+| Run record runs/signoff.csv | closed: base rows from the clean run of commit 1712385, Rev B rows from the Rev B build from it, each written with `--record`; `record` passes in both release runs |
+| Rev B | closed: built from the release base, 4.15% lower, pins, frozen logic and equivalence pass |
+| Hand-off views | closed: LEF and Liberty of both release layouts under views/base and views/revb (VIEWS PASS), named under [[rebuilt]]; `rebuilt` passes 4 of 4 in both release runs |
+| Release 1.0 | closed: both `--release` verdicts SIGNOFF PASS at commit 1ae5a39 (runs/release-1.0.rst) |
+| Open | nothing is pending in signoff/pending; the weaknesses of section 3 stand, among them DRC density, the kit's stricter antenna deck and, in the release runs, the kit's extra DRC rules, which `--release` does not run for a design of over 10,000 cells (the `--record` runs of the same layouts ran them and passed) |
 
 The RTL was first frozen at commit 1d89285. The freeze was **declared again at commit 2e59ae8**
 for two reasons: AHB writes in the first two fclk cycles after frst_n rose were lost (review
@@ -93,7 +98,23 @@ revision. Unless named otherwise, the figures come from the clean `make signoff`
 | Mutants | 85% of 30, 70% of 20 control | 93.3%, 95.0% | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.38% lines, 98.65% branches | sign-off `coverage` |
 | DRC, LVS | clean | pass (SRAMs are black boxes; density not checked) | sign-off decks |
-| Rev B | 4% lower, pins kept, near 55%, every base target | 439 rows (4.15% lower), pins pass, 55.9% final utilization (floorplan check), frozen logic and equivalence pass, setup +0.229 ns and hold +0.063 ns at sign-off, gclk 2.153 to 2.533 ns, skew 0.379 ns at slow (0.366 typical, 0.349 fast), IR 0.18% at 44.3 mW, no electrical miss | clean make signoff-revb of commit 376bc1a (runs/revb_signoff_clean.rst) |
+
+The following table sets the targets against the measured figures of Rev B. Unless named
+otherwise, they come from the clean `make signoff-revb` built from the base of commit 1712385
+(runs/revb_signoff_clean2.rst). The function figures are the base's, since the RTL is the same.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Outline | base width, 4% lower, south edge and origin kept; die at most 4,950,000 um2 | core 2772.48 x 1659.42 um, 439 rows (4.15% lower), die 4,697,500 um2 | sign-off `size`, `goals`, pin check |
+| Pins | west, south, east kept; north in order at the same x on the same layer | 334 pins compared, none broken (pin check on floorplan and final layout) | flow/check_pins_revb.tcl |
+| Netlist | base's logic, only buffers and sizes changed; equivalent | frozen logic: 0 changes; equiv: 104 of 104 outputs equal | sign-off `frozen`, `equiv` |
+| Utilization | near 55% | 52.1% start, 55.8% final, tree and repair cells and macros included | floorplan check |
+| gclk, fclk | 8.695 ns, 12.5 ns | setup met at every corner in both modes, worst slack +0.270 ns | sign-off `slack` |
+| Hold | no negative slack | met, worst +0.051 ns | same |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no miss | sign-off `electrical` |
+| Clock insertion, skew | 3.0 ns, 0.6 ns | gclk 1.872 to 2.297 ns, skew 0.425 ns at slow (0.260 typical, 0.166 fast), SRAM pins included, both modes; fclk skew 0.045 ns at slow | clock report |
+| IR drop | 3% per rail | 0.08% (1.01 mV, VSS) at 43.82 mW, 289 and 296 feed points | sign-off `ir` |
+| DRC, LVS | clean | pass (SRAMs are black boxes; density not checked) | sign-off decks |
 
 `NUM_LANES` is 1. The first synthesis of the whole top gave 69,032 cells with two lanes and
 53,279 with one, so one lane comes nearest the planned 32,000 cells. The design therefore
@@ -102,24 +123,29 @@ correction is given in doc/specification.rst, section 1.1.
 
 ## 3. Known weaknesses
 
-- The base was signed off at commit 1b350f0 and Rev B at commit 376bc1a. The flow changes made
-  for Rev B (trunk at minimum width, delay cells out of the design repair, a fourth repair round,
-  a plain repeat of the clock route after GRT-0183) also change the base's build, which has not
-  yet passed at the present commit, so the release waits.
-- In Rev B five u_list_reader registers on local leaf buffers below gclk_tap_ne arrived 0.4 ns
-  after every other register on the first extraction. The repair's chain correction absorbed it,
-  but the cause of the detour was not traced. Rev B's fclk skew is 0.162 ns at slow against the
-  base's 0.048 ns (the limit is 0.6 ns). A timing session on the final layout of the Rev B run of
-  commit 376bc1a with its sign-off parasitics at slow showed the cause: the tree stage hung three
-  fclk registers (u_clock_crossing/status_entry_cycles[2], status_entry_count[22] and
-  u_ahb_registers/hrdata[0]) directly on the level-3 buffer clkbuf_3_3_0_fclk_root_net instead of
-  on a leaf buffer, so they arrive at 0.543 ns against 0.665 to 0.705 ns for the other 282.
+- The base layout of the release is the output of a `make signoff` whose sign-off steps were
+  run a second time on the same build, because the machine's session stopped the first sign-off
+  run during DRC; the flow stages themselves ran once, in a fresh clone with an empty build
+  folder (runs/signoff_clean5.rst).
+- In the Rev B build of commit 376bc1a (not the release layout), five u_list_reader registers on
+  local leaf buffers below gclk_tap_ne arrived 0.4 ns after every other register on the first
+  extraction; the repair's chain correction absorbed it, and the cause of the detour was not
+  traced. The release build of Rev B did not show it. The same earlier build had an fclk skew of
+  0.162 ns at slow; a timing session on its final layout with its sign-off parasitics showed the
+  cause: the tree stage hung three fclk registers (u_clock_crossing/status_entry_cycles[2],
+  status_entry_count[22] and u_ahb_registers/hrdata[0]) directly on the level-3 buffer
+  clkbuf_3_3_0_fclk_root_net instead of on a leaf buffer. The release build of Rev B has an fclk
+  skew of 0.045 ns. Nothing in the flow prevents such a placement of fclk sinks; the clock report
+  would show it, and the limit is 0.6 ns.
+- Rev B times 32,527 endpoints against the base's 32,529 (sign-off's `timed_endpoints`); the two
+  endpoints were not identified.
 - Router fault: the repair's detailed route inside the route stage's session stopped twice
   with signal 11 in pin access; the cause inside the router was not traced, only avoided.
-- The chain correction adds 105 delay cells after routing and rounds to whole cells, so it can
-  overshoot a branch by about half a cell (0.06 ns).
-- The slowest tree pin is the input of gclk_sram_feed_7 (0.669 ns at typical), at the end of
-  the east half buffer's long wire; it is not a clock pin and is not judged.
+- The chain correction adds delay cells after routing (98 in the base's release build, 42 in
+  Rev B's) and rounds to whole cells, so it can overshoot a branch by about half a cell (0.06 ns).
+- The slowest tree pin is the input of an SRAM feed buffer at the end of a long wire: 0.459 ns at
+  typical at gclk_sram_feed_7 in the base's release build, 0.248 ns at gclk_sram_feed_1 in Rev
+  B's, against the 0.150 ns clock-pin limit; it is not a clock pin and is not judged.
 - Three mutation survivors stay: FRAME_COUNT bit 28 (2^28 frames are out of reach), the reset
   of the read FIFO count (the minimum reset length always clears it, so no legal test shows it),
   and the status snapshot hold condition (only a delayed simulation or a crossing check can see
@@ -129,13 +155,13 @@ correction is given in doc/specification.rst, section 1.1.
   overflow holds 4,096 entries.
 - The trunk runs at minimum width in both revisions. The GRT-0183 handler is kept for the
   branch rule, which it takes off if the router stops on a branch net.
-- The views check notes 526 drivers without parasitics in each corner of the base (499 in Rev B).
-  In the base views of the clean `make signoff` of commit 1712385, read with the timing
-  engine's annotation report at typical, they are 416 clock-tree dummy load cells (clkload*)
-  whose outputs drive nothing, 72 SRAM read-data outputs that the design leaves unused (64
-  B_DOUT, 8 A_DOUT) and 38 input ports that the logic does not read (ahb_haddr[1:0],
-  ahb_hsize[2:0], ahb_htrans[0], ahb_hwdata[31:12] and the reserved seg_data[139:128]). Each is a
-  driver without a load, so it has no wire to extract. The Rev B figure was not broken down.
+- The views check notes 526 drivers without parasitics in each corner of the base and 556 in
+  Rev B. Read with the timing engine's annotation report at typical on the views of the clean
+  `make signoff` of commit 1712385 and of the Rev B build from it, they are the clock tree's dummy
+  load cells (clkload*, 416 in the base, 446 in Rev B) whose outputs drive nothing, 72 SRAM
+  read-data outputs that the design leaves unused (64 B_DOUT, 8 A_DOUT) and 38 input ports that
+  the logic does not read (ahb_haddr[1:0], ahb_hsize[2:0], ahb_htrans[0], ahb_hwdata[31:12] and
+  the reserved seg_data[139:128]). Each is a driver without a load, so it has no wire to extract.
 - The hand-off SDC files source the sign-off command's helper for the port budgets
   (doc/integration.rst).
 - The IR-drop feed points come from flow/feed_points.tcl with an assumed 200 um pitch of the top
@@ -166,7 +192,7 @@ Debian's rumur.
 | `make signoff` | clean rebuild to GDS, the hand-off views, every sign-off check and the project's own scripts |
 | `make views`, `make views REVISION=revb` | hand-off views of a revision and their read-back check |
 | `make signoff-revb` and the `revb-*` stages | Rev B from the base's final layout, with its pin check |
-| `make feed-points`, `make route-image` | feed-point table for the sign-off configuration, layout picture |
+| `make feed-points`, `make route-image`, `make route-image-revb` | feed-point table for the sign-off configuration, layout pictures |
 
 Results go under build/, which is not committed. The run table is runs/runs.csv, with a record
 of each run that decided something beside it.
