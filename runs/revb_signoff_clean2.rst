@@ -58,8 +58,10 @@ proved 104 of 104 outputs equal to the base's synthesized netlist. The IR drop w
 (0.905 mV) on VDD and 0.084% (1.01 mV) on VSS at 43.82 mW, with 289 and 296 feed points; 67,606
 cells placed. The Rev B rows of runs/signoff.csv are the ones this run wrote.
 
-timed_endpoints is 32,527 here against 32,529 in the base; the two endpoints were not
-identified.
+timed_endpoints is 32,527 here against 32,529 in the base. The timing listings of the release
+runs at slow differ in one pin in each mode, the enable of the clock-gate clone
+u_append_even/u_queue_clock_gate.u_cell_nw, which the base has and Rev B does not: the tree
+stage clones a gate once for each quadrant that holds its registers.
 
 Clock report
 ------------

@@ -137,8 +137,12 @@ correction is given in doc/specification.rst, section 1.1.
   clkbuf_3_3_0_fclk_root_net instead of on a leaf buffer. The release build of Rev B has an fclk
   skew of 0.045 ns. Nothing in the flow prevents such a placement of fclk sinks; the clock report
   would show it, and the limit is 0.6 ns.
-- Rev B times 32,527 endpoints against the base's 32,529 (sign-off's `timed_endpoints`); the two
-  endpoints were not identified.
+- Rev B times 32,527 endpoints against the base's 32,529 (sign-off's `timed_endpoints`). The
+  timing listings of the two release runs at slow differ in one pin in each mode: the enable of
+  the clock-gate clone u_append_even/u_queue_clock_gate.u_cell_nw, which the base has and Rev B
+  does not. The tree stage clones a gate once for each quadrant that holds its registers, so in
+  Rev B none of that gate's registers ended in the north-west quadrant. Frozen logic allows
+  cloned gates, and it passed.
 - Router fault: the repair's detailed route inside the route stage's session stopped twice
   with signal 11 in pin access; the cause inside the router was not traced, only avoided.
 - The chain correction adds delay cells after routing (98 in the base's release build, 42 in
