@@ -141,8 +141,8 @@ correction is given in doc/specification.rst, section 1.1.
   timing listings of the two release runs at slow differ in one pin in each mode: the enable of
   the clock-gate clone u_append_even/u_queue_clock_gate.u_cell_nw, which the base has and Rev B
   does not. The tree stage clones a gate once for each quadrant that holds its registers, so in
-  Rev B none of that gate's registers ended in the north-west quadrant. Frozen logic allows
-  cloned gates, and it passed.
+  Rev B none of that gate's registers should lie in the north-west quadrant; the placement was
+  not read to confirm it. Frozen logic allows cloned gates, and it passed.
 - Router fault: the repair's detailed route inside the route stage's session stopped twice
   with signal 11 in pin access; the cause inside the router was not traced, only avoided.
 - The chain correction adds delay cells after routing (98 in the base's release build, 42 in
