@@ -739,7 +739,8 @@ Shift runs at 25 MHz on both clocks with grst_n and frst_n held at 1. The chain 
 stage-split run of commit 7df51d5 are given in the following table (the first clean build had 287
 fclk flops, before the fabric reset synchronizer left the RTL), and they change with the netlist.
 The longest chain sets the shift to 1,013 cycles, 40.5 us at 25 MHz. The flow writes the order of
-every chain to scan_chains.txt in its reports.
+every chain to scan_chains.txt in its reports. The spare flops lie on no chain and are not counted
+in the table.
 
 =======  =====  ==========
 Chain    Clock  Flops
@@ -765,6 +766,43 @@ BM of a write port                                             All ones
 BM, DIN and WEN of the two-port SRAM's read port               0
 REN of the two-port SRAM's write port                          0
 =============================================================  ==========
+
+Spare cells
+===========
+
+The layout holds groups of spare cells for changes that keep the base layers, one group within
+200 um (Manhattan) of every standard cell of the design in both revisions. Each group holds two
+scan flops with reset, a 2:1 mux, an XOR2, an AOI21, an OAI21, three NAND2, two NOR2, two
+inverters and two buffers, with their own tie cells. The mix, the names and the placement rule
+are given in the Erodium-BIN Specification, section 14. Every spare is named spare_gNNN_ROLE, so
+a script finds the groups by that prefix, and the group count and the largest distance of each
+release are given in its run record.
+
+Metal-only changes
+------------------
+
+A change after tapeout may change the signal wiring on Metal1 to Metal5 and the vias between
+them. The base layers up to Cont, the cells themselves, every cell's position and orientation,
+the power grid, the pins and the outline stay as released. No cell can
+be added, so every new function, delay or buffer comes from spares. A change is made as follows.
+
+1. Synthesize the corrected RTL and compare it with the released netlist to find the changed
+   registers and their input cones.
+2. Choose spares from the nearest groups. A spare gate is taken by disconnecting its inputs from
+   the group's tie nets and connecting them to design nets. A spare flop also takes its clock from
+   the nearest leaf net of its domain, its reset from the domain's reset net, and keeps SCD and
+   SCE tied unless it is to join a chain, in which case it is inserted between two neighbouring
+   flops of one chain.
+3. On the final database: global_route -start_incremental, the connections, odb::dbWire_destroy
+   on each net whose pins changed, global_route -end_incremental and detailed_route. The result is
+   written as the finished database of a new flow variant and the GDS is merged from it.
+4. Run the sign-off configuration of the revision with a [frozen] table against the released
+   netlist that lists the changed cells, and the project's scripts, as for a release.
+
+A removed function leaves its cells in place, with their inputs tied through a spare tie cell if
+they would otherwise float. Antenna faults of rerouted nets must be fixed by moving the wire to
+a higher layer, since no diode can be added. Hold fixes use the spare buffers and inverter pairs.
+A tie cell serves at most eight inputs.
 
 Views
 =====

@@ -1569,6 +1569,119 @@ earlier Rev B trial in an outline of 440 rows, built before the SRAM feed groups
 spacing, is described in the run record Rev B flow on a stand-in base. Its figures belong to
 that outline and are not repeated here.
 
+Spare cells
+===========
+
+Groups of spare cells are placed over the core so that a register-level fix after tapeout can be
+made in the metal layers alone. Every group holds the cells given in the following table, which
+follow what such a fix needs and what the synthesized netlist uses most (NAND2, flops, inverters,
+OAI21, NOR2 and AOI21 lead its cell count). The gates are of drive 2 or 4 and the buffers of
+drive 4, so that a spare can drive a few hundred micrometres of wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 30 38
+
+   * - Cell
+     - Count
+     - Use
+     - Inputs
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - Scan flop with reset, the design's own flop
+     - CLK, D, SCD and SCE low, RESET_B high
+   * - sg13g2_mux2_2
+     - 1
+     - 2:1 mux
+     - Low
+   * - sg13g2_xor2_1
+     - 1
+     - XOR2
+     - Low
+   * - sg13g2_a21oi_2
+     - 1
+     - AND-OR
+     - Low
+   * - sg13g2_o21ai_1
+     - 1
+     - OR-AND
+     - Low
+   * - sg13g2_nand2_2
+     - 3
+     - NAND2
+     - High
+   * - sg13g2_nor2_2
+     - 2
+     - NOR2
+     - Low
+   * - sg13g2_inv_4
+     - 2
+     - Inverter
+     - Low
+   * - sg13g2_buf_4
+     - 2
+     - Buffer, or a hold delay
+     - Low
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 4, 1
+     - Tie cells of the group
+     - None
+
+The 27 low inputs share four sg13g2_tielo cells and the 8 high inputs one sg13g2_tiehi cell, so
+no tie net has more than eight loads, the fanout limit of the Liberty. Outputs are left open. A
+spare flop has its clock pin tied low and its reset inactive, so it never toggles, never joins the
+clock tree and lies on no scan chain. A group is 20 cells and 326.6 um2 in three rows of at most
+34 um. Every spare and its tie cells are named with the group's prefix, spare_g000_ to the last
+group, followed by the role (flop0, mux0, nand2, tielo3 and so on), and the tie nets
+spare_g000_lo0 and spare_g000_hi0 likewise.
+
+The gates, the tie cells and the tie nets are dont_touch, so that no repair resizes, buffers or
+removes them. The flops are left free, because the clock tree builder stops on a dont_touch flop
+that it meets, and no later step touches a flop that drives nothing. The spares count as cells of
+the design in every figure of utilization, and the floorplan check reports the utilization without
+them as well.
+
+Placement
+---------
+
+The groups are placed by flow/spares.tcl after global placement and after the scan stitch, whose
+trace of each flop's clock would stop on a spare flop, and before the tree, the repair and
+routing. The rule is the following.
+
+1. Candidate centres form a checkerboard with a pitch of 170 um, which keeps every point of the
+   core within 170 um (Manhattan) of a centre.
+2. Each centre moves to the nearest free place within 85 um, or is dropped. A place is free when
+   the group lies 20 um inside the core edge, off each SRAM and its 10 um halo, off the SRAM pin
+   row 20 um beyond the halo on the pin edge, off hard placement blockages and at least 30 um
+   from the trunk buffers and the trunk's run from the gclk pin to the core centre. Soft
+   blockages only steer global placement and may hold a group.
+3. A centre with no standard cell within 170 um is dropped.
+4. While a standard cell lies more than 170 um from every centre, a group is added at the free
+   place nearest to the centroid of the uncovered cells around the farthest one.
+
+The requirement is 200 um from every standard cell of the design to a complete group, on the
+final layout. The 30 um between the rule and the requirement covers legalization and the cells
+that the tree, the repair and routing add. The checkerboard alone would leave cells of the
+N1/N2 channel and the north gaps out of reach, so step 4 adds groups there.
+
+The spare cover script (flow/check_spares.tcl) measures the final layout of each revision. It
+finds the groups by prefix, requires each to hold the whole mix within 40 um of its centre, off
+the SRAM halos and blockages, with at most eight inputs on each tie net and every spare input
+tied, and reports the largest distance from a standard cell of the design to the centre of the
+nearest complete group, which must not exceed 200 um. It runs in make signoff and make
+signoff-revb.
+
+Rev B
+-----
+
+Rev B starts from the base's final netlist, spares included, and keeps the base's groups. The
+Rev B netlist step leaves every spare in place when it removes the flow's buffers and holds them
+dont_touch, and the floorplan stage holds them again before its dead-logic removal, tie fanout
+repair and buffer removal. After global placement and the chain check, flow/spares.tcl applies the
+same rule to the Rev B outline and moves the existing groups to the new centres. Groups beyond
+what the lower outline needs go to the cells farthest from a group. The cover script then
+requires the same group count and the same count of each spare cell as in the base.
+
 Verification models
 ===================
 

@@ -57,12 +57,33 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 # Unconstrained endpoints
 # ----------------------------------------------------------------------------
 sta::redirect_string_begin
-check_setup -verbose
+check_setup -verbose -no_input_delay -no_output_delay -multiple_clock \
+  -unconstrained_endpoints -loops -generated_clocks
 set setup_report [string trim [sta::redirect_string_end]]
 if {$setup_report ne ""} {
   puts $setup_report
   fail "check_setup is not clean"
 }
+
+# Spare flops have their clock pin tied low, so the timer lists them as
+# unclocked. Any other unclocked pin fails.
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set clock_report [split [string trim [sta::redirect_string_end]] \n]
+set spare_clocks 0
+set unclocked {}
+foreach line [lrange $clock_report 1 end] {
+  set pin [string trim $line]
+  if {[regexp {^spare_g[0-9]+_flop[0-9]+/CLK$} $pin]} { incr spare_clocks } else { lappend unclocked $pin }
+}
+if {[llength $clock_report] && ![regexp {unclocked register/latch pin} [lindex $clock_report 0]]} {
+  fail "unread check_setup line: [lindex $clock_report 0]"
+}
+if {[llength $unclocked]} {
+  puts [join $unclocked \n]
+  fail "[llength $unclocked] unclocked register pins"
+}
+puts "unclocked spare flop clock pins: $spare_clocks"
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -28,6 +28,21 @@ if {[llength $plain_flops]} {
 }
 utl::info FLW 902 "scan flops: $flops"
 
+# Spare groups
+# Rev B's netlist holds the base's spares, which drive nothing, so they are
+# held here against the dead-logic removal, tie fanout repair and buffer
+# removal that follow. flow/spares.tcl frees the flops again for the tree.
+set spares 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+  }
+  incr spares
+}
+if {$spares} { utl::info FLW 904 "spare cells held: $spares" }
+
 # Test pins
 # The flow leaves test_mode and scan_en free, so that repair buffers the scan
 # enable and the shift paths get hold repair. Sign-off holds both static in

@@ -29,7 +29,8 @@ endef
 SYNTH_SCRIPTS     = $(FLOW_DIR)/synth_registers.tcl
 FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_DIR)/,floorplan.tcl pins.tcl macros.tcl \
                     rows.tcl pdn.tcl tracks.tcl fastroute.tcl)
-PLACE_SCRIPTS     = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl place_repair.tcl sram_pins.tcl)
+PLACE_SCRIPTS     = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl spares.tcl spare_mix.tcl place_repair.tcl \
+                    sram_pins.tcl)
 
 $(FLOW_RESULTS)/synth.scripts: $(FLOW_CONFIG) $(SYNTH_SCRIPTS) constraints/func.sdc
 	mkdir -p $(FLOW_RESULTS)

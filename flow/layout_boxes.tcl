@@ -10,7 +10,7 @@ set die [$block getDieArea]
 puts $boxes "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
+  set kind [expr {[[$inst getMaster] isBlock] ? "macro" : [string match spare_* [$inst getName]] ? "spare" : "cell"}]
   puts $boxes "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 foreach blockage [$block getBlockages] {

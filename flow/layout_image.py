@@ -13,6 +13,7 @@ canvas = picture.create_cell("placed")
 # Drawing order: first listed on top
 style = {
     "pin": (4, 0xd00000, 0),
+    "spare": (6, 0x00a040, 0),
     "blockage": (3, 0xe08000, 1),
     "macro": (2, 0x4070c0, 0),
     "cell": (1, 0xa0a0a0, 0),
@@ -24,7 +25,7 @@ with open(os.environ["IMAGE_BOXES"]) as boxes:
     for line in boxes:
         kind, x0, y0, x1, y1 = line.split()
         box = pya.Box(int(x0), int(y0), int(x1), int(y1))
-        if kind == "pin":
+        if kind in ("pin", "spare"):
             box = box.enlarged(5000, 5000)
         canvas.shapes(layers[kind]).insert(box)
 

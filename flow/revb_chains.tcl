@@ -127,3 +127,9 @@ if {[llength $tree_names]} {
 set left [llength [lmap name $tree_names { if {[$block findInst $name] eq "NULL"} continue; set name }]]
 if {$left} { utl::error FLW 966 "$left scan enable buffers kept by remove_buffers" }
 utl::info FLW 965 "[llength $tree_names] scan enable buffers removed below [$enable_root getName]"
+
+# ----------------------------------------------------------------------------
+# Spare groups
+# ----------------------------------------------------------------------------
+# The base's groups are moved to the Rev B outline by the base's rule.
+source [file join [file dirname $::env(POST_GLOBAL_PLACE_TCL)] spares.tcl]

@@ -66,6 +66,7 @@ proc count_masters {pattern} {
 set base_chains [scan_chains]
 set base_flops  [count_masters {^sg13g2_sdf}]
 set base_ties   [count_masters {^sg13g2_tie}]
+set base_spares [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] spare_*]]
 set base_insts  [llength [$block getInsts]]
 
 # ----------------------------------------------------------------------------
@@ -111,12 +112,15 @@ foreach cell [get_cells *] {
   set inst [sta::sta_to_db_inst $cell]
   if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
   if {[regexp {^_[0-9]+_$} [lindex [split [$inst getName] /] end]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   lappend buffers $cell
   lappend buffer_names [$inst getName]
 }
 if {![llength $buffers]} { utl::error FLW 946 "no flow buffers found" }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
-foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch [string match spare_* [$inst getName]]
+}
 remove_buffers {*}$buffers
 
 set left {}
@@ -197,6 +201,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 if {[count_masters {^sg13g2_sdf}] != $base_flops} { utl::error FLW 949 "scan flops lost" }
 if {[count_masters {^sg13g2_tie}] != $base_ties} { utl::error FLW 950 "tie cells lost" }
+set spares [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] spare_*]]
+if {$spares != $base_spares} { utl::error FLW 952 "[expr {$base_spares - $spares}] spare cells lost" }
 
 # Names are written without escapes, as in Verilog. Read back from the netlist,
 # u_a/b\[1\] becomes u_a\/b\[1\] in the database.
@@ -212,5 +218,5 @@ close $size_file
 
 write_verilog $start_dir/erodium_bin.v
 
-utl::info FLW 951 [format "base %d cells: %d physical, %d dummy loads, %d gate clones, %d buffers removed, %d left; %d scan flops in 8 chains, %d tie cells; %d tree nets renamed" \
-  $base_insts $physical $dummies $clones [llength $buffers] [llength [$block getInsts]] $base_flops $base_ties $renamed]
+utl::info FLW 951 [format "base %d cells: %d physical, %d dummy loads, %d gate clones, %d buffers removed, %d left; %d scan flops in 8 chains, %d tie cells, %d spare cells; %d tree nets renamed" \
+  $base_insts $physical $dummies $clones [llength $buffers] [llength [$block getInsts]] $base_flops $base_ties $spares $renamed]

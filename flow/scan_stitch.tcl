@@ -221,3 +221,10 @@ foreach flops $chains {
 close $report
 
 global_connect
+
+# ----------------------------------------------------------------------------
+# Spare groups
+# ----------------------------------------------------------------------------
+# They follow the stitch, which stops on a flop whose clock it cannot trace,
+# and come before the tree, repair and routing, which must see them.
+source [file join [file dirname $::env(POST_GLOBAL_PLACE_TCL)] spares.tcl]
