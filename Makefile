@@ -11,6 +11,7 @@ export TMPDIR := /tmp
 include flow/flow.mk
 include flow/signoff.mk
 include flow/views.mk
+include flow/paths.mk
 include flow/revb.mk
 
 .PHONY: help model cases cases-check unit bench function mutants xcheck scan-sim early ci test
