@@ -456,7 +456,7 @@ def main():
     lines.append(
         "Each cell is counted once, under the class of the worst hold path through it. The paths are timed "
         "as the flow's hold repair saw them, func with test_mode and scan_en left free, at the slow and at "
-        "the fast corner, and the corner with the smaller slack decides. A path to a scan data pin, from "
+        "the fast corner, and the path of the corner with the smaller slack, cells in place, is taken. A path to a scan data pin, from "
         "scan_in or to scan_out is scan shift, and any other path from or to a port is ports. The others "
         "are functional, within one branch when the launch and the capture clock pin hang below the same "
         "tree branch (a quadrant tap gclk_tap_*, an SRAM feed gclk_sram_feed_*, a clock gate with its "
@@ -513,7 +513,7 @@ def main():
     body.append(["All", str(len(cells)), str(sum(len(value) for value in endpoints.values())),
                  str(sum(sram_ends.values())), f"{sum(c['slow'] for c in corners.values())} / "
                  f"{sum(c['fast'] for c in corners.values())}", "", ""])
-    table(lines, ["Class", "Cells", "Endpoints", "Cells before SRAM inputs", "Binding corner (slow / fast)",
+    table(lines, ["Class", "Cells", "Endpoints", "Cells before SRAM inputs", "Corner of least slack (slow / fast)",
                   "Skew (ns)", "Hold time (ns)"], body, [26, 8, 10, 14, 16, 10, 10])
 
     # Typical path of the largest class
@@ -523,9 +523,25 @@ def main():
     pairs = Counter()
     for cell_name, ((path, delay, count), corner, category) in members:
         pairs[(branches.get(path.launch_pin, "port"), branches.get(path.capture_pin, "port"))] += 1
+    sram_members = [entry[0][0] for cell_name, entry in members if entry[0][0].end_sram]
     heading(lines, "4.1 Largest class", "~")
-    lines.append(f"The largest class is {largest}, with {counts[largest]} cells. The following table gives "
-                 "the branch pairs that hold most of its cells.")
+    summary = f"The largest class is {largest}, with {counts[largest]} cells."
+    sram_skews = [path.skew for path in sram_members if path.skew is not None]
+    if sram_skews:
+        summary += (f" Of these, {len(sram_members)} serve SRAM inputs, whose hold time has a median of "
+                    f"{statistics.median(path.margin for path in sram_members):+.3f} ns on their paths, "
+                    f"against a median skew of {statistics.median(sram_skews):+.3f} ns.")
+        without = {}
+        for corner, records in (("slow", slow), ("fast", fast)):
+            values = [records[cell_name][0].slack - records[cell_name][1] for cell_name, entry in members
+                      if entry[0][0].end_sram and records[cell_name] is not None]
+            if values:
+                without[corner] = statistics.median(values)
+        if len(without) == 2:
+            summary += (f" Without their cells these paths would have a median hold slack of "
+                        f"{without['slow']:+.3f} ns at the slow corner and {without['fast']:+.3f} ns at the fast "
+                        "corner.")
+    lines.append(summary + " The following table gives the branch pairs that hold most of its cells.")
     lines.append("")
     table(lines, ["Launch branch", "Capture branch", "Cells"],
           [[literal(launch), literal(capture), str(number)] for (launch, capture), number in pairs.most_common(5)],
@@ -538,7 +554,7 @@ def main():
     ordered = sorted(by_end.values(), key=lambda entry: entry[0][2])
     middle = ordered[len(ordered) // 2 - 2: len(ordered) // 2 + 3] if len(ordered) > 5 else ordered
     lines.append("The following table gives five paths of the class around its median number of hold cells "
-                 "on a path, each at its binding corner. The slack without the cells adds their delay back, "
+                 "on a path, each at its corner of least slack. The slack without the cells adds their delay back, "
                  "which ignores the change of load that removing them would bring.")
     lines.append("")
     body = []
@@ -556,7 +572,7 @@ def main():
 if __name__ == "__main__":
     try:
         main()
-    except (Unreadable, KeyError, ValueError, IndexError) as error:
+    except (Unreadable, KeyError, ValueError, IndexError, statistics.StatisticsError) as error:
         print(f"Error: {error}")
         print("PATHS FAIL")
         sys.exit(1)
