@@ -4,7 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(CHECK_ODB)
+read_db [file join $::env(RESULTS_DIR) $::env(CHECK_ODB)]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -21,13 +21,21 @@ proc um {value} { return [expr {double($value) / [[ord::get_db_block] getDbUnits
 # Outline and utilization
 # ----------------------------------------------------------------------------
 # The start is the configured utilization over the height factor (Rev B 52%);
-# tree, hold and repair buffers may add up to 8 points on top.
+# tree, hold and repair buffers may add up to 8 points on top. Spare cells
+# count as cells of the design here, and are also reported apart.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set cell_area 0.0
+set cell_area  0.0
+set spare_area 0.0
+set spare_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_cells
+  }
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
 set start [expr {100.0 * $::env(BLOCK_UTILIZATION) / $::env(BLOCK_HEIGHT_SCALE)}]
@@ -35,6 +43,8 @@ set ratio [expr {double([$core dx]) / [$core dy]}]
 set planned_ratio [expr {$::env(BLOCK_ASPECT_RATIO) / $::env(BLOCK_HEIGHT_SCALE)}]
 puts [format "core %.1f x %.1f um, ratio %.3f, utilization %.1f%% (start %.1f%%)" \
   [um [$core dx]] [um [$core dy]] $ratio $utilization $start]
+puts [format "spares %d cells, %.1f um2, utilization without them %.1f%%" \
+  $spare_cells $spare_area [expr {100.0 * ($cell_area - $spare_area) / $core_area}]]
 if {$utilization < $start - 1.0 || $utilization > $start + 8.0} {
   fail [format "utilization %.1f%% outside %.1f%% to %.1f%%" $utilization [expr {$start - 1.0}] [expr {$start + 8.0}]]
 }
@@ -223,8 +233,10 @@ foreach net [$block getNets] {
 # Scan chains
 # ----------------------------------------------------------------------------
 # Chains are traced from scan_in through buffers to scan_out. Chains 0 to 6
-# hold gclk flops and chain 7 fclk flops, each scan flop lies on exactly one
-# chain, and none ends on a synchronizer's first stage.
+# hold gclk flops and chain 7 fclk flops, each scan flop of the design lies on
+# exactly one chain, and none ends on a synchronizer's first stage. Spare flops
+# (spare_*) are counted apart and must keep their SCD, SCE and Q off every
+# chain and their CLK off every clock.
 proc sinks {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -249,6 +261,16 @@ proc reaches_port {net port} {
   }
   return 0
 }
+proc source_net {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} { return $net }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} { return "NULL" }
+  }
+  return $net
+}
 proc clock_port {inst} {
   set iterm [$inst findITerm CLK]
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -266,12 +288,14 @@ proc clock_port {inst} {
 }
 
 set on_chain {}
+set chain_nets {}
 for {set chain 0} {$chain < 8} {incr chain} {
   set clock [expr {$chain < 7 ? "gclk" : "fclk"}]
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
   set last ""
   while {1} {
+    dict set chain_nets [$net getName] $chain
     set next [sinks $net]
     if {[llength $next] != 1} {
       if {[reaches_port $net "scan_out\[$chain\]"] && $last ne ""} break
@@ -301,16 +325,54 @@ for {set chain 0} {$chain < 8} {incr chain} {
     fail "scan chain $chain ends on [$last getName]"
   }
 }
-set scan_flops 0
+set scan_flops  0
+set spare_flops {}
+set enable_nets {}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
-  if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] &&
-      ![regexp {^sg13g2_(sdf|slgcp)} [[$inst getMaster] getName]]} {
+  set master [$inst getMaster]
+  if {[string match sg13g2_sdf* [$master getName]]} {
+    if {[string match spare_* [$inst getName]]} {
+      lappend spare_flops $inst
+      continue
+    }
+    incr scan_flops
+    set enable [[$inst findITerm SCE] getNet]
+    if {$enable ne "NULL"} { dict set enable_nets [[source_net $enable] getName] 1 }
+  } elseif {[$master isSequential] && ![$master isBlock] && ![string match sg13g2_slgcp* [$master getName]]} {
     fail "[$inst getName] is a flop without scan"
   }
 }
-if {$scan_flops != [dict size $on_chain]} {
-  fail "[dict size $on_chain] of $scan_flops scan flops lie on a chain"
+set chained 0
+foreach name [dict keys $on_chain] {
+  if {![string match spare_* $name]} { incr chained }
+}
+puts "scan flops: $scan_flops of the design, [llength $spare_flops] spare"
+if {$scan_flops != $chained} {
+  fail "$chained of $scan_flops scan flops of the design lie on a chain"
+}
+
+# Spare flops off every chain and clock
+foreach inst $spare_flops {
+  set name   [$inst getName]
+  set joined {}
+  if {[dict exists $on_chain $name]} { lappend joined "lies on chain [dict get $on_chain $name]" }
+  set net [[$inst findITerm SCD] getNet]
+  if {$net ne "NULL" && [set root [source_net $net]] ne "NULL" && [dict exists $chain_nets [$root getName]]} {
+    lappend joined "SCD on chain [dict get $chain_nets [$root getName]]"
+  }
+  set net [[$inst findITerm SCE] getNet]
+  if {$net ne "NULL" && [set root [source_net $net]] ne "NULL" && [dict exists $enable_nets [$root getName]]} {
+    lappend joined "SCE on the scan enable"
+  }
+  set net [[$inst findITerm Q] getNet]
+  if {$net ne "NULL"} {
+    if {[llength [sinks $net]]} { lappend joined "Q drives a scan input" }
+    for {set chain 0} {$chain < 8} {incr chain} {
+      if {[reaches_port $net "scan_out\[$chain\]"]} { lappend joined "Q reaches scan_out\[$chain\]" }
+    }
+  }
+  if {[clock_port $inst] ne ""} { lappend joined "CLK on [clock_port $inst]" }
+  if {[llength $joined]} { fail "spare flop $name: [join $joined {, }]" }
 }
 
 # ----------------------------------------------------------------------------

@@ -30,6 +30,9 @@ SHIFT_PERIOD = 40
 EXTRA_CYCLES = 64
 SEED         = 20250101
 
+# Spare cells for metal-only changes, kept off every chain and clock
+SPARE_PREFIX = 'spare_'
+
 TIMEOUT_NETLIST    = 600
 TIMEOUT_BUILD      = 900
 TIMEOUT_SIMULATION = 300
@@ -329,6 +332,25 @@ class Design:
                             stack.append((following, inverted ^ (role[0] == 'inverter')))
         return flops, ports
 
+    # The net behind buffers, inverters and assignments
+    def source_bit(self, bit):
+        for _ in range(256):
+            driver = self.drivers.get(bit)
+            if driver is None or driver[0] == 'port':
+                return bit
+            if driver[0] == 'assign':
+                bit = driver[1]
+                continue
+            instance = driver[0]
+            role = self.roles[instance.cell]
+            if role[0] not in ('buffer', 'inverter'):
+                return bit
+            following = self.output_bit(instance, role[1])
+            if following is None:
+                return bit
+            bit = following
+        return bit
+
     # The clock port behind a register's clock pin
     def clock_source(self, bit, cache):
         path = []
@@ -498,11 +520,60 @@ def trace_chains(design, count):
                           f'the design places it on {CHAIN_CLOCKS[chain.index]}')
 
     scan_flops = [instance for instance in design.netlist.instances if design.roles[instance.cell][0] == 'scan']
+    spares = [instance for instance in scan_flops if instance.name.startswith(SPARE_PREFIX)]
+    scan_flops = [instance for instance in scan_flops if not instance.name.startswith(SPARE_PREFIX)]
     outside = [instance.name for instance in scan_flops if instance.name not in owner]
     if outside:
-        errors.append(f'{len(outside)} scan flops lie in no chain, first {outside[0]}')
+        errors.append(f'{len(outside)} scan flops of the design lie in no chain, first {outside[0]}')
+    errors += spare_errors(design, chains, scan_flops, spares, owner)
     plain = [instance for instance in design.netlist.instances if design.roles[instance.cell][0] == 'register']
-    return chains, errors, len(scan_flops), len(plain)
+    return chains, errors, len(scan_flops), len(spares), len(plain)
+
+
+def spare_errors(design, chains, scan_flops, spares, owner):
+    chain_bits = {('scan_in', chain.index): chain.index for chain in chains}
+    for chain in chains:
+        for stage in chain.stages:
+            for pin, _ in flop_outputs(design.cells[stage.instance.cell]):
+                bit = design.output_bit(stage.instance, pin)
+                if bit is not None:
+                    chain_bits[design.source_bit(bit)] = chain.index
+    enable_bits = set()
+    for instance in scan_flops:
+        pin = design.cells[instance.cell].scan_enable_pin()
+        bit = design.output_bit(instance, pin) if pin else None
+        if bit is not None:
+            enable_bits.add(design.source_bit(bit))
+
+    errors = []
+    cache = {}
+    for instance in spares:
+        cell = design.cells[instance.cell]
+        role = design.roles[instance.cell]
+        joined = []
+        if instance.name in owner:
+            joined.append(f'lies on chain {owner[instance.name]}')
+        bit = design.output_bit(instance, role[1])
+        if bit is not None and design.source_bit(bit) in chain_bits:
+            joined.append(f'{role[1]} on chain {chain_bits[design.source_bit(bit)]}')
+        pin = cell.scan_enable_pin()
+        bit = design.output_bit(instance, pin) if pin else None
+        if bit is not None and design.source_bit(bit) in enable_bits:
+            joined.append(f'{pin} on the scan enable')
+        for pin, inverted in flop_outputs(cell):
+            bit = design.output_bit(instance, pin)
+            if bit is None:
+                continue
+            flops, ports = design.scan_loads(bit, inverted)
+            if flops or ports:
+                joined.append(f'{pin} reaches {len(flops)} scan inputs and {len(ports)} scan outputs')
+        bit = design.output_bit(instance, role[2])
+        source = design.clock_source(bit, cache) if bit else 'unconnected'
+        if source in CHAIN_CLOCKS:
+            joined.append(f'{role[2]} on {source}')
+        if joined:
+            errors.append(f'spare flop {instance.name}: ' + ', '.join(joined))
+    return errors
 
 
 def compare_report(chains):
@@ -691,8 +762,9 @@ def flush(arguments, started):
     cells = cell_models.collect_cells(libraries)
     design = Design(netlist, cells)
 
-    chains, errors, scan_count, plain_count = trace_chains(design, len(CHAIN_CLOCKS))
-    print(f'netlist  {len(netlist.instances)} cells, {scan_count} scan flops, {plain_count} other flops')
+    chains, errors, scan_count, spare_count, plain_count = trace_chains(design, len(CHAIN_CLOCKS))
+    print(f'netlist  {len(netlist.instances)} cells, {scan_count} scan flops, {spare_count} spare flops, '
+          f'{plain_count} other flops')
     print(compare_report(chains))
     if errors:
         raise ScanFailure('the traced chains are broken', errors)
