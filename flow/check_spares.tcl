@@ -124,10 +124,10 @@ if {$reference eq ""} {
 # ----------------------------------------------------------------------------
 # The centre of a group is the mean of its members' centres, tie cells
 # included.
-set complete  {}
-set incomplete {}
-set unplaced  {}
-set widest    0.0
+set complete     {}
+set incomplete   {}
+set unplaced     {}
+set widest       0.0
 set widest_group ""
 dict for {group insts} $groups {
   set counts {}
@@ -185,7 +185,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macro_boxes [list [$inst getName] [$inst getBBox]] }
 }
 set in_halo   {}
-set blocked   {}
+set blocked   {hard {} soft {}}
 set blockages [$block getBlockages]
 dict for {group insts} $groups {
   foreach inst $insts {
@@ -195,27 +195,31 @@ dict for {group insts} $groups {
       if {[overlaps $box [expr {[$macro_box xMin] - $halo}] [expr {[$macro_box yMin] - $halo}] \
                          [expr {[$macro_box xMax] + $halo}] [expr {[$macro_box yMax] + $halo}]]} {
         lappend in_halo "[$inst getName] near $macro_name"
+        break
       }
     }
     foreach blockage $blockages {
       set blockage_box [$blockage getBBox]
       if {[overlaps $box [$blockage_box xMin] [$blockage_box yMin] [$blockage_box xMax] [$blockage_box yMax]]} {
-        lappend blocked [$inst getName]
+        dict lappend blocked [expr {[$blockage isSoft] ? "soft" : "hard"}] [$inst getName]
+        break
       }
     }
   }
 }
 figure "spare cells inside a macro halo" [llength $in_halo] "0" [expr {![llength $in_halo]}]
 if {[llength $in_halo]} { fail "[llength $in_halo] spare cells inside a macro halo, first [lindex $in_halo 0]" }
-figure "spare cells on a placement blockage" [llength $blocked] "0" [expr {![llength $blocked]}]
-if {[llength $blocked]} { fail "[llength $blocked] spare cells on a placement blockage, first [lindex $blocked 0]" }
+dict for {kind names} $blocked {
+  figure "spare cells on a $kind placement blockage" [llength $names] "0" [expr {![llength $names]}]
+  if {[llength $names]} { fail "[llength $names] spare cells on a $kind placement blockage, first [lindex $names 0]" }
+}
 
 # ----------------------------------------------------------------------------
 # Ties
 # ----------------------------------------------------------------------------
 set largest_fanout 0
-set crowded {}
-set untied  {}
+set crowded        {}
+set untied         {}
 dict for {group insts} $groups {
   foreach inst $insts {
     if {[is_tie $inst]} {
@@ -272,10 +276,10 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 
-set cells     0
-set farthest  -1.0
-set far_cell  ""
+set cells          0
 set unplaced_cells 0
+set farthest       -1.0
+set far_cell       ""
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [dict exists $physical [$master getName]]} continue

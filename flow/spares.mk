@@ -16,22 +16,41 @@ spare-cover:
 # ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
-# The cover check must fail on the layout less every group whose centre lies
-# in the west third of the core, and for the cover itself.
-SPARE_COVER_FAULT_LOG = $(FLOW_LOGS)/check_spares_west_groups.log
+# The cover check must fail on each fault below, and for the finding that the
+# fault plants: every group whose centre lies in the west third of the core
+# removed, one gate of a group removed, one gate moved 50 um, nine inputs on
+# one tie net, one input left open, a group moved into a macro halo and one
+# onto a placement blockage.
+SPARE_COVER_FAULTS = west_groups member_missing member_far tie_overload input_untied \
+                     group_in_halo group_on_blockage
 
 spare-cover-faults:
 	mkdir -p $(SPARE_FAULT_DIR)
-	SPARE_FAULT=west_groups SPARE_FAULT_INPUT=$(SPARE_COVER_ODB) \
-	  SPARE_FAULT_ODB=$(SPARE_FAULT_DIR)/west_groups.odb \
-	  openroad -no_init -exit -threads 1 $(FLOW_DIR)/spare_faults.tcl
-	rm -f $(SPARE_COVER_FAULT_LOG)
-	-timeout 1800 $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/check_spares.tcl) \
-	  RUN_LOG_NAME_STEM=check_spares_west_groups CHECK_ODB=$(SPARE_FAULT_DIR)/west_groups.odb >/dev/null
-	grep '^FAIL' $(SPARE_COVER_FAULT_LOG)
-	if tail -n 1 $(SPARE_COVER_FAULT_LOG) | grep -q '^CHECK FAIL' && \
-	   grep -q '^FAIL: .* from the nearest complete spare group' $(SPARE_COVER_FAULT_LOG); then \
-	  echo "FAULTS PASS"; else echo "FAULTS FAIL"; exit 1; fi
+	status=0; \
+	for fault in $(SPARE_COVER_FAULTS); do \
+	  case $$fault in \
+	    west_groups)       finding='from the nearest complete spare group' ;; \
+	    member_missing)    finding='lack part of the mix' ;; \
+	    member_far)        finding='from its group centre' ;; \
+	    tie_overload)      finding='tie cells serve more than' ;; \
+	    input_untied)      finding='spare inputs are not tied' ;; \
+	    group_in_halo)     finding='inside a macro halo' ;; \
+	    group_on_blockage) finding='placement blockage' ;; \
+	  esac; \
+	  if ! SPARE_FAULT=$$fault SPARE_FAULT_INPUT=$(SPARE_COVER_ODB) \
+	       SPARE_FAULT_ODB=$(SPARE_FAULT_DIR)/$$fault.odb \
+	       openroad -no_init -exit -threads 1 $(FLOW_DIR)/spare_faults.tcl; then \
+	    echo "FAULT $$fault could not be made"; status=1; continue; fi; \
+	  log=$(FLOW_LOGS)/check_spares_$$fault.log; \
+	  rm -f $$log; \
+	  timeout 1800 $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/check_spares.tcl) \
+	    RUN_LOG_NAME_STEM=check_spares_$$fault CHECK_ODB=$(SPARE_FAULT_DIR)/$$fault.odb >/dev/null; \
+	  grep '^FAIL' $$log | sed "s/^/FAULT $$fault: /"; \
+	  if tail -n 1 $$log | grep -q '^CHECK FAIL' && grep -q "^FAIL: .*$$finding" $$log; then \
+	    echo "FAULT $$fault caught"; \
+	  else echo "FAULT $$fault missed (see $$log)"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "FAULTS PASS"; else echo "FAULTS FAIL"; exit 1; fi
 
 # The floorplan check and the scan flush must each fail on a layout with one
 # spare flop put on a chain, on a clock or on the scan enable.
