@@ -9,6 +9,7 @@ JOBS   ?= 8
 export TMPDIR := /tmp
 
 include flow/flow.mk
+include flow/spares.mk
 include flow/signoff.mk
 include flow/views.mk
 include flow/paths.mk

@@ -20,7 +20,9 @@ sections of the specification and the interface against the requirements after f
 was a fault of the text, which described the copies of each reset in the other domain as
 asynchronous resets of control flops. The RTL uses them as running flags that gate the
 crossings, and it already behaves as the corrected text describes, so none of them changed the
-design.
+design. Findings L to P came from the review of the plan for release 1.1, which adds spare cells
+and hand-off constraints that stand alone. They concern the flow, the project's checks and the
+release order, not the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +242,48 @@ design.
        timing. The clock gates already had their test enable on scan_en in section 11, and the
        mode table now says that they are open in shift.
      - Scan flush (tests/scan, clock gates opened by scan_en), resets (test mode)
+   * - L
+     - Spare flops are scan flops. The scan stitch traces every scan flop's clock to a port and
+       stops on one whose clock is tied, and the floorplan check and the scan flush would count the
+       spare flops as design flops that lie on no chain.
+     - medium
+     - The spares are placed after the stitch. The floorplan check and the scan flush count the
+       spare flops apart, keep the chain lengths of the design's flops, and fail if a spare flop
+       lies on a chain or a design flop lies on none.
+     - Floorplan check and scan flush of make signoff and make signoff-revb
+   * - M
+     - Three Rev B steps would lose the spares. The netlist step cleared dont_touch and removed
+       every buffer that synthesis had not named, the floorplan stage's dead-logic removal deletes
+       every cell without fanout, and the chain step replaced the post-placement hook that would
+       place them.
+     - medium
+     - The netlist step leaves spare_* out of its buffer list and holds them, the floorplan hook
+       holds them before the dead-logic removal, and the chain step runs the spare stage, which
+       only moves the base's groups.
+     - Spare cover script on the Rev B layout, with the base's counts
+   * - N
+     - The hand-off SDC sourced a script of the sign-off installation for the port budgets, so it
+       did not load outside this machine. One file per mode cannot serve every corner, because
+       the budget's reference register is chosen in each one-corner session.
+     - medium
+     - make views writes one SDC per mode and corner from a timing session of that corner alone,
+       as plain SDC. The views check loads each in a fresh session and compares the worst slack
+       per port group and per clock with the project's constraints.
+     - Views check of make signoff and make signoff-revb
+   * - O
+     - A single tie cell for the inputs of a spare group would drive 35 inputs, over the
+       Liberty's fanout limit of 8, and the repair would then buffer the tie net.
+     - low
+     - Each tie cell serves at most eight spare inputs, and the tie nets are held.
+     - Spare cover script (tie fanout), electrical check of sign-off
+   * - P
+     - The committed views and runs/signoff.csv are compared by the rebuilt and record checks, so
+       a release run before they are committed from the release build fails or judges stale
+       files.
+     - low
+     - The views of both revisions and the record rows are committed from the release build
+       first, and the release runs then judge that commit on the same build.
+     - Release 1.1 runs
 
 Coverage status
 ===============

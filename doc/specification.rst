@@ -1653,16 +1653,19 @@ routing. The rule is the following.
 2. Each centre moves to the nearest free place within 85 um, or is dropped. A place is free when
    the group lies 20 um inside the core edge, off each SRAM and its 10 um halo, off the SRAM pin
    row 20 um beyond the halo on the pin edge, off hard placement blockages and at least 30 um
-   from the trunk buffers and the trunk's run from the gclk pin to the core centre. Soft
-   blockages only steer global placement and may hold a group.
-3. A centre with no standard cell within 170 um is dropped.
-4. While a standard cell lies more than 170 um from every centre, a group is added at the free
-   place nearest to the centroid of the uncovered cells around the farthest one.
+   from the trunk buffers, whose wires run on Metal4 and Metal5 above the cells. Soft blockages
+   only steer global placement and may hold a group.
+3. While a place where a standard cell can stand (the core off the SRAMs, their halo and hard
+   blockages, in bins of 10 um) lies more than 170 um from every centre, a group is added at
+   the free place nearest to the centroid of the uncovered places around the farthest one.
 
 The requirement is 200 um from every standard cell of the design to a complete group, on the
 final layout. The 30 um between the rule and the requirement covers legalization and the cells
-that the tree, the repair and routing add. The checkerboard alone would leave cells of the
-N1/N2 channel and the north gaps out of reach, so step 4 adds groups there.
+that the tree, the repair and routing add. The rule covers the placeable area, not the cells of
+global placement, because the repair later puts buffers where global placement left none (a
+wire buffer of u_edge_store stood 353 um from the nearest group in a trial that covered only the
+placed cells). The checkerboard alone would leave the N1/N2 channel, the north gaps and the
+strips beside the SRAMs out of reach, so step 3 adds groups there.
 
 The spare cover script (flow/check_spares.tcl) measures the final layout of each revision. It
 finds the groups by prefix, requires each to hold the whole mix within 40 um of its centre, off

@@ -209,10 +209,12 @@ dict for {group insts} $groups {
 }
 figure "spare cells inside a macro halo" [llength $in_halo] "0" [expr {![llength $in_halo]}]
 if {[llength $in_halo]} { fail "[llength $in_halo] spare cells inside a macro halo, first [lindex $in_halo 0]" }
-dict for {kind names} $blocked {
-  figure "spare cells on a $kind placement blockage" [llength $names] "0" [expr {![llength $names]}]
-  if {[llength $names]} { fail "[llength $names] spare cells on a $kind placement blockage, first [lindex $names 0]" }
-}
+# Soft blockages only steer global placement, and the spare stage may place a
+# group on one, so they are reported without a limit.
+set names [dict get $blocked hard]
+figure "spare cells on a hard placement blockage" [llength $names] "0" [expr {![llength $names]}]
+if {[llength $names]} { fail "[llength $names] spare cells on a hard placement blockage, first [lindex $names 0]" }
+figure "spare cells on a soft placement blockage" [llength [dict get $blocked soft]]
 
 # ----------------------------------------------------------------------------
 # Ties

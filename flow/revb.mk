@@ -123,7 +123,7 @@ revb-pins-faults:
 # ----------------------------------------------------------------------------
 # As for the base, each step runs with -k and the target fails at the end.
 REVB_STEPS = signoff-revb-build signoff-revb-pins signoff-revb-floorplan \
-             signoff-revb-views signoff-revb-run signoff-revb-clock
+             signoff-revb-views signoff-revb-run signoff-revb-clock signoff-revb-spares
 
 .PHONY: signoff-revb $(REVB_STEPS) feed-points-revb
 
@@ -152,6 +152,11 @@ signoff-revb-run:
 
 signoff-revb-clock:
 	$(REVB_MAKE) signoff-clock SIGNOFF_OUT=$(REVB_OUT)
+
+# The same spares as the base's, by group and by cell
+signoff-revb-spares:
+	$(REVB_MAKE) spare-cover SPARE_COVER_ODB=$(REVB_RESULTS)/6_final.odb \
+	  SPARES_REFERENCE_ODB=$(REVB_BASE)/6_final.odb
 
 feed-points-revb:
 	$(REVB_MAKE) feed-points

@@ -56,7 +56,7 @@ finish: route
 # earlier run is judged. The steps then run in order with -k, so that one
 # failure stops none of the others and the target fails at the end.
 SIGNOFF_STEPS = signoff-build signoff-views signoff-run signoff-scan signoff-xcheck \
-                signoff-clock signoff-floorplan
+                signoff-clock signoff-floorplan signoff-spares
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
@@ -102,6 +102,9 @@ signoff-clock:
 
 signoff-floorplan:
 	$(call flow_check,check_floorplan.tcl,check_floorplan_final,6_final.odb,CHECK_LEGAL=1)
+
+signoff-spares:
+	$(MAKE) --no-print-directory spare-cover SPARE_COVER_ODB=$(FINAL_ODB)
 
 # Feed-point table for the [power] section of the sign-off configuration
 .PHONY: feed-points

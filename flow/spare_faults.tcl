@@ -207,14 +207,12 @@ switch -- $::env(SPARE_FAULT) {
     puts "moved the group of [[lindex $insts 0] getName] next to [$macro getName]"
   }
   group_on_blockage {
-    set blockage [lindex [$block getBlockages] 0]
-    if {$blockage eq ""} { utl::error FLW 996 "no placement blockage in $::env(SPARE_FAULT_INPUT)" }
+    # The design has soft blockages only, which a group may stand on, so a
+    # hard one is laid under the first group.
     set insts [first_group]
     lassign [group_box $insts] x0 y0 x1 y1
-    set box [$blockage getBBox]
-    shift $insts [expr {([$box xMin] + [$box xMax]) / 2 - ($x0 + $x1) / 2}] \
-                 [expr {([$box yMin] + [$box yMax]) / 2 - ($y0 + $y1) / 2}]
-    puts "moved the group of [[lindex $insts 0] getName] onto a blockage"
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+    puts "laid a hard blockage under the group of [[lindex $insts 0] getName]"
   }
   flop_on_chain {
     # A spare flop is put on a chain ahead of a scan flop of the design.

@@ -113,8 +113,8 @@ foreach blockage [$block getBlockages] {
 
 # Trunk buffers as flow/cts.tcl places them: at the gclk pin, at the core
 # centre, at the register centroid of each quadrant and midway between the
-# two taps of each half. The run from the pin to the centre passes between
-# the tile tables.
+# two taps of each half. The trunk's wires run on Metal4 and Metal5, above
+# the cells.
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set pin_box  [lindex [[lindex [[$block findBTerm gclk] getBPins] 0] getBoxes] 0]
@@ -146,8 +146,6 @@ foreach half {w e} {
                                [expr {([lindex $taps 0 1] + [lindex $taps 1 1]) / 2}]]
   }
 }
-set pin_x [lindex $trunk_points 0 0]
-lappend keepouts [list [expr {$pin_x - $trunk_keepout}] [$core yMin] [expr {$pin_x + $trunk_keepout}] $centre_y]
 foreach point $trunk_points {
   lassign $point x y
   lappend keepouts [list [expr {$x - $trunk_keepout}] [expr {$y - $trunk_keepout}] \
@@ -190,35 +188,37 @@ proc spare_free_near {x y radius} {
 }
 
 # ----------------------------------------------------------------------------
-# Cells to cover
+# Area to cover
 # ----------------------------------------------------------------------------
-# Every placed standard cell of the design, spares and physical cells aside,
-# in bins of 10 um. Global placement leaves a few cells over the SRAMs, which
-# legalization moves out, so those are not counted.
-set macro_boxes {}
+# Every place where a standard cell can stand, in bins of 10 um: the core off
+# the SRAMs with their halo and off hard blockages. The repair adds buffers
+# where global placement left no cell, so the cover does not follow the
+# placement.
+set hard_boxes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
-}
-set bins {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![$master isCoreAutoPlaceable]} continue
-  if {[string match spare_* [$inst getName]]} continue
-  if {[regexp {fill|decap|antenna|tap} [$master getName]]} continue
+  if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set inside 0
-  foreach macro $macro_boxes {
-    if {$x > [$macro xMin] && $x < [$macro xMax] && $y > [$macro yMin] && $y < [$macro yMax]} { set inside 1 }
-  }
-  if {$inside} continue
-  dict incr bins "[expr {$x / $spare_bin}] [expr {$y / $spare_bin}]"
+  lappend hard_boxes [list [expr {[$box xMin] - $macro_halo}] [expr {[$box yMin] - $macro_halo}] \
+                           [expr {[$box xMax] + $macro_halo}] [expr {[$box yMax] + $macro_halo}]]
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  lappend hard_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set cover_points {}
-foreach key [lsort [dict keys $bins]] {
-  lassign $key bin_x bin_y
-  lappend cover_points [list [expr {($bin_x + 0.5) * $spare_bin}] [expr {($bin_y + 0.5) * $spare_bin}]]
+for {set y [expr {[$core yMin] + $spare_bin / 2}]} {$y < [$core yMax]} {set y [expr {$y + $spare_bin}]} {
+  for {set x [expr {[$core xMin] + $spare_bin / 2}]} {$x < [$core xMax]} {set x [expr {$x + $spare_bin}]} {
+    set placeable 1
+    foreach box $hard_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set placeable 0
+        break
+      }
+    }
+    if {$placeable} { lappend cover_points [list $x $y] }
+  }
 }
 
 proc spare_uncovered {centres reach} {
@@ -236,21 +236,11 @@ proc spare_uncovered {centres reach} {
   return $uncovered
 }
 
-# A group serves a cell within reach.
-proc spare_serves {centre} {
-  global cover_points spare_reach
-  lassign $centre centre_x centre_y
-  foreach point $cover_points {
-    if {abs([lindex $point 0] - $centre_x) + abs([lindex $point 1] - $centre_y) <= $spare_reach} { return 1 }
-  }
-  return 0
-}
-
 # ----------------------------------------------------------------------------
 # Group centres
 # ----------------------------------------------------------------------------
 # Checkerboard points, each moved to the nearest free place within half a
-# pitch, or dropped where no place is free or no cell is within reach
+# pitch or dropped
 set centres {}
 set half_pitch [expr {$spare_pitch / 2}]
 for {set row 0} {[$core yMin] + $half_pitch + $row * $spare_pitch < [$core yMax] + $half_pitch} {incr row} {
@@ -260,14 +250,13 @@ for {set row 0} {[$core yMin] + $half_pitch + $row * $spare_pitch < [$core yMax]
     set x [expr {min($x, [$core xMax] - $edge_keepout - $group_width / 2)}]
     set y_inside [expr {min($y, [$core yMax] - $edge_keepout - $group_height / 2)}]
     set centre [spare_free_near $x $y_inside $half_pitch]
-    if {![llength $centre] || ![spare_serves $centre]} continue
-    lappend centres $centre
+    if {[llength $centre]} { lappend centres $centre }
   }
 }
 set lattice_groups [llength $centres]
 
-# Cells left out of reach get a group at the free place nearest to the
-# centroid of the uncovered cells around the farthest one.
+# Places left out of reach get a group at the free place nearest to the
+# centroid of the uncovered places around the farthest one.
 proc spare_add_group {uncovered reach} {
   set farthest [lindex [lsort -real -decreasing -index 2 $uncovered] 0]
   lassign $farthest far_x far_y
@@ -288,8 +277,8 @@ proc spare_add_group {uncovered reach} {
   return $centre
 }
 
-# A cell with no free place within reach is reported and left to the cover
-# check of the final layout.
+# A place with no free place for a group within reach is reported and left to
+# the cover check of the final layout.
 set uncovered [spare_uncovered $centres $spare_reach]
 set unreachable {}
 while {[llength $uncovered]} {
@@ -309,7 +298,7 @@ while {[llength $uncovered]} {
 set cover_groups [expr {[llength $centres] - $lattice_groups}]
 
 # Rev B keeps the base's groups. Any beyond what its outline needs go to the
-# cells farthest from a group.
+# places farthest from a group.
 set existing_groups {}
 foreach inst [$block getInsts] {
   if {[regexp {^(spare_g\d+)_} [$inst getName] -> prefix]} { lappend existing_groups $prefix }
@@ -419,6 +408,6 @@ foreach inst $spare_insts {
 utl::info FLW 980 [format "spare groups: %d (%d on the %.0f um checkerboard, %d added for cover), %d cells placed, %d moved, %d places out of reach" \
   [llength $centres] $lattice_groups [expr {$spare_pitch / $dbu}] $cover_groups $created $moved [llength $unreachable]]
 foreach point $unreachable {
-  utl::warn FLW 984 [format "cells near (%.1f, %.1f) um out of reach of a free place" \
+  utl::warn FLW 984 [format "(%.1f, %.1f) um out of reach of a free place for a group" \
     [expr {[lindex $point 0] / $dbu}] [expr {[lindex $point 1] / $dbu}]]
 }
