@@ -828,21 +828,51 @@ table. The logs of each step go to its logs folder.
      - Parasitics of sign-off's extraction, with via resistance and the capacitance scaled by
        1.12 at slow and 0.88 at fast
      - Copies of the sign-off run's parasitics
-   * - erodium_bin_func.sdc, erodium_bin_shift.sdc
-     - Constraints of the func and shift modes (section 7.4)
-     - Copies of the block's constraint files
+   * - erodium_bin_<mode>_<corner>.sdc, six files (func and shift at slow, typ and fast)
+     - Hand-off constraints of one mode at one corner, in plain SDC (section 7.4)
+     - Written from 6_final.odb, the corner's SPEF and the mode's constraint file by
+       flow/handoff_sdc.tcl
    * - erodium_bin_clocks.csv
      - Insertion delay (minimum, mean, maximum) and skew of gclk and fclk in both modes at the
        three corners, over all sinks, the registers and the SRAM clock pins
      - flow/clock_report.tcl on the view SPEFs, tabled by flow/clock_table.py
 
 The LEF names its generator in its first line and each Liberty file in its comment attribute.
+The header of each hand-off SDC names its generator, the revision, the mode and the corner.
 The clock table is written even when the clock report fails its own limits, which the sign-off
 target of the clock report judges. Only a missing row fails here.
 
+The top level uses the views as given in the following table. A timing session of the top level
+must load one corner only, with the Liberty, SPEF and SDC views of that corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Use
+     - Views
+   * - Floorplan, routing and power grid of the top level
+     - erodium_bin.lef
+   * - Layout merge and chip-level layout checks
+     - erodium_bin.gds
+   * - Top-level timing with the block as one cell
+     - erodium_bin_<corner>.lib, with propagated clocks (section 7.3)
+   * - Timing of the block's own paths within the top level
+     - erodium_bin.v with erodium_bin_<corner>.spef and erodium_bin_<mode>_<corner>.sdc of the
+       same corner (section 7.4)
+   * - Gate-level simulation of the block
+     - erodium_bin.v
+   * - Balancing the top-level clock tree against the block's insertion delay
+     - erodium_bin_clocks.csv, with the reference arrivals of section 4.3
+
 The view check fails on any of the following:
 
-* A view is missing or empty, or an SDC view differs from its constraint file.
+* A view is missing or empty.
+* A hand-off SDC names another generator, revision, mode or corner in its header, or refers to
+  a file, to the sign-off helper or to the environment outside its comments.
+* A hand-off SDC gives a warning or an error when it is read on the netlist view, or a worst
+  slack that it gives differs by more than 1 ps from that of the block's own constraints
+  (section 7.4).
 * The sign-off run's report does not list the checksum of this final database, so that its
   parasitics could belong to another layout, or a SPEF is of another design.
 * The clock table lacks a row for a clock, mode or corner.
@@ -876,17 +906,144 @@ propagated clocks, because with an ideal clock the model's tree delay drops out 
 Constraints
 -----------
 
-The SDC views are the block's own constraint files. They set the port drivers and loads of
-section 4.2, source the SDC helper of the sign-off command (/opt/signoff/sdc.tcl) and set every
-port budget through its at_mean_arrival procedure. On a database with a clock tree this gives the
-clock together with a reference pin, the register clock pin nearest the mean arrival of section
-4.3 at every corner, so that the budgets count from that arrival. Before the tree it gives the
-clock alone.
+Each hand-off SDC holds the constraints of one mode as the timer evaluated them on the final
+layout at one corner. It sets the clocks with their uncertainty as propagated clocks, the
+derates, the case analysis of the mode, the port drivers and loads of section 4.2, every port
+delay and the exceptions, all as numbers, and it reads no other file. flow/handoff_sdc.tcl
+writes it with the timer's write_sdc in an OpenROAD session that loads the libraries of its
+corner only, the final database, the corner's SPEF and the block's func or shift constraints.
 
-A top-level team that reads these files needs the helper at that path. Otherwise it must
-replace each at_mean_arrival call by the clock alone and move the budgets by the mean arrival of
-the final run at the corner being timed (section 4.3). This lengthens every input delay and
-shortens every output delay by that mean.
+The block's constraints count every port budget from the mean clock arrival of section 4.3. At
+each corner they take the register clock pin nearest that mean as the reference, and the
+hand-off SDC gives every port delay with that pin as its -reference_pin. A budget therefore
+counts from the clock's arrival at the pin, as the top level's timer computes it from the SPEF.
+The pin can differ between corners, so a file serves its own corner only. Read at the fast
+corner, the slow func file of the base build of commit d8f66dd moved every gclk port slack by
+about 8 ps. The header of each file lists its reference pins with their early and late arrival
+and the mean arrival of the clock's registers at that corner. The pins are named as in
+erodium_bin.v, with which the file must be read.
+
+The reference pins of that build are given in the following table. Both modes take the same
+pins. The means are those of that build and differ from the earlier run of section 4.3.
+
+=======  =====  ============================================================  ==========  =========  =========
+Corner   Clock  Reference pin                                                 Early (ns)  Late (ns)  Mean (ns)
+=======  =====  ============================================================  ==========  =========  =========
+slow     gclk   u_append_odd/queue_addr[5][7]$_DFFE_PP_/CLK                   1.896       2.096      1.996
+slow     fclk   u_clock_crossing/status_entry_cycles[22]$_DFFE_PN0P_/CLK      0.696       0.769      0.732
+typical  gclk   u_lane[0].u_flattener_lane/queue_entry[7][34]$_DFFE_PP_/CLK   1.201       1.328      1.265
+typical  fclk   u_ahb_registers/hrdata[29]$_DFF_PN0_/CLK                      0.434       0.480      0.457
+fast     gclk   u_append_odd/a1_addr[5]$_DFF_P_/CLK                           0.809       0.894      0.851
+fast     fclk   u_clock_crossing/status_entry_cycles[26]$_DFFE_PN0P_/CLK      0.290       0.320      0.305
+=======  =====  ============================================================  ==========  =========  =========
+
+The view check reads each hand-off SDC with OpenSTA on the netlist view, the libraries of its
+corner and the SPEF of that corner. It then compares the worst setup and hold slack with those
+of the block's own constraints, which are read as sign-off reads them, on the final database at
+the same corner. The slacks are taken from or to the ports of each group in the following table,
+and over the register-to-register paths of each clock, by the clock that captures them. Where
+the table gives a reason, both sides must find no path. Any other group or clock without a timed
+path on either side fails the check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 12 46 12
+
+   * - Mode
+     - Group
+     - Direction
+     - Ports
+     - No path
+   * - func
+     - segment_inputs
+     - in
+     - seg_valid, seg_data
+     -
+   * - func
+     - seg_ready
+     - out
+     - seg_ready
+     -
+   * - func
+     - read_inputs
+     - in
+     - rd_req_valid, rd_req_tile, rd_data_ready
+     -
+   * - func
+     - read_outputs
+     - out
+     - rd_req_ready, rd_data_valid, rd_data, rd_data_last
+     -
+   * - func
+     - done_irq
+     - out
+     - done, irq
+     -
+   * - func
+     - ahb_inputs
+     - in
+     - ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hwdata, ahb_hready
+     -
+   * - func
+     - ahb_outputs
+     - out
+     - ahb_hreadyout, ahb_hresp, ahb_hrdata
+     -
+   * - func
+     - frst_n
+     - in
+     - frst_n
+     -
+   * - func
+     - graphics_test_inputs
+     - in
+     - test_mode, scan_en, scan_in[6:0]
+     -
+   * - func
+     - graphics_test_outputs
+     - out
+     - scan_out[6:0]
+     -
+   * - func
+     - fabric_test_input
+     - in
+     - scan_in[7]
+     -
+   * - func
+     - fabric_test_output
+     - out
+     - scan_out[7]
+     -
+   * - func
+     - grst_n
+     - in
+     - grst_n
+     - Hold, false path
+   * - shift
+     - graphics_inputs
+     - in
+     - The gclk inputs of func, without grst_n
+     -
+   * - shift
+     - graphics_outputs
+     - out
+     - The gclk outputs of func
+     -
+   * - shift
+     - fabric_inputs
+     - in
+     - The fclk inputs of func, without frst_n
+     -
+   * - shift
+     - fabric_outputs
+     - out
+     - The fclk outputs of func
+     -
+   * - shift
+     - resets
+     - in
+     - grst_n, frst_n
+     - Setup and hold, held at 1
 
 Layout figures
 --------------

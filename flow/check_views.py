@@ -3,12 +3,14 @@
 # check_views.py : read back the hand-off views of a revision
 # ============================================================================
 import argparse
+import concurrent.futures
 import hashlib
 import json
 import os
 import re
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 TOP = "erodium_bin"
@@ -18,7 +20,10 @@ CLOCKS = ("gclk", "fclk")
 BLOCKED = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"}
 TOLERANCE = 0.02
 FLOOR_NS = 0.001
+SLACK_TOLERANCE_NS = 0.001
+JOBS = int(os.environ.get("CHECK_VIEWS_JOBS", "4"))
 SCRIPT = Path(__file__).resolve().parent / "check_views.tcl"
+GENERATOR = "flow/handoff_sdc.tcl"
 
 # One setup and hold arc and one clock-to-output arc for each clock
 PROBES = [
@@ -29,6 +34,47 @@ PROBES = [
     ("hold", "ahb_hwrite", "fclk"),
     ("output", "ahb_hrdata[0]", "fclk"),
 ]
+
+# Port groups of each mode, as the project's constraints give them budgets
+GRAPHICS_TEST_INPUTS = "test_mode scan_en " + " ".join(f"scan_in[{bit}]" for bit in range(7))
+GRAPHICS_TEST_OUTPUTS = " ".join(f"scan_out[{bit}]" for bit in range(7))
+SEGMENT_INPUTS = "seg_valid seg_data[*]"
+READ_INPUTS = "rd_req_valid rd_req_tile[*] rd_data_ready"
+READ_OUTPUTS = "rd_req_ready rd_data_valid rd_data[*] rd_data_last"
+AHB_INPUTS = "ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready"
+AHB_OUTPUTS = "ahb_hreadyout ahb_hresp ahb_hrdata[*]"
+PORT_GROUPS = {
+    "func": [
+        ("segment_inputs",        "in",  SEGMENT_INPUTS),
+        ("seg_ready",             "out", "seg_ready"),
+        ("read_inputs",           "in",  READ_INPUTS),
+        ("read_outputs",          "out", READ_OUTPUTS),
+        ("done_irq",              "out", "done irq"),
+        ("ahb_inputs",            "in",  AHB_INPUTS),
+        ("ahb_outputs",           "out", AHB_OUTPUTS),
+        ("frst_n",                "in",  "frst_n"),
+        ("graphics_test_inputs",  "in",  GRAPHICS_TEST_INPUTS),
+        ("graphics_test_outputs", "out", GRAPHICS_TEST_OUTPUTS),
+        ("fabric_test_input",     "in",  "scan_in[7]"),
+        ("fabric_test_output",    "out", "scan_out[7]"),
+        ("grst_n",                "in",  "grst_n"),
+    ],
+    "shift": [
+        ("graphics_inputs",  "in",  f"{SEGMENT_INPUTS} {READ_INPUTS} {GRAPHICS_TEST_INPUTS}"),
+        ("graphics_outputs", "out", f"seg_ready {READ_OUTPUTS} done irq {GRAPHICS_TEST_OUTPUTS}"),
+        ("fabric_inputs",    "in",  f"{AHB_INPUTS} scan_in[7]"),
+        ("fabric_outputs",   "out", f"{AHB_OUTPUTS} scan_out[7]"),
+        ("resets",           "in",  "grst_n frst_n"),
+    ],
+}
+
+# Checks that the project's constraints leave without a path. Both sides must
+# then find none. Every other check needs a path on both sides.
+NO_PATH = {
+    ("func", "grst_n", "hold"): "false path",
+    ("shift", "resets", "setup"): "held at 1",
+    ("shift", "resets", "hold"): "held at 1",
+}
 
 failures = []
 
@@ -163,7 +209,7 @@ def read_netlist_ports(path):
 # ----------------------------------------------------------------------------
 # Tool sessions
 # ----------------------------------------------------------------------------
-def session(tool, step, log, **variables):
+def run_session(tool, step, log, **variables):
     environment = dict(os.environ, CHECK_VIEWS_STEP=step,
                        **{f"CHECK_VIEWS_{key.upper()}": str(value) for key, value in variables.items()})
     command = [tool, "-no_init", "-no_splash", "-exit", str(SCRIPT)]
@@ -172,13 +218,19 @@ def session(tool, step, log, **variables):
     try:
         result = subprocess.run(command, env=environment, capture_output=True, text=True, timeout=1800)
     except subprocess.TimeoutExpired:
-        fail(f"{step} session timed out")
-        return None
+        log.write_text(f"{step} session timed out after 1800 s\n")
+        return False, ""
     log.write_text(result.stdout + result.stderr)
-    if result.returncode or f"STEP {step} done" not in result.stdout:
+    finished = not result.returncode and f"STEP {step} done" in result.stdout
+    return finished, result.stdout
+
+
+def session(tool, step, log, **variables):
+    finished, output = run_session(tool, step, log, **variables)
+    if not finished:
         fail(f"{step} session did not finish (see {log})")
         return None
-    return result.stdout
+    return output
 
 
 def arcs(output):
@@ -226,19 +278,28 @@ def check_files(views):
     needed = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}_clocks.csv"]
     needed += [f"{TOP}_{corner}.lib" for corner in CORNERS]
     needed += [f"{TOP}_{corner}.spef" for corner in CORNERS]
-    needed += [f"{TOP}_{mode}.sdc" for mode in MODES]
+    needed += [f"{TOP}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
     missing = [name for name in needed if not (views / name).is_file() or not (views / name).stat().st_size]
     for name in missing:
         fail(f"view {name} is missing or empty")
     return not missing
 
 
-def check_constraints(views, constraints):
+def check_handoff_text(views):
+    # Commands that read a file or the sign-off helper, outside comments
+    reference = re.compile(r"^\s*(source|read_\w+|include|load|package)\b|/opt/|sdc\.tcl|mean_clock_arrival|"
+                           r"at_mean_arrival|\$::env|\[exec\b|\[open\b")
     for mode in MODES:
-        view = views / f"{TOP}_{mode}.sdc"
-        source = constraints / f"{mode}.sdc"
-        if view.is_file() and view.read_bytes() != source.read_bytes():
-            fail(f"{view.name} differs from {source}")
+        for corner in CORNERS:
+            path = views / f"{TOP}_{mode}_{corner}.sdc"
+            lines = path.read_text().splitlines()
+            head = "\n".join(line for line in lines[:3] if line.startswith("#"))
+            for word in (f"mode {mode}, corner {corner} ", GENERATOR, f"revision {args.revision}"):
+                if word not in head:
+                    fail(f"{path.name}: the header does not name '{word.strip()}'")
+            for number, line in enumerate(lines, 1):
+                if not line.lstrip().startswith("#") and reference.search(line):
+                    fail(f"{path.name} line {number} refers to a file or helper: {line.strip()[:80]}")
 
 
 def check_lef(views, scratch):
@@ -348,7 +409,8 @@ def check_arcs(views, scratch, pins):
     for corner in CORNERS:
         spef = views / f"{TOP}_{corner}.spef"
         block = session("sta", "block", scratch / f"block_{corner}.log", libs=os.environ[f"{corner.upper()}_LIB_FILES"],
-                        netlist=views / f"{TOP}.v", top=TOP, spef=spef, sdc=views / f"{TOP}_func.sdc", probes=probes)
+                        netlist=views / f"{TOP}.v", top=TOP, spef=spef, sdc=Path(args.constraints) / "func.sdc",
+                        probes=probes)
         if block is None:
             continue
         match = re.search(r"Found (\d+) unannotated drivers", block)
@@ -380,6 +442,79 @@ def check_arcs(views, scratch, pins):
                      f"{reference:.4f} ns in the block ({100 * error:.1f}% apart)")
 
 
+def slacks(output):
+    values = {}
+    for line in output.splitlines():
+        words = line.split()
+        if len(words) == 4 and words[0] == "SLACK":
+            values[(words[1], words[2])] = None if words[3] == "none" else float(words[3])
+    return values
+
+
+# The project's constraints are read as sign-off reads them, on the final
+# database, and the hand-off SDC on the netlist view.
+def timing_session(views, scratch, mode, corner, side):
+    groups = " ".join(f"{{{name} {direction} {{{ports}}}}}" for name, direction, ports in PORT_GROUPS[mode])
+    variables = dict(libs=os.environ[f"{corner.upper()}_LIB_FILES"], spef=views.resolve() / f"{TOP}_{corner}.spef",
+                     groups=groups, clocks=" ".join(CLOCKS))
+    log = scratch / f"{side}_{mode}_{corner}.log"
+    if side == "project":
+        return run_session("openroad", side, log, odb=args.odb, sdc=Path(args.constraints).resolve() / f"{mode}.sdc",
+                           **variables)
+    return run_session("sta", side, log, netlist=views.resolve() / f"{TOP}.v", top=TOP,
+                       sdc=views.resolve() / f"{TOP}_{mode}_{corner}.sdc", **variables)
+
+
+def check_handoff_timing(views, scratch):
+    cases = [(mode, corner) for mode in MODES for corner in CORNERS]
+    tasks = [(mode, corner, side) for mode, corner in cases for side in ("project", "handoff")]
+    start = time.monotonic()
+    with concurrent.futures.ThreadPoolExecutor(max_workers=JOBS) as pool:
+        results = dict(zip(tasks, pool.map(lambda task: timing_session(views, scratch, *task), tasks)))
+    note(f"Worst slack (ns) of the project's constraints and of the hand-off SDC, "
+         f"{len(tasks)} sessions in {time.monotonic() - start:.0f} s")
+    note(f"{'mode':5s} {'corner':6s} {'group':22s} {'check':5s} {'project':>9s} {'hand-off':>9s} {'diff':>8s}")
+    for mode, corner in cases:
+        project_done, project_output = results[(mode, corner, "project")]
+        handoff_done, handoff_output = results[(mode, corner, "handoff")]
+        name = f"{TOP}_{mode}_{corner}.sdc"
+        if not project_done:
+            fail(f"{mode} {corner}: the project session did not finish (see {scratch / f'project_{mode}_{corner}.log'})")
+        if not handoff_done:
+            fail(f"{mode} {corner}: the hand-off session did not finish (see {scratch / f'handoff_{mode}_{corner}.log'})")
+        for line in handoff_output.splitlines():
+            if line.startswith("SDC "):
+                fail(f"{name} does not load cleanly: {line[4:]}")
+        if not (project_done and handoff_done):
+            continue
+        ours, theirs = slacks(project_output), slacks(handoff_output)
+        rows = [group[0] for group in PORT_GROUPS[mode]] + [f"clock_{clock}" for clock in CLOCKS]
+        for row in rows:
+            for check in ("setup", "hold"):
+                key = (row, check)
+                if key not in ours or key not in theirs:
+                    fail(f"{mode} {corner}: no {check} figure for {row} in a session's output")
+                    continue
+                reference, value = ours[key], theirs[key]
+                shown = [f"{figure:9.4f}" if figure is not None else f"{'none':>9s}" for figure in (reference, value)]
+                absent = NO_PATH.get((mode, row, check))
+                if reference is None or value is None:
+                    if absent and reference is None and value is None:
+                        note(f"{mode:5s} {corner:6s} {row:22s} {check:5s} {shown[0]} {shown[1]}  ({absent})")
+                        continue
+                    note(f"{mode:5s} {corner:6s} {row:22s} {check:5s} {shown[0]} {shown[1]}")
+                    fail(f"{mode} {corner}: {row} {check} has no timed path in "
+                         f"{'either session' if reference is None and value is None else 'one session'}")
+                    continue
+                difference = value - reference
+                note(f"{mode:5s} {corner:6s} {row:22s} {check:5s} {shown[0]} {shown[1]} {difference:8.4f}")
+                if absent:
+                    fail(f"{mode} {corner}: {row} {check} has a timed path, the constraints leave it without ({absent})")
+                if abs(difference) > SLACK_TOLERANCE_NS + 1e-9:
+                    fail(f"{mode} {corner}: {row} {check} slack is {value:.4f} ns with {name}, "
+                         f"{reference:.4f} ns with the project's constraints")
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -389,6 +524,7 @@ parser.add_argument("--odb", required=True)
 parser.add_argument("--signoff", required=True)
 parser.add_argument("--constraints", default="constraints")
 parser.add_argument("--scratch", required=True)
+parser.add_argument("--revision", default="base")
 args = parser.parse_args()
 
 views = Path(args.views)
@@ -397,7 +533,7 @@ scratch.mkdir(parents=True, exist_ok=True)
 
 try:
     if check_files(views):
-        check_constraints(views, Path(args.constraints))
+        check_handoff_text(views)
         check_parasitics(views, args.signoff)
         check_clock_table(views)
         supplies = check_lef(views, scratch)
@@ -407,6 +543,7 @@ try:
             fail(f"no ports of module {TOP} found in the netlist")
         models = check_liberty_pins(views, ports, supplies)
         check_arcs(views, scratch, models["slow"])
+        check_handoff_timing(views, scratch)
 except Exception as error:
     fail(f"the check stopped: {type(error).__name__}: {error}")
 

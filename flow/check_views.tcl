@@ -49,6 +49,35 @@ proc probe_arcs {probes input_delay} {
   }
 }
 
+# Worst slack over the path groups of the paths selected, in ns, or none
+proc worst_slack {args} {
+  set worst none
+  foreach end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$worst eq "none" || $slack < $worst} { set worst $slack }
+  }
+  if {$worst eq "none"} { return none }
+  return [format %.4f $worst]
+}
+
+# Each group is {name direction ports}. Every clock gets its register to
+# register paths, by the clock that captures them.
+proc report_slacks {groups clocks} {
+  foreach group $groups {
+    lassign $group name direction patterns
+    set side  [dict get {in -from out -to} $direction]
+    set ports [get_ports $patterns]
+    puts "SLACK $name setup [worst_slack $side $ports -path_delay max]"
+    puts "SLACK $name hold [worst_slack $side $ports -path_delay min]"
+  }
+  set launches [all_registers -clock_pins]
+  foreach clock $clocks {
+    set captures [all_registers -data_pins -clock [get_clocks $clock]]
+    puts "SLACK clock_$clock setup [worst_slack -from $launches -to $captures -path_delay max]"
+    puts "SLACK clock_$clock hold [worst_slack -from $launches -to $captures -path_delay min]"
+  }
+}
+
 set step $::env(CHECK_VIEWS_STEP)
 
 # ----------------------------------------------------------------------------
@@ -74,6 +103,49 @@ if {$step eq "layout"} {
   }
   close $handle
   puts "STEP layout done"
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Project constraints on the final database (openroad)
+# ----------------------------------------------------------------------------
+# The session loads as sign-off does, one corner alone.
+if {$step eq "project"} {
+  foreach file $::env(CHECK_VIEWS_LIBS) { read_liberty $file }
+  read_db $::env(CHECK_VIEWS_ODB)
+  read_spef $::env(CHECK_VIEWS_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(CHECK_VIEWS_SDC)
+  set_propagated_clock [all_clocks]
+  report_slacks $::env(CHECK_VIEWS_GROUPS) $::env(CHECK_VIEWS_CLOCKS)
+  puts "STEP project done"
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Hand-off constraints on the netlist (sta)
+# ----------------------------------------------------------------------------
+# What reading the SDC reports is printed line by line, so that the check can
+# fail on any warning. The SDC must propagate its clocks itself.
+if {$step eq "handoff"} {
+  foreach file $::env(CHECK_VIEWS_LIBS) { read_liberty $file }
+  read_verilog $::env(CHECK_VIEWS_NETLIST)
+  link_design $::env(CHECK_VIEWS_TOP)
+  read_spef $::env(CHECK_VIEWS_SPEF)
+
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $::env(CHECK_VIEWS_SDC)} message]
+  set text [sta::redirect_string_end]
+  foreach line [split [string trim $text] \n] {
+    if {$line ne ""} { puts "SDC $line" }
+  }
+  if {$failed} {
+    puts "SDC Error: $message"
+    exit 1
+  }
+
+  report_slacks $::env(CHECK_VIEWS_GROUPS) $::env(CHECK_VIEWS_CLOCKS)
+  puts "STEP handoff done"
   exit 0
 }
 

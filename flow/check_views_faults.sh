@@ -74,6 +74,19 @@ text=$(mktemp)
 sed 's/erodium_bin_slow/erodium_bin_fast/' "$views/erodium_bin_slow.lib" >"$text"
 run_fault liberty_slow_as_fast erodium_bin_fast.lib "$text" "$@"
 
+# The read port's input budget (-max) grows by 0.1 ns in one hand-off SDC
+text=$(mktemp)
+awk '/^set_input_delay / && / -max / && /get_ports \{(rd_req_valid|rd_req_tile\[[0-9]+\]|rd_data_ready)\}/ {
+         $2 = sprintf("%.4f", $2 + 0.1) }
+     { print }' "$views/erodium_bin_func_slow.sdc" >"$text"
+run_fault sdc_read_budget erodium_bin_func_slow.sdc "$text" "$@"
+
+# The slow func SDC stands as the fast one, header and all, so that only its
+# reference registers are wrong
+text=$(mktemp)
+sed 's/corner slow (slow_1p08V_125C)/corner fast (fast_1p32V_m40C)/' "$views/erodium_bin_func_slow.sdc" >"$text"
+run_fault sdc_slow_as_fast erodium_bin_func_fast.sdc "$text" "$@"
+
 if [ $status -eq 0 ]; then
     echo "FAULTS PASS"
 else

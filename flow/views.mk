@@ -56,10 +56,6 @@ $(VIEWS_OUT)/erodium_bin.lef $(VIEWS_OUT)/erodium_bin.v &: $(VIEWS_ODB) $(FLOW_D
 	test -s $(VIEWS_OUT)/erodium_bin.lef
 	test -s $(VIEWS_OUT)/erodium_bin.v
 
-$(VIEWS_OUT)/erodium_bin_%.sdc: $(VIEWS_CONSTRAINTS)/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
-
 # ----------------------------------------------------------------------------
 # Parasitics and timing models, one corner each
 # ----------------------------------------------------------------------------
@@ -86,6 +82,29 @@ $(eval $(call views_corner,typ,TYP,typ_1p20V_25C))
 $(eval $(call views_corner,fast,FAST,fast_1p32V_m40C))
 
 # ----------------------------------------------------------------------------
+# Hand-off constraints, one mode and corner each
+# ----------------------------------------------------------------------------
+# The project's constraints take each port budget from a reference register
+# that is chosen anew at every corner, so each corner gets its own file.
+define views_sdc
+$(VIEWS_OUT)/erodium_bin_$(1)_$(2).sdc: $(VIEWS_ODB) $(VIEWS_OUT)/erodium_bin_$(2).spef \
+                                        $(FLOW_DIR)/handoff_sdc.tcl $(VIEWS_CONSTRAINTS)/$(1).sdc
+	mkdir -p $(VIEWS_LOGS)
+	VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_CORNER_NAME=$(4) VIEWS_REVISION=$(REVISION) \
+	  VIEWS_LIBS="$$(VIEWS_$(3)_LIBS)" VIEWS_ODB=$(VIEWS_ODB) \
+	  VIEWS_SPEF=$(abspath $(VIEWS_OUT))/erodium_bin_$(2).spef \
+	  VIEWS_SDC=$(abspath $(VIEWS_CONSTRAINTS)/$(1).sdc) VIEWS_OUT_SDC=$$(abspath $$@) \
+	  $(OPENROAD_ONE) $(FLOW_DIR)/handoff_sdc.tcl > $(VIEWS_LOGS)/sdc_$(1)_$(2).log 2>&1
+	test -s $$@
+endef
+
+VIEWS_MODES = func shift
+
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_sdc,$(mode),slow,SLOW,slow_1p08V_125C)))
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_sdc,$(mode),typ,TYP,typ_1p20V_25C)))
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_sdc,$(mode),fast,FAST,fast_1p32V_m40C)))
+
+# ----------------------------------------------------------------------------
 # Clock table
 # ----------------------------------------------------------------------------
 # The project's clock report gives the figures. Its verdict belongs to make
@@ -105,8 +124,9 @@ $(VIEWS_OUT)/erodium_bin_clocks.csv: $(VIEWS_ODB) $(VIEWS_SPEFS) $(FLOW_DIR)/clo
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-VIEWS_FILES = $(addprefix $(VIEWS_OUT)/erodium_bin,.gds .lef .v _func.sdc _shift.sdc _clocks.csv \
-                $(foreach corner,slow typ fast,_$(corner).lib _$(corner).spef))
+VIEWS_FILES = $(addprefix $(VIEWS_OUT)/erodium_bin,.gds .lef .v _clocks.csv \
+                $(foreach corner,slow typ fast,_$(corner).lib _$(corner).spef) \
+                $(foreach mode,$(VIEWS_MODES),$(foreach corner,slow typ fast,_$(mode)_$(corner).sdc)))
 
 .PHONY: views views-check views-check-faults views-install
 
@@ -117,7 +137,8 @@ views-check:
 	rm -f $(VIEWS_LOGS)/check_views.log
 	mkdir -p $(VIEWS_LOGS)
 	$(VIEWS_ENV) timeout 3600 $(VIEWS_PYTHON) $(FLOW_DIR)/check_views.py --views $(VIEWS_OUT) \
-	  --odb $(VIEWS_ODB) --signoff $(VIEWS_SIGNOFF) --constraints $(VIEWS_CONSTRAINTS) --scratch $(VIEWS_OUT)/check \
+	  --odb $(VIEWS_ODB) --signoff $(VIEWS_SIGNOFF) --constraints $(VIEWS_CONSTRAINTS) --revision $(REVISION) \
+	  --scratch $(VIEWS_OUT)/check \
 	  2>&1 | tee $(VIEWS_LOGS)/check_views.log
 	tail -n 1 $(VIEWS_LOGS)/check_views.log | grep -qx 'VIEWS PASS'
 
@@ -125,7 +146,7 @@ views-check:
 views-check-faults:
 	mkdir -p $(VIEWS_LOGS)
 	$(VIEWS_ENV) VIEWS_PYTHON=$(VIEWS_PYTHON) timeout 7200 $(FLOW_DIR)/check_views_faults.sh $(VIEWS_OUT) \
-	  --odb $(VIEWS_ODB) --signoff $(VIEWS_SIGNOFF) --constraints $(VIEWS_CONSTRAINTS) \
+	  --odb $(VIEWS_ODB) --signoff $(VIEWS_SIGNOFF) --constraints $(VIEWS_CONSTRAINTS) --revision $(REVISION) \
 	  2>&1 | tee $(VIEWS_LOGS)/check_views_faults.log
 	tail -n 1 $(VIEWS_LOGS)/check_views_faults.log | grep -qx 'FAULTS PASS'
 

@@ -166,8 +166,6 @@ correction is given in doc/specification.rst, section 1.1.
   read-data outputs that the design leaves unused (64 B_DOUT, 8 A_DOUT) and 38 input ports that
   the logic does not read (ahb_haddr[1:0], ahb_hsize[2:0], ahb_htrans[0], ahb_hwdata[31:12] and
   the reserved seg_data[139:128]). Each is a driver without a load, so it has no wire to extract.
-- The hand-off SDC files source the sign-off command's helper for the port budgets
-  (doc/integration.rst).
 - The IR-drop feed points come from flow/feed_points.tcl with an assumed 200 um pitch of the top
   level's TopMetal2 straps, which the top-level owner must confirm. The kit's stricter antenna
   deck and DRC density were not run.

@@ -11,5 +11,5 @@ session with that corner alone. `make views-install` copies them here.
 
 Sign-off's rebuilt check compares these files with the ones that `make signoff` and
 `make signoff-revb` build again ([[rebuilt]] in signoff/erodium_bin.toml and
-signoff/erodium_bin_revb.toml). The GDS, netlist, SPEF, SDC and clock table are built
-by `make views` but not committed.
+signoff/erodium_bin_revb.toml). The GDS, netlist, SPEF, clock table and the hand-off SDC of
+each mode and corner (flow/handoff_sdc.tcl) are built by `make views` but not committed.
