@@ -257,7 +257,7 @@ release order, not the RTL.
        every cell without fanout, and the chain step replaced the post-placement hook that would
        place them.
      - medium
-     - The netlist step leaves spare_* out of its buffer list and holds them, the floorplan hook
+     - The netlist step leaves ``spare_*`` out of its buffer list and holds them, the floorplan hook
        holds them before the dead-logic removal, and the chain step runs the spare stage, which
        only moves the base's groups.
      - Spare cover script on the Rev B layout, with the base's counts

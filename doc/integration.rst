@@ -496,7 +496,7 @@ clock pin, and the skew is the maximum less the minimum. The sinks are the regis
 and the 15 SRAM clock pins (the two tile-table SRAMs have two each). The following table comes
 from flow/clock_report.tcl with sign-off's parasitics on the final databases of the clean make
 signoff of commit 1712385 (base) and the clean make signoff-revb built from it (Rev B). The
-same figures are in the clock table of each revision's views (section 7). The func and shift
+same figures are in the clock table of each revision's views (section 8). The func and shift
 modes give the same figures.
 
 ========  =====  =======  =========  =====  ============  =========  ============  =========
@@ -774,7 +774,7 @@ The layout holds groups of spare cells for changes that keep the base layers, on
 200 um (Manhattan) of every standard cell of the design in both revisions. Each group holds two
 scan flops with reset, a 2:1 mux, an XOR2, an AOI21, an OAI21, three NAND2, two NOR2, two
 inverters and two buffers, with their own tie cells. The mix, the names and the placement rule
-are given in the Erodium-BIN Specification, section 14. Every spare is named spare_gNNN_ROLE, so
+are given in the Erodium-BIN Specification, section 14. Every spare is named ``spare_gNNN_ROLE``, so
 a script finds the groups by that prefix, and the group count and the largest distance of each
 release are given in its run record.
 
@@ -861,13 +861,13 @@ table. The logs of each step go to its logs folder.
      - Written from 6_final.odb by flow/views.tcl
    * - erodium_bin_slow.lib, erodium_bin_typ.lib, erodium_bin_fast.lib
      - Timing model of the func mode at one corner each, with the supply pins as pg_pin groups
-     - Written by flow/timing_model.tcl (section 7.3)
+     - Written by flow/timing_model.tcl (section 8.3)
    * - erodium_bin_slow.spef, erodium_bin_typ.spef, erodium_bin_fast.spef
      - Parasitics of sign-off's extraction, with via resistance and the capacitance scaled by
        1.12 at slow and 0.88 at fast
      - Copies of the sign-off run's parasitics
    * - erodium_bin_<mode>_<corner>.sdc, six files (func and shift at slow, typ and fast)
-     - Hand-off constraints of one mode at one corner, in plain SDC (section 7.4)
+     - Hand-off constraints of one mode at one corner, in plain SDC (section 8.4)
      - Written from 6_final.odb, the corner's SPEF and the mode's constraint file by
        flow/handoff_sdc.tcl
    * - erodium_bin_clocks.csv
@@ -894,10 +894,10 @@ must load one corner only, with the Liberty, SPEF and SDC views of that corner.
    * - Layout merge and chip-level layout checks
      - erodium_bin.gds
    * - Top-level timing with the block as one cell
-     - erodium_bin_<corner>.lib, with propagated clocks (section 7.3)
+     - erodium_bin_<corner>.lib, with propagated clocks (section 8.3)
    * - Timing of the block's own paths within the top level
      - erodium_bin.v with erodium_bin_<corner>.spef and erodium_bin_<mode>_<corner>.sdc of the
-       same corner (section 7.4)
+       same corner (section 8.4)
    * - Gate-level simulation of the block
      - erodium_bin.v
    * - Balancing the top-level clock tree against the block's insertion delay
@@ -910,7 +910,7 @@ The view check fails on any of the following:
   a file, to the sign-off helper or to the environment outside its comments.
 * A hand-off SDC gives a warning or an error when it is read on the netlist view, or a worst
   slack that it gives differs by more than 1 ps from that of the block's own constraints
-  (section 7.4).
+  (section 8.4).
 * The sign-off run's report does not list the checksum of this final database, so that its
   parasitics could belong to another layout, or a SPEF is of another design.
 * The clock table lacks a row for a clock, mode or corner.

@@ -1631,7 +1631,7 @@ The 27 low inputs share four sg13g2_tielo cells and the 8 high inputs one sg13g2
 no tie net has more than eight loads, the fanout limit of the Liberty. Outputs are left open. A
 spare flop has its clock pin tied low and its reset inactive, so it never toggles, never joins the
 clock tree and lies on no scan chain. A group is 20 cells and 326.6 um2 in three rows of at most
-34 um. Every spare and its tie cells are named with the group's prefix, spare_g000_ to the last
+34 um. Every spare and its tie cells are named with the group's prefix, ``spare_g000_`` to the last
 group, followed by the role (flop0, mux0, nand2, tielo3 and so on), and the tie nets
 spare_g000_lo0 and spare_g000_hi0 likewise.
 

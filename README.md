@@ -42,6 +42,21 @@ make target of the Rev B picture.
   still came from the earlier Rev B build; the files of this build replaced them in commit
   1ae5a39 (runs/revb_signoff_clean2.rst).
 
+**Release 1.1 is in progress and not released.** It adds spare cells for metal-only changes,
+hand-off constraints that stand alone, and records of the worst paths (doc/specification.rst,
+section 14, doc/integration.rst, sections 7 and 8). The flow, the checks and the documents of
+1.1 are on main, and they were tried on builds of this machine (runs/spares_trial.rst). The
+clean `make signoff`, the `make signoff-revb` from it and the two `--release` runs of 1.1 have
+not been run, so the committed views, runs/signoff.csv and the figures in section 2 are still
+those of release 1.0, whose layouts hold no spare cells.
+
+| Release 1.1 item | State |
+|---|---|
+| Spare cells | flow stage flow/spares.tcl after the scan stitch, in both revisions; spare cover script flow/check_spares.tcl in make signoff and make signoff-revb; floorplan check and scan flush count spare flops apart; each seen failing on damaged layouts (`make spare-cover-faults`, `make spare-scan-faults`). Tried on two base builds; the Rev B spare stage was tried only through placement (runs/spares_trial.rst) |
+| Hand-off SDC | one file per mode and corner from `make views` (flow/handoff_sdc.tcl), compared with the project's constraints by the views check (132 figures equal on the base build of d8f66dd and on the spare trial); two new faults caught |
+| Worst paths and hold cells | `make worst-paths` writes the tables from a final layout (flow/worst_paths.tcl); the excerpts runs/worst_paths_base.rst and runs/worst_paths_revb.rst wait for the release layouts |
+| Release 1.1 | open: clean base and Rev B builds, views and record rows committed from them, `--release` for both revisions |
+
 Earlier, the base was signed off at commit 1b350f0 (runs/signoff_clean4.rst) and Rev B at commit
 376bc1a from that base (runs/revb_signoff_clean.rst). The first Rev B build, from commit 1b350f0,
 had failed four checks for three causes, each fixed at its cause (runs/revb_signoff_first.rst):
@@ -170,6 +185,18 @@ correction is given in doc/specification.rst, section 1.1.
   level's TopMetal2 straps, which the top-level owner must confirm. The kit's stricter antenna
   deck and DRC density were not run.
 
+- The spare cover script requires every input of every spare to be tied. After a metal-only
+  change the spares in use are no longer tied, so the script must then be given the changed
+  cells, which it cannot take yet. A group's centre is the mean of its cells' centres.
+- The hand-off SDC files were read only by OpenSTA, on both sides of the views check. They name
+  the budgets' reference register pins as the flow's netlist names them (for example
+  `u_append_odd/queue_addr[5][7]$_DFFE_PP_/CLK`), which another timing tool may want escaped.
+  The views check's port groups are written into flow/check_views.py from constraints/*.sdc, so
+  a new port group must be added there as well.
+- The mean clock arrivals in doc/integration.rst, section 4.3, come from an earlier build than
+  the release 1.0 layouts; the hand-off SDC headers give each corner's arrivals of the build
+  that wrote them.
+
 ## 4. Tools
 
 The project needs the machine's `signoff` command, which is the sign-off: only its verdict
@@ -192,7 +219,9 @@ Debian's rumur.
 | `make scan-sim` | flush every scan chain of the newest stitched database |
 | `make cts`, `make route`, `make finish` | clock tree, routing with the post-route repair stage, and GDS |
 | `make signoff` | clean rebuild to GDS, the hand-off views, every sign-off check and the project's own scripts |
-| `make views`, `make views REVISION=revb` | hand-off views of a revision and their read-back check |
+| `make views`, `make views REVISION=revb` | hand-off views of a revision, with the hand-off SDC per mode and corner, and their read-back check |
+| `make spare-cover`, `make spare-cover-faults`, `make spare-scan-faults` | spare cover of the final layout, and the faults that it and the scan checks must catch |
+| `make worst-paths`, `make worst-paths REVISION=revb` | worst setup and hold paths and hold cells by class, from the final layout and sign-off's parasitics |
 | `make signoff-revb` and the `revb-*` stages | Rev B from the base's final layout, with its pin check |
 | `make feed-points`, `make route-image`, `make route-image-revb` | feed-point table for the sign-off configuration, layout pictures |
 
