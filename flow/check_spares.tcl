@@ -198,13 +198,18 @@ dict for {group insts} $groups {
         break
       }
     }
+    # A cell on a hard and a soft blockage at once counts as on the hard one.
+    set kind ""
     foreach blockage $blockages {
       set blockage_box [$blockage getBBox]
-      if {[overlaps $box [$blockage_box xMin] [$blockage_box yMin] [$blockage_box xMax] [$blockage_box yMax]]} {
-        dict lappend blocked [expr {[$blockage isSoft] ? "soft" : "hard"}] [$inst getName]
+      if {![overlaps $box [$blockage_box xMin] [$blockage_box yMin] [$blockage_box xMax] [$blockage_box yMax]]} continue
+      if {![$blockage isSoft]} {
+        set kind hard
         break
       }
+      set kind soft
     }
+    if {$kind ne ""} { dict lappend blocked $kind [$inst getName] }
   }
 }
 figure "spare cells inside a macro halo" [llength $in_halo] "0" [expr {![llength $in_halo]}]

@@ -405,8 +405,9 @@ foreach inst $spare_insts {
   }
 }
 
-utl::info FLW 980 [format "spare groups: %d (%d on the %.0f um checkerboard, %d added for cover), %d cells placed, %d moved, %d places out of reach" \
-  [llength $centres] $lattice_groups [expr {$spare_pitch / $dbu}] $cover_groups $created $moved [llength $unreachable]]
+utl::info FLW 980 [format "spare groups: %d (%d on the %.0f um checkerboard, %d added for cover, %d beyond the cover), %d cells placed, %d moved, %d places out of reach" \
+  [llength $centres] $lattice_groups [expr {$spare_pitch / $dbu}] $cover_groups \
+  [expr {[llength $centres] - $lattice_groups - $cover_groups}] $created $moved [llength $unreachable]]
 foreach point $unreachable {
   utl::warn FLW 984 [format "(%.1f, %.1f) um out of reach of a free place for a group" \
     [expr {[lindex $point 0] / $dbu}] [expr {[lindex $point 1] / $dbu}]]

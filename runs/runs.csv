@@ -41,3 +41,5 @@ route,,,,0,,,,1b350f0,Rev B first build (make signoff-revb from the stage-split 
 route,0.229,0.000,0.063,0,0,1034000,,376bc1a,Rev B clean make signoff-revb from the signed-off base of 1b350f0; SIGNOFF PASS in func and shift; pins frozen equiv pass; DRC 2951 s and LVS pass; IR 0.18% at 44.3 mW; gclk skew 0.379 ns slow; 55.9% final utilization; Rev B rows of runs/signoff.csv
 route,0.185,0.000,0.037,0,0,1030650,67629,1712385,clean make signoff (empty build folder; sign-off steps run again on the same build after the session stopped its first sign-off run); SIGNOFF PASS in func and shift; rebuilt 4 of 4 with the Liberty of this build; DRC 2997 s and LVS pass; IR 0.15% at 43.72 mW; gclk skew 0.382 ns slow; 53.5% final; scan flush four-state check clock report floorplan check pass; base rows of runs/signoff.csv
 route,0.270,0.000,0.051,0,0,1029180,67606,1712385,Rev B make signoff-revb from the base of the clean run of 1712385 in the same clone; 30 checks pass; rebuilt failed on the earlier Rev B Liberty (replaced in 1ae5a39); pins frozen equiv pass; DRC 3674 s and LVS pass; IR 0.08% at 43.82 mW; gclk skew 0.425 ns slow; 55.8% final; Rev B rows of runs/signoff.csv
+route,0.506,0.000,0.056,0,0,1059566,69405,2f96461,spare trial 1 (working copy; the spare stage changed during the run): 88 groups by placed cells; 29 sign-off checks pass with spares (rebuilt fails against the 1.0 views); DRC 3605 s and LVS pass; IR 0.21% at 43.80 mW; gclk skew 0.430 ns slow; 54.2% final; spare cover failed (soft blockages; a repair buffer 353.2 um from a group)
+route,0.078,0.000,0.079,0,0,,,e797727,spare trial 2 (fresh clone, empty build folder): 105 groups covering the placeable area; sign-off slack only; spare cover 172.5 um (limit 200); floorplan check and scan flush pass; 54.3% final (53.6% without spares); post-route repair 4 rounds; Rev B from it through placement: 105 groups moved, cover 173.3 um with the base's counts

@@ -185,6 +185,12 @@ correction is given in doc/specification.rst, section 1.1.
   level's TopMetal2 straps, which the top-level owner must confirm. The kit's stricter antenna
   deck and DRC density were not run.
 
+- The worst setup path of every base build is the port path from rd_req_valid to the enable of
+  u_list_reader's clock gate, which is clocked at the root of its branch, about 1.2 ns before the
+  budget's reference register. In the second spare trial it kept +0.078 ns at sign-off after all
+  four rounds of the post-route repair, against +0.185 ns in release 1.0 (runs/spares_trial.rst).
+- The first spare trial had an fclk skew of 0.168 ns at slow (0.041 ns in release 1.0), under
+  the 0.6 ns limit; its cause was not traced.
 - The spare cover script requires every input of every spare to be tied. After a metal-only
   change the spares in use are no longer tied, so the script must then be given the changed
   cells, which it cannot take yet. A group's centre is the mean of its cells' centres.
