@@ -828,13 +828,14 @@ REVISION=revb.
    * - ``make views-check-faults``
      - Runs the view check on damaged copies of the views, each of which it must fail
    * - ``make views-install``
-     - Runs ``make views`` and copies the LEF and the three Liberty files to views/<REVISION>/
+     - Runs ``make views`` and copies the LEF, the three Liberty files and the six hand-off SDC
+       files to views/<REVISION>/
 
 The base takes the flow's work folder (build/flow) and the output folder of ``make signoff``
 (build/signoff/erodium_bin). Rev B takes build/flow_revb and build/signoff/erodium_bin_revb.
-Either can be given on the command line as VIEWS_WORK and VIEWS_SIGNOFF. The LEF and Liberty
-files are committed under views/<REVISION>/ after a clean build and its sign-off run, and the
-other views stay in the build folder.
+Either can be given on the command line as VIEWS_WORK and VIEWS_SIGNOFF. The LEF, Liberty and
+hand-off SDC files are committed under views/<REVISION>/ after a clean build and its sign-off
+run, and the other views stay in the build folder.
 
 Files
 -----

@@ -150,7 +150,12 @@ views-check-faults:
 	  2>&1 | tee $(VIEWS_LOGS)/check_views_faults.log
 	tail -n 1 $(VIEWS_LOGS)/check_views_faults.log | grep -qx 'FAULTS PASS'
 
-# The LEF and Liberty to commit under views/, for the rebuilt check of sign-off
+# The LEF, Liberty and hand-off SDC to commit under views/, for the top level
+# and for the rebuilt check of sign-off
+VIEWS_INSTALL = $(VIEWS_OUT)/erodium_bin.lef \
+                $(foreach corner,slow typ fast,$(VIEWS_OUT)/erodium_bin_$(corner).lib) \
+                $(foreach mode,$(VIEWS_MODES),$(foreach corner,slow typ fast,$(VIEWS_OUT)/erodium_bin_$(mode)_$(corner).sdc))
+
 views-install: views
 	mkdir -p views/$(REVISION)
-	cp $(VIEWS_OUT)/erodium_bin.lef $(foreach corner,slow typ fast,$(VIEWS_OUT)/erodium_bin_$(corner).lib) views/$(REVISION)/
+	cp $(VIEWS_INSTALL) views/$(REVISION)/

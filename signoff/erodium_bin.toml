@@ -790,9 +790,10 @@ sources.VSS = [
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# The LEF and Liberty under views/base come from make views (flow/views.tcl,
-# flow/timing_model.tcl) in the clean make signoff of commit 7df51d5, which
-# builds them again before each sign-off run; sign-off compares the two.
+# The LEF, Liberty and hand-off SDC under views/base come from make views
+# (flow/views.tcl, flow/timing_model.tcl, flow/handoff_sdc.tcl) in the clean
+# make signoff of commit 5e16209, the build of release 1.1, which builds them
+# again before each sign-off run; sign-off compares the two.
 [[rebuilt]]
 committed = "views/base/erodium_bin.lef"
 built     = "build/views/base/erodium_bin.lef"
@@ -800,3 +801,7 @@ built     = "build/views/base/erodium_bin.lef"
 [[rebuilt]]
 committed = "views/base/erodium_bin_*.lib"
 built     = "build/views/base/erodium_bin_*.lib"
+
+[[rebuilt]]
+committed = "views/base/erodium_bin_*.sdc"
+built     = "build/views/base/erodium_bin_*.sdc"

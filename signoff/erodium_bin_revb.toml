@@ -731,9 +731,10 @@ sources.VSS = [
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# The LEF and Liberty under views/revb come from make views REVISION=revb
-# (flow/views.tcl, flow/timing_model.tcl) in the clean make signoff-revb of
-# commit 376bc1a, which builds them again before each sign-off run.
+# The LEF, Liberty and hand-off SDC under views/revb come from make views
+# REVISION=revb (flow/views.tcl, flow/timing_model.tcl, flow/handoff_sdc.tcl)
+# in the make signoff-revb of commit 5e16209 built from the base of release
+# 1.1, which builds them again before each sign-off run.
 [[rebuilt]]
 committed = "views/revb/erodium_bin.lef"
 built     = "build/views/revb/erodium_bin.lef"
@@ -741,3 +742,7 @@ built     = "build/views/revb/erodium_bin.lef"
 [[rebuilt]]
 committed = "views/revb/erodium_bin_*.lib"
 built     = "build/views/revb/erodium_bin_*.lib"
+
+[[rebuilt]]
+committed = "views/revb/erodium_bin_*.sdc"
+built     = "build/views/revb/erodium_bin_*.sdc"
