@@ -28,6 +28,21 @@ proc eco_extract {name} {
   read_spef -corner fast $::env(RESULTS_DIR)/${name}_fast.spef
 }
 
+# Nets whose extracted resistors do not join all their pins. In a Rev B build
+# of release 1.1 the spare tie net spare_g046_lo2 was extracted with its
+# driver on a node of its own from the first detailed route on, although its
+# wire touched every pin; no timing figure showed it, and sign-off's parasitics
+# check failed on it. Such a net has its wire routed again in the next round.
+proc eco_rc_opens {name} {
+  set listing $::env(RESULTS_DIR)/${name}_rc_opens.txt
+  set output [exec python3 $::eco_script_dir/rc_opens.py $::env(RESULTS_DIR)/${name}_slow.spef $listing]
+  puts $output
+  set handle [open $listing]
+  set nets [split [string trim [read $handle]] "\n"]
+  close $handle
+  return [lsearch -all -inline -not -exact $nets {}]
+}
+
 proc eco_report {step} {
   set setup     [worst_slack -max -corner slow]
   set hold_slow [worst_slack -min -corner slow]
@@ -213,7 +228,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Extraction
   # --------------------------------------------------------------------------
   eco_extract $extracted
-  if {[eco_report "round$round"]} break
+  set rc_opens [eco_rc_opens $extracted]
+  if {[eco_report "round$round"] && ![llength $rc_opens]} break
 
   # --------------------------------------------------------------------------
   # Repair
@@ -304,7 +320,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       incr rerouted
     }
   }
-  puts "ECO round $round nets routed again $rerouted"
+  # Nets with an open RC network, dont_touch ones too: only their wire goes
+  foreach name $rc_opens {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts "ECO round $round nets routed again $rerouted, [llength $rc_opens] of them for an open RC network"
 
   global_route -end_incremental
   detailed_route {*}$::all_args
@@ -334,4 +360,8 @@ eco_hold_clocks 0
 if {$round > $eco_rounds} {
   eco_extract $extracted
   eco_report after
+  set rc_opens [eco_rc_opens $extracted]
+}
+if {[llength $rc_opens]} {
+  error "ECO: [llength $rc_opens] nets keep an open RC network after the last round, first [lindex $rc_opens 0]"
 }

@@ -15,7 +15,7 @@ FLOW_OBJECTS  = $(FLOW_WORK)/objects/ihp-sg13g2/erodium_bin/base
 # finished databases.
 CTS_SCRIPTS   = $(addprefix $(FLOW_DIR)/,cts.tcl post_cts.tcl)
 ROUTE_SCRIPTS = $(addprefix $(FLOW_DIR)/,pre_route.tcl route.tcl route_eco.tcl route_eco_stage.tcl \
-                  clock_route.tcl extract.tcl)
+                  clock_route.tcl extract.tcl rc_opens.py)
 
 $(FLOW_RESULTS)/cts.scripts: $(CTS_SCRIPTS) $(FLOW_RESULTS)/place.scripts
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*

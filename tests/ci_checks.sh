@@ -38,6 +38,7 @@ function_pid=$!
 run_step cases_check make --no-print-directory cases-check
 run_step xcheck      make --no-print-directory xcheck
 run_step unit        make --no-print-directory unit
+run_step rc_opens    tests/rc_opens.sh
 run_step place_check make --no-print-directory place-check
 run_step early       make --no-print-directory early
 
