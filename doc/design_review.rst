@@ -283,7 +283,9 @@ release order, not the RTL.
      - low
      - The views of both revisions and the record rows are committed from the release build
        first, and the release runs then judge that commit on the same build.
-     - Release 1.1 runs
+     - Base release run of the first release build of 1.1 (run record Release 1.1, first
+       release build), with ``rebuilt`` 10 of 10 and ``record`` 18 of 18; the Rev B release run
+       is still to come
 
 Coverage status
 ===============

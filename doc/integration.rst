@@ -439,9 +439,10 @@ eight rows of feed points, from y = 100 to 1500 um.
 The 3% limit of the specification is the block's share of the static drop, from the feed points
 to the cells. The drop of the top-level grid up to the feed points is outside it. The figures are
 given in the following table. The base figures come from the clean make signoff of commit
-1712385 (run record Clean make signoff of commit 1712385), and the Rev B figures from the clean
-make signoff-revb built from that base in the same clone (run record Clean make signoff-revb
-from the base of commit 1712385). Both are the layouts of release 1.0.
+5e16209, the first release build of release 1.1, whose layout holds the spare cells (run record
+Release 1.1, first release build). The Rev B figures come from the clean make signoff-revb built
+from the base of commit 1712385 (run record Clean make signoff-revb from the base of commit
+1712385), the Rev B layout of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -452,15 +453,15 @@ from the base of commit 1712385). Both are the layouts of release 1.0.
      - Rev B
      - Limit
    * - Power on the workload, func, typical
-     - 43.7 mW
+     - 44.0 mW
      - 43.8 mW
      -
    * - Static IR drop, VDD
-     - 0.13% (1.59 mV)
+     - 0.16% (1.96 mV)
      - 0.08% (0.91 mV)
      - 3%
    * - Static IR drop, VSS
-     - 0.15% (1.82 mV)
+     - 0.16% (1.96 mV)
      - 0.08% (1.01 mV)
      - 3%
    * - Feed points, VDD and VSS
@@ -495,22 +496,23 @@ The insertion delay is the late arrival of the rising edge at every clock sink, 
 clock pin, and the skew is the maximum less the minimum. The sinks are the register clock pins
 and the 15 SRAM clock pins (the two tile-table SRAMs have two each). The following table comes
 from flow/clock_report.tcl with sign-off's parasitics on the final databases of the clean make
-signoff of commit 1712385 (base) and the clean make signoff-revb built from it (Rev B). The
+signoff of commit 5e16209 (base, the first release build of release 1.1) and of the clean make
+signoff-revb built from the base of commit 1712385 (Rev B, release 1.0). The
 same figures are in the clock table of each revision's views (section 8). The func and shift
 modes give the same figures.
 
 ========  =====  =======  =========  =====  ============  =========  ============  =========
 Revision  Clock  Corner   Sinks      Count  Minimum (ns)  Mean (ns)  Maximum (ns)  Skew (ns)
 ========  =====  =======  =========  =====  ============  =========  ============  =========
-Base      gclk   slow     all        7106   1.955         2.096      2.337         0.382
-Base      gclk   slow     SRAM pins  15     1.955         2.043      2.198         0.242
-Base      gclk   typical  all        7106   1.234         1.328      1.493         0.260
-Base      gclk   typical  SRAM pins  15     1.240         1.307      1.375         0.135
-Base      gclk   fast     all        7106   0.824         0.894      1.014         0.190
-Base      gclk   fast     SRAM pins  15     0.838         0.896      0.968         0.131
-Base      fclk   slow     all        285    0.748         0.769      0.789         0.041
-Base      fclk   typical  all        285    0.465         0.479      0.491         0.026
-Base      fclk   fast     all        285    0.310         0.320      0.328         0.019
+Base      gclk   slow     all        7106   2.101         2.288      2.525         0.424
+Base      gclk   slow     SRAM pins  15     2.101         2.178      2.271         0.171
+Base      gclk   typical  all        7106   1.336         1.451      1.615         0.279
+Base      gclk   typical  SRAM pins  15     1.336         1.386      1.443         0.107
+Base      gclk   fast     all        7106   0.898         0.978      1.110         0.212
+Base      gclk   fast     SRAM pins  15     0.911         0.948      1.008         0.096
+Base      fclk   slow     all        285    0.748         0.771      0.786         0.038
+Base      fclk   typical  all        285    0.465         0.481      0.491         0.026
+Base      fclk   fast     all        285    0.309         0.321      0.329         0.020
 Rev B     gclk   slow     all        7106   1.872         2.111      2.297         0.425
 Rev B     gclk   slow     SRAM pins  15     1.872         1.972      2.185         0.313
 Rev B     gclk   typical  all        7106   1.191         1.336      1.451         0.260
@@ -525,8 +527,9 @@ Rev B     fclk   fast     all        285    0.312         0.318      0.327      
 The specification limits the gclk tree at the slow corner to 3.0 ns of insertion and 0.6 ns of
 skew; both are met, and the project's clock report passes in both modes. The tree's delay
 chains are corrected once more on the extracted parasitics after routing (Erodium-BIN
-Specification, section 13.1). The worst clock-pin slew at the typical corner is 0.102 ns on
-gclk and 0.038 ns on fclk.
+Specification, section 13.1). The worst clock-pin slew at the typical corner is 0.118 ns on
+gclk and 0.037 ns on fclk in the base, and 0.102 ns and 0.038 ns in the Rev B layout of release
+1.0.
 
 Port budgets
 ============
@@ -624,15 +627,16 @@ the fabric's interface registers must therefore be clocked with the same inserti
 common source as the block's mean, which is the arrival at the block's clock pin plus the figure
 in the following table. Any difference between the two adds to or takes from the budget, and the
 top level must time it. The spread is the largest distance of a register at a port from the mean,
-which sign-off holds within 0.5 ns. The figures are sign-off's on the route stage run again.
+which sign-off holds within 0.5 ns. The figures are sign-off's clocks check in the func mode on
+the base layout of the first release build of release 1.1.
 
-=======  ==================  ==================  ==================  ==================
-Corner   gclk mean (ns)      gclk spread (ns)    fclk mean (ns)      fclk spread (ns)
-=======  ==================  ==================  ==================  ==================
-slow     1.822               0.461               0.734               0.014
-typical  1.157               0.284               0.457               0.008
-fast     0.778               0.178               0.305               0.006
-=======  ==================  ==================  ==================  ==================
+========  =======  ==============  ================  ==============  ================
+Revision  Corner   gclk mean (ns)  gclk spread (ns)  fclk mean (ns)  fclk spread (ns)
+========  =======  ==============  ================  ==============  ================
+Base      slow     2.179           0.170             0.734           0.022
+Base      typical  1.382           0.139             0.458           0.015
+Base      fast     0.932           0.126             0.306           0.012
+========  =======  ==============  ================  ==============  ================
 
 Resets
 ======
@@ -736,8 +740,9 @@ scan_out[7:0]  out        Chain outputs, bit n from chain n
 =============  =========  ===================================================================
 
 Shift runs at 25 MHz on both clocks with grst_n and frst_n held at 1. The chain lengths of the
-stage-split run of commit 7df51d5 are given in the following table (the first clean build had 287
-fclk flops, before the fabric reset synchronizer left the RTL), and they change with the netlist.
+layouts of release 1.1, read by the floorplan check of both and the scan flush of the base, are given in the following
+table; release 1.0 had the same (the first clean build had 287 fclk flops, before the fabric reset
+synchronizer left the RTL), and they change with the netlist.
 The longest chain sets the shift to 1,013 cycles, 40.5 us at 25 MHz. The flow writes the order of
 every chain to scan_chains.txt in its reports. The spare flops lie on no chain and are not counted
 in the table.
@@ -962,19 +967,20 @@ about 8 ps. The header of each file lists its reference pins with their early an
 and the mean arrival of the clock's registers at that corner. The pins are named as in
 erodium_bin.v, with which the file must be read.
 
-The reference pins of that build are given in the following table. Both modes take the same
-pins. The means are those of that build and differ from the earlier run of section 4.3.
+The reference pins of the base layout of the first release build of release 1.1 are given in the
+following table, from the headers of its hand-off SDC files under views/base. Both modes take
+the same pins. The Rev B files follow with the Rev B views of release 1.1.
 
-=======  =====  ============================================================  ==========  =========  =========
-Corner   Clock  Reference pin                                                 Early (ns)  Late (ns)  Mean (ns)
-=======  =====  ============================================================  ==========  =========  =========
-slow     gclk   u_append_odd/queue_addr[5][7]$_DFFE_PP_/CLK                   1.896       2.096      1.996
-slow     fclk   u_clock_crossing/status_entry_cycles[22]$_DFFE_PN0P_/CLK      0.696       0.769      0.732
-typical  gclk   u_lane[0].u_flattener_lane/queue_entry[7][34]$_DFFE_PP_/CLK   1.201       1.328      1.265
-typical  fclk   u_ahb_registers/hrdata[29]$_DFF_PN0_/CLK                      0.434       0.480      0.457
-fast     gclk   u_append_odd/a1_addr[5]$_DFF_P_/CLK                           0.809       0.894      0.851
-fast     fclk   u_clock_crossing/status_entry_cycles[26]$_DFFE_PN0P_/CLK      0.290       0.320      0.305
-=======  =====  ============================================================  ==========  =========  =========
+========  =======  =====  ============================================================  ==========  =========  =========
+Revision  Corner   Clock  Reference pin                                                 Early (ns)  Late (ns)  Mean (ns)
+========  =======  =====  ============================================================  ==========  =========  =========
+Base      slow     gclk   u_append_odd/queue_entry[1][19]$_DFFE_PP_/CLK                 2.071       2.288      2.179
+Base      slow     fclk   u_clock_crossing/status_lane_cycles[26]$_DFFE_PN0P_/CLK       0.698       0.771      0.734
+Base      typical  gclk   u_edge_store/gen_output[0].data[9]$_DFFE_PP_/CLK              1.312       1.451      1.382
+Base      typical  fclk   u_clock_crossing/status_frame_count[5]$_DFFE_PN0P_/CLK        0.435       0.481      0.458
+Base      fast     gclk   u_edge_store/gen_output[7].data[7]$_DFFE_PP_/CLK              0.885       0.978      0.931
+Base      fast     fclk   u_ahb_registers/write_index[2]$_DFFE_PN0P_/CLK                0.291       0.321      0.306
+========  =======  =====  ============================================================  ==========  =========  =========
 
 The view check reads each hand-off SDC with OpenSTA on the netlist view, the libraries of its
 corner and the SPEF of that corner. It then compares the worst setup and hold slack with those

@@ -1498,12 +1498,15 @@ Layout figures
 --------------
 
 The figures of the layouts are given in the following table, each with the run that made it.
-The figures after routing come from the layouts of release 1.0: the clean make signoff of commit
-1712385 (base) and the clean make signoff-revb built from that base in the same clone (Rev B).
+The base figures after routing come from the first release build of release 1.1, the clean make
+signoff of commit 5e16209, whose layout holds the spare cells of section 14 (run record Release
+1.1, first release build), except the lane channel density and the SRAM feeds. The Rev B figures
+after routing and those two rows come from the layouts of release 1.0 (the clean make signoff of
+commit 1712385 and the clean make signoff-revb built from it), which hold no spare cells; the Rev
+B layout of release 1.1 has not passed sign-off yet.
 The base utilization before routing, the lane channel density before routing and the SRAM pin
 buffers were read from the databases of the stage-split run of commit 7df51d5, whose stages
-before routing the clean make signoff of that commit built again; the placement scripts have not
-changed since. Utilization is the area of all cells and SRAMs over the core, by the formula of
+before routing the clean make signoff of that commit built again; they hold no spare cells. Utilization is the area of all cells and SRAMs over the core, by the formula of
 flow/check_floorplan.tcl, and the lane channel density comes from flow/revb_channels.tcl. The
 Rev B figures up to the tree stage come from ``make signoff-revb`` at commit 1b350f0, in the same
 439-row outline.
@@ -1520,10 +1523,10 @@ Rev B figures up to the tree stage come from ``make signoff-revb`` at commit 1b3
      - 51.4%, 51.8%, 53.2%
      - 52.6%, 54.1%, 55.6%
      - Base: stage-split run of commit 7df51d5. Rev B: make signoff-revb at commit 1b350f0
-   * - Utilization, final
-     - 53.5%
-     - 55.8%
-     - Floorplan check on the final layouts of release 1.0
+   * - Utilization, final, with and without the spare cells
+     - 54.3%, 53.6%
+     - 55.8%, no spares
+     - Floorplan check on the final layouts
    * - Lane channel density at placement, after the tree
      - 47.7%, 50.6%
      - 50.5%, 53.7%
@@ -1533,11 +1536,11 @@ Rev B figures up to the tree stage come from ``make signoff-revb`` at commit 1b3
      - 53.6%
      - flow/revb_channels.tcl on the final layouts of release 1.0
    * - gclk insertion min / mean / max at slow, SRAM pins included (ns)
-     - 1.955 / 2.096 / 2.337
+     - 2.101 / 2.288 / 2.525
      - 1.872 / 2.111 / 2.297
-     - Clock report on sign-off's extraction of the layouts of release 1.0
+     - Clock report on sign-off's extraction of the final layouts
    * - gclk skew at slow, typical and fast, SRAM pins included (ns)
-     - 0.382, 0.260, 0.190
+     - 0.424, 0.279, 0.212
      - 0.425, 0.260, 0.166
      - As above
    * - SRAM feeds, nets with a non-default rule
@@ -1545,17 +1548,21 @@ Rev B figures up to the tree stage come from ``make signoff-revb`` at commit 1b3
      - 8, 460
      - Final layouts of release 1.0
    * - Hold buffers
-     - 1,999
+     - 1,971
      - 1,835
-     - As above
+     - Final layouts (base: make worst-paths)
    * - SRAM pin buffers, outputs and inputs
      - 712 and 877
      - 712 and 877
      - Base: stage-split run of commit 7df51d5. Rev B: make signoff-revb at commit 1b350f0
    * - Static IR drop, worst net
-     - 0.15% (1.82 mV) on VSS at 43.72 mW
+     - 0.16% (1.96 mV) on VDD at 44.02 mW
      - 0.08% (1.01 mV) on VSS at 43.82 mW
-     - Sign-off runs of the layouts of release 1.0
+     - Sign-off runs of the final layouts
+   * - Spare groups, largest distance from a design cell to a complete group
+     - 105, 172.5 um
+     - none in release 1.0; 105, 173.8 um in the Rev B layout of the first release build of 1.1
+     - Spare cover script on the final layouts
    * - Feed points, VDD and VSS together
      - 658
      - 585
@@ -1564,7 +1571,9 @@ Rev B figures up to the tree stage come from ``make signoff-revb`` at commit 1b3
 
 With 4.15% less core height, Rev B stands 2.3 points of utilization above the base at
 placement and 2.4 points after the tree, and its lane channel is about 3 points denser. The
-final layouts keep the gap: 55.8% against 53.5%, and 53.6% against 51.1% in the lane channel. An
+final layouts of release 1.0 keep the gap: 55.8% against 53.5%, and 53.6% against 51.1% in the
+lane channel. In the first release build of 1.1, with spares, Rev B's final layout stands at
+56.6% against the base's 54.3%. An
 earlier Rev B trial in an outline of 440 rows, built before the SRAM feed groups and the branch
 spacing, is described in the run record Rev B flow on a stand-in base. Its figures belong to
 that outline and are not repeated here.

@@ -36,10 +36,11 @@ grt,0.190,0.000,,0,,,,7ef9198,trial A from that run's placement: clock route rep
 grt,,,,0,,,,1c1b584,trial B from the same placement without the branch rule; gclk skew 0.747 ns at slow at global route; dropped
 route,0.369,0.000,0.056,0,0,1034600,,7ef9198,trial A routed and signed off stage by stage; sign-off figures; slack met; 0 slew and 6 capacitance misses; IR drop 0.16% at 43.75 mW; gclk skew 0.655 ns; DRC and LVS pass
 route,0.261,0.000,0.072,0,0,1037690,68094,7df51d5,post-route repair as its own stage (3 rounds; clock chains corrected on extraction; drivers read on extraction) on trial A's routed database; sign-off figures; slack met; no slew or capacitance miss; gclk skew 0.400 ns (own report) / 0.381 ns (sign-off); IR 0.16% at 43.90 mW; DRC and LVS pass
-route,0.261,0.000,0.072,0,0,1037690,68094,1b350f0,clean make signoff (empty build folder); SIGNOFF PASS in func and shift with nothing pending; runs/signoff.csv recorded; DRC 3625 s and LVS pass; IR 0.16% at 43.90 mW; gclk skew 0.400 ns slow (own report); scan flush, four-state check, clock report and floorplan check pass
+route,0.261,0.000,0.072,0,0,1037690,68094,1b350f0,"clean make signoff (empty build folder); SIGNOFF PASS in func and shift with nothing pending; runs/signoff.csv recorded; DRC 3625 s and LVS pass; IR 0.16% at 43.90 mW; gclk skew 0.400 ns slow (own report); scan flush, four-state check, clock report and floorplan check pass"
 route,,,,0,,,,1b350f0,Rev B first build (make signoff-revb from the stage-split base of 7df51d5; equal netlist to the signed-off base); sign-off FAIL: gclk and gclk_trunk_centre_net open under the trunk rule (parasitics routing lvs drc); one net of ten loads on a delay cell (10 slew 1 capacitance); stale frst_n entries (crossings sdc); 55.9% final; gclk skew 0.487 ns
 route,0.229,0.000,0.063,0,0,1034000,,376bc1a,Rev B clean make signoff-revb from the signed-off base of 1b350f0; SIGNOFF PASS in func and shift; pins frozen equiv pass; DRC 2951 s and LVS pass; IR 0.18% at 44.3 mW; gclk skew 0.379 ns slow; 55.9% final utilization; Rev B rows of runs/signoff.csv
 route,0.185,0.000,0.037,0,0,1030650,67629,1712385,clean make signoff (empty build folder; sign-off steps run again on the same build after the session stopped its first sign-off run); SIGNOFF PASS in func and shift; rebuilt 4 of 4 with the Liberty of this build; DRC 2997 s and LVS pass; IR 0.15% at 43.72 mW; gclk skew 0.382 ns slow; 53.5% final; scan flush four-state check clock report floorplan check pass; base rows of runs/signoff.csv
 route,0.270,0.000,0.051,0,0,1029180,67606,1712385,Rev B make signoff-revb from the base of the clean run of 1712385 in the same clone; 30 checks pass; rebuilt failed on the earlier Rev B Liberty (replaced in 1ae5a39); pins frozen equiv pass; DRC 3674 s and LVS pass; IR 0.08% at 43.82 mW; gclk skew 0.425 ns slow; 55.8% final; Rev B rows of runs/signoff.csv
 route,0.506,0.000,0.056,0,0,1059566,69405,2f96461,spare trial 1 (working copy; the spare stage changed during the run): 88 groups by placed cells; 29 sign-off checks pass with spares (rebuilt fails against the 1.0 views); DRC 3605 s and LVS pass; IR 0.21% at 43.80 mW; gclk skew 0.430 ns slow; 54.2% final; spare cover failed (soft blockages; a repair buffer 353.2 um from a group)
-route,0.078,0.000,0.079,0,0,,,e797727,spare trial 2 (fresh clone, empty build folder): 105 groups covering the placeable area; sign-off slack only; spare cover 172.5 um (limit 200); floorplan check and scan flush pass; 54.3% final (53.6% without spares); post-route repair 4 rounds; Rev B from it through placement: 105 groups moved, cover 173.3 um with the base's counts
+route,0.078,0.000,0.079,0,0,,,e797727,"spare trial 2 (fresh clone, empty build folder): 105 groups covering the placeable area; sign-off slack only; spare cover 172.5 um (limit 200); floorplan check and scan flush pass; 54.3% final (53.6% without spares); post-route repair 4 rounds; Rev B from it through placement: 105 groups moved, cover 173.3 um with the base's counts"
+route,0.078,0.000,0.079,0,0,1066806,70021,5e16209,first release build of 1.1 (fresh clone; empty build folder): 29 sign-off checks pass and rebuilt fails against the 1.0 views; DRC 3238 s and LVS pass; IR 0.16% at 44.02 mW; gclk skew 0.424 ns slow; 54.3% final (53.6% without spares); spare cover 172.5 um; scan flush four-state check clock report floorplan check and views check pass; release run at 132511d SIGNOFF PASS 31 passed

@@ -142,9 +142,11 @@ Spare cells on soft blockages            380 (no limit)
 
 The floorplan check and the scan flush passed, with the design's chains at 7 x 1,013 and 285
 flops as in release 1.0. The setup margin is thinner than in the first build (+0.506 ns) and in
-release 1.0 (+0.185 ns), and the same path binds in all three: the clock gate is clocked at the
-root of its branch, 1.2 ns before the budget's reference register, so its enable has that much
-less time than a register's input. The spares changed only the placement around the path.
+release 1.0 (+0.185 ns). This record first said that the same path, the enable of
+u_list_reader's clock gate, binds in all three; that was read from the first build only. The
+first release build of 1.1 (runs/release-1.1-build.rst) has this build's final netlist, and its
+worst-path tables (runs/worst_paths_base.rst) show a different worst path: u_list_reader/table_odd
+to the memory enable of edge-store bank 2 at +0.078 ns, with the clock-gate enable at +0.201 ns.
 
 ``make spare-cover-faults`` on this layout first missed the fault that lays a hard blockage
 under a group, because the script counted each cell under the first blockage it overlapped,
@@ -178,3 +180,8 @@ The second build's views, the rest of its sign-off run, the clock report and the
 check were not run; the first build ran them with the first rule. The Rev B build from the
 second build had passed placement when these records were written, and its tree, routing and
 checks of the final layout were not waited for.
+
+The Rev B build was finished afterwards in the same clone (``make revb-finish``, 22:30 UTC). Its
+final netlist equals that of the Rev B layout of the first release build of 1.1, and its
+extractions after routing split the spare tie net spare_g046_lo2 in the same way, the cause of
+that build's sign-off failure (runs/release-1.1-build.rst). No sign-off run was made on it.

@@ -26,8 +26,8 @@ the base and `make signoff-revb` built Rev B from that base; then, with the clon
 `signoff run signoff/erodium_bin_revb.toml --release` in
 `SIGNOFF PASS erodium_bin_revb: 32 passed; not applicable: levels, faults`, in the func and shift
 modes at every corner, with signoff/pending empty and `record` within 2% of runs/signoff.csv
-(runs/release-1.0.rst). The commits after 1ae5a39 change only documents, run records and the
-make target of the Rev B picture.
+(runs/release-1.0.rst). The commits after 1ae5a39 work towards release 1.1 (below): the flow
+now adds spare cells, so a build of the present commit does not give release 1.0's layouts.
 
 - Base: the clean `make signoff` of commit 1712385, whose flow is that of the release, ended in
   `SIGNOFF PASS erodium_bin: 30 passed` with the scan flush, four-state check, clock report
@@ -44,18 +44,36 @@ make target of the Rev B picture.
 
 **Release 1.1 is in progress and not released.** It adds spare cells for metal-only changes,
 hand-off constraints that stand alone, and records of the worst paths (doc/specification.rst,
-section 14, doc/integration.rst, sections 7 and 8). The flow, the checks and the documents of
-1.1 are on main, and they were tried on builds of this machine (runs/spares_trial.rst). The
-clean `make signoff`, the `make signoff-revb` from it and the two `--release` runs of 1.1 have
-not been run, so the committed views, runs/signoff.csv and the figures in section 2 are still
-those of release 1.0, whose layouts hold no spare cells.
+section 14, doc/integration.rst, sections 7 and 8). Its first release build ran in a fresh clone
+of commit 5e16209 with an empty build folder (runs/release-1.1-build.rst):
+
+- Base: the clean `make signoff` failed only `rebuilt`, against release 1.0's views, as expected;
+  the scan flush, four-state check, clock report, floorplan check, spare cover and views check
+  passed. Its views (with the hand-off SDC) and record rows were committed in 132511d, and at that
+  commit `signoff run signoff/erodium_bin.toml --release` ended in
+  `SIGNOFF PASS erodium_bin: 31 passed; not applicable: frozen, levels, faults`. Figures: setup
+  +0.078 ns, hold +0.079 ns, 70,021 cells placed with 2,100 spares, 54.3% (53.6% without
+  spares), gclk 2.101 to 2.525 ns with 0.424 ns skew at slow, fclk skew 0.038 ns, IR 0.16% at
+  44.02 mW, every design cell within 172.5 um of a spare group.
+- Rev B: `make signoff-revb` from that base built the layout, and its pin check, floorplan check
+  and spare cover (173.8 um, the base's 105 groups) passed, but sign-off's `parasitics` check
+  failed on the spare tie net spare_g046_lo2, which the extraction splits into a driver stub and
+  the loads from the first detailed route on, so no Rev B views were written and Rev B is not
+  signed off. The post-route repair now finds such nets in each of its extractions, routes them
+  again and stops if one is left (flow/rc_opens.py, commit 75d2263); routing this net again gave
+  the same wire, so the fix itself is still open.
+
+So views/base and the base rows of runs/signoff.csv now hold the base of that build, while
+views/revb and the Rev B rows are still release 1.0's. Release 1.0, commit 1ae5a39, holds the
+views and rows of the released layouts.
 
 | Release 1.1 item | State |
 |---|---|
-| Spare cells | flow stage flow/spares.tcl after the scan stitch, in both revisions; spare cover script flow/check_spares.tcl in make signoff and make signoff-revb; floorplan check and scan flush count spare flops apart; each seen failing on damaged layouts (`make spare-cover-faults`, `make spare-scan-faults`). Tried on two base builds; the Rev B spare stage was tried only through placement (runs/spares_trial.rst) |
-| Hand-off SDC | one file per mode and corner from `make views` (flow/handoff_sdc.tcl), compared with the project's constraints by the views check (132 figures equal on the base build of d8f66dd and on the spare trial); two new faults caught |
-| Worst paths and hold cells | `make worst-paths` writes the tables from a final layout (flow/worst_paths.tcl); the excerpts runs/worst_paths_base.rst and runs/worst_paths_revb.rst wait for the release layouts |
-| Release 1.1 | open: clean base and Rev B builds, views and record rows committed from them, `--release` for both revisions |
+| Spare cells | built in both revisions of the first release build: 105 groups, 2,100 cells; spare cover 172.5 um (base) and 173.8 um (Rev B) against 200 um, with Rev B's counts equal to the base's; floorplan check and scan flush count the 210 spare flops apart; each check seen failing on damaged layouts (`make spare-cover-faults`, `make spare-scan-faults`, runs/spares_trial.rst) |
+| Hand-off SDC | one file per mode and corner from `make views` (flow/handoff_sdc.tcl), now committed with the LEF and Liberty and compared by `rebuilt`; the base's under views/base (VIEWS PASS, `rebuilt` 10 of 10 in the base release run); Rev B's wait for a Rev B build that passes |
+| Worst paths and hold cells | base: runs/worst_paths_base.rst from the first release build; Rev B: waits for its release layout |
+| RC opens after routing | open: the repair now lists nets that its extraction splits (flow/rc_opens.py, tests/rc_opens.sh in `make test`), routes them again and stops if one is left. Tried on a copy of the Rev B work folder, the router laid the same wire for spare_g046_lo2 and the split stayed, so a clean Rev B build would now stop in its route stage; a change that gives the net another wire, or the extractor's cause, is still to be found |
+| Release 1.1 | open: after the RC open of Rev B is fixed, a clean `make signoff` and `make signoff-revb` of one commit, both views and record rows, then `--release` for both revisions, about 5 h 30 min in all |
 
 Earlier, the base was signed off at commit 1b350f0 (runs/signoff_clean4.rst) and Rev B at commit
 376bc1a from that base (runs/revb_signoff_clean.rst). The first Rev B build, from commit 1b350f0,
@@ -113,6 +131,11 @@ revision. Unless named otherwise, the figures come from the clean `make signoff`
 | Mutants | 85% of 30, 70% of 20 control | 93.3%, 95.0% | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.38% lines, 98.65% branches | sign-off `coverage` |
 | DRC, LVS | clean | pass (SRAMs are black boxes; density not checked) | sign-off decks |
+
+The base of the first release build of release 1.1, with spare cells, meets the same targets
+with the figures given in section 1 and runs/release-1.1-build.rst (setup +0.078 ns, hold +0.079
+ns, gclk skew 0.424 ns at slow, IR 0.16% at 44.02 mW, 54.3%). This table keeps release 1.0's
+until both revisions of 1.1 are released.
 
 The following table sets the targets against the measured figures of Rev B. Unless named
 otherwise, they come from the clean `make signoff-revb` built from the base of commit 1712385
@@ -174,21 +197,25 @@ correction is given in doc/specification.rst, section 1.1.
   overflow holds 4,096 entries.
 - The trunk runs at minimum width in both revisions. The GRT-0183 handler is kept for the
   branch rule, which it takes off if the router stops on a branch net.
-- The views check notes 526 drivers without parasitics in each corner of the base and 556 in
-  Rev B. Read with the timing engine's annotation report at typical on the views of the clean
-  `make signoff` of commit 1712385 and of the Rev B build from it, they are the clock tree's dummy
-  load cells (clkload*, 416 in the base, 446 in Rev B) whose outputs drive nothing, 72 SRAM
-  read-data outputs that the design leaves unused (64 B_DOUT, 8 A_DOUT) and 38 input ports that
-  the logic does not read (ahb_haddr[1:0], ahb_hsize[2:0], ahb_htrans[0], ahb_hwdata[31:12] and
-  the reserved seg_data[139:128]). Each is a driver without a load, so it has no wire to extract.
+- The views check notes 2,104 drivers without parasitics in each corner of the base of the first
+  release build of 1.1 (526 in release 1.0's base and 556 in its Rev B). Read with OpenSTA's
+  annotation report at typical on that build's base views, they are the 1,575 open outputs of the
+  spare cells (15 in each of the 105 groups), the clock tree's dummy load cells (clkload*, 419)
+  whose outputs drive nothing, 72 SRAM read-data outputs that the design leaves unused (64 B_DOUT,
+  8 A_DOUT) and 38 input ports that the logic does not read (ahb_haddr[1:0], ahb_hsize[2:0],
+  ahb_htrans[0], ahb_hwdata[31:12] and the reserved seg_data[139:128]). Each is a driver without a
+  load, so it has no wire to extract.
 - The IR-drop feed points come from flow/feed_points.tcl with an assumed 200 um pitch of the top
   level's TopMetal2 straps, which the top-level owner must confirm. The kit's stricter antenna
   deck and DRC density were not run.
 
-- The worst setup path of every base build is the port path from rd_req_valid to the enable of
-  u_list_reader's clock gate, which is clocked at the root of its branch, about 1.2 ns before the
-  budget's reference register. In the second spare trial it kept +0.078 ns at sign-off after all
-  four rounds of the post-route repair, against +0.185 ns in release 1.0 (runs/spares_trial.rst).
+- Setup margin of the base with spares: +0.078 ns in the first release build of 1.1, against
+  +0.185 ns in release 1.0, after all four rounds of the post-route repair. The worst path runs
+  from u_list_reader/table_odd to the memory enable of edge-store bank 2 through 14 cells, with
+  about 3.4 ns in four weak drivers on long wires and a skew of -0.49 ns; the repair left those
+  drivers as they were. The port path to the enable of u_list_reader's clock gate, release 1.0's
+  worst, keeps +0.201 ns, because the gate hangs at the root of its branch, 1.486 ns before the
+  budget's reference register (runs/worst_paths_base.rst).
 - The first spare trial had an fclk skew of 0.168 ns at slow (0.041 ns in release 1.0), under
   the 0.6 ns limit; its cause was not traced.
 - The spare cover script requires every input of every spare to be tied. After a metal-only
@@ -199,9 +226,16 @@ correction is given in doc/specification.rst, section 1.1.
   `u_append_odd/queue_addr[5][7]$_DFFE_PP_/CLK`), which another timing tool may want escaped.
   The views check's port groups are written into flow/check_views.py from constraints/*.sdc, so
   a new port group must be added there as well.
-- The mean clock arrivals in doc/integration.rst, section 4.3, come from an earlier build than
-  the release 1.0 layouts; the hand-off SDC headers give each corner's arrivals of the build
-  that wrote them.
+- The mean clock arrivals and reference pins in doc/integration.rst, sections 4.3 and 8.4, are
+  the base's of the first release build of 1.1; Rev B's follow with its views. The hand-off SDC
+  headers give each corner's arrivals of the build that wrote them.
+- The extraction split the routed tie net spare_g046_lo2 of Rev B into a driver stub and its
+  loads, although its wire lands a via on all nine pins and its Metal2 segments meet end to end
+  at one pin. Sign-off's LVS of the same GDS passed, so the metal is joined and the split is the
+  extractor's reading of this wire; since the SPEF goes to the top level, the net must still be
+  extracted whole. The repair now finds such a net and routes it again, but in a trial the router
+  laid the same wire; why the extractor splits this wire was not traced. The flow's timing figures had not shown the
+  split, because no timing path runs through a tie net.
 
 ## 4. Tools
 
