@@ -178,7 +178,15 @@ The ``--record`` run of ``make signoff-revb`` then ran without views. ``rebuilt`
 the missing Rev B LEF and ``parasitics`` failed on spare_g046_lo2 as above; lock, design, size,
 structure, frozen, equiv, crossings, bench, placement, grid, antenna, electrical, slack,
 corners, coverage, constrained, clocks, exceptions, sdc, gatesim, macros, routing, power, ir,
-lvs, rtl and mutants passed. DRC was still running when this record was written.
+lvs, rtl and mutants passed, and DRC passed with the kit's 862 rules in 3,451 s. The verdict was
+``SIGNOFF FAIL erodium_bin_revb (not signed off): 29 passed; failed: parasitics, rebuilt; not
+applicable: levels, faults, record``. Its figures, timed on a SPEF in which only that tie net is
+split, are setup +0.260 ns, hold +0.042 ns, cell area 1,064,000 um2, power 43.72 mW on the
+workload and 3.636 m of wire. The clock report that follows in ``make signoff-revb`` passed
+(gclk 1.989 to 2.437 ns, skew 0.448 ns at slow, 0.262 ns typical, 0.167 ns fast), with an fclk
+skew of 0.165 ns at slow (0.045 ns in release 1.0; limit 0.6 ns): the earliest fclk register
+arrives at 0.633 ns and the mean at 0.770 ns, which was not traced. The spare cover passed again.
+The Rev B rows that this run wrote to runs/signoff.csv in the clone were not committed.
 
 Flow change
 -----------
@@ -200,9 +208,16 @@ The changed repair was tried on a copy of this build's Rev B work folder, starte
 detailed route (5_2_route_unrepaired.odb) with the flow's route_eco_stage.tcl. Its first round
 listed spare_g046_lo2 and routed it again with the 331 other nets of the round, but the router
 laid the same wire (18.32 um, the same 44 shapes), and the extractions after the first and the
-second round split it as before. The trial was still running when this record was written. So
-routing the net again does not clear this case: with the change, a clean Rev B build of this
-placement would stop in its route stage with the open named, instead of reaching sign-off. A change that gives this net another wire (another
+second round split it as before. The third and fourth rounds routed it again with the same result (the wire was compared
+after the first round only), and after the last
+extraction the stage stopped as written::
+
+   Error: route_eco_stage.tcl, 36 ECO: 1 nets keep an open RC network after the last round, first spare_g046_lo2
+
+Routing the net again therefore does not clear this case: with the change, a clean Rev B build
+of this placement stops in its route stage with the open named, instead of reaching sign-off.
+The trial's other figures after the last round (setup 0.259 ns, hold 0.081 ns at fast on the
+flow's extraction) are those of the repair's extra round and are not a build's. A change that gives this net another wire (another
 split of the group's low inputs among its four tie cells, a blockage for the router, or a
 correction of the extraction itself once its cause is traced) is open.
 

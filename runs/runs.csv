@@ -44,3 +44,4 @@ route,0.270,0.000,0.051,0,0,1029180,67606,1712385,Rev B make signoff-revb from t
 route,0.506,0.000,0.056,0,0,1059566,69405,2f96461,spare trial 1 (working copy; the spare stage changed during the run): 88 groups by placed cells; 29 sign-off checks pass with spares (rebuilt fails against the 1.0 views); DRC 3605 s and LVS pass; IR 0.21% at 43.80 mW; gclk skew 0.430 ns slow; 54.2% final; spare cover failed (soft blockages; a repair buffer 353.2 um from a group)
 route,0.078,0.000,0.079,0,0,,,e797727,"spare trial 2 (fresh clone, empty build folder): 105 groups covering the placeable area; sign-off slack only; spare cover 172.5 um (limit 200); floorplan check and scan flush pass; 54.3% final (53.6% without spares); post-route repair 4 rounds; Rev B from it through placement: 105 groups moved, cover 173.3 um with the base's counts"
 route,0.078,0.000,0.079,0,0,1066806,70021,5e16209,first release build of 1.1 (fresh clone; empty build folder): 29 sign-off checks pass and rebuilt fails against the 1.0 views; DRC 3238 s and LVS pass; IR 0.16% at 44.02 mW; gclk skew 0.424 ns slow; 54.3% final (53.6% without spares); spare cover 172.5 um; scan flush four-state check clock report floorplan check and views check pass; release run at 132511d SIGNOFF PASS 31 passed
+route,0.260,0.000,0.042,0,0,1064000,,5e16209,Rev B of the first release build of 1.1 (make signoff-revb from that base in the same clone): SIGNOFF FAIL with 29 passed; parasitics failed on the spare tie net spare_g046_lo2 split by the extraction (LVS passes); rebuilt failed with no Rev B views; DRC 3451 s; 43.72 mW; gclk skew 0.448 ns slow; fclk skew 0.165 ns slow; 56.6% final (55.8% without spares); spare cover 173.8 um; rows of runs/signoff.csv not committed

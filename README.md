@@ -72,7 +72,7 @@ views and rows of the released layouts.
 | Spare cells | built in both revisions of the first release build: 105 groups, 2,100 cells; spare cover 172.5 um (base) and 173.8 um (Rev B) against 200 um, with Rev B's counts equal to the base's; floorplan check and scan flush count the 210 spare flops apart; each check seen failing on damaged layouts (`make spare-cover-faults`, `make spare-scan-faults`, runs/spares_trial.rst) |
 | Hand-off SDC | one file per mode and corner from `make views` (flow/handoff_sdc.tcl), now committed with the LEF and Liberty and compared by `rebuilt`; the base's under views/base (VIEWS PASS, `rebuilt` 10 of 10 in the base release run); Rev B's wait for a Rev B build that passes |
 | Worst paths and hold cells | base: runs/worst_paths_base.rst from the first release build; Rev B: waits for its release layout |
-| RC opens after routing | open: the repair now lists nets that its extraction splits (flow/rc_opens.py, tests/rc_opens.sh in `make test`), routes them again and stops if one is left. Tried on a copy of the Rev B work folder, the router laid the same wire for spare_g046_lo2 and the split stayed, so a clean Rev B build would now stop in its route stage; a change that gives the net another wire, or the extractor's cause, is still to be found |
+| RC opens after routing | open: the repair now lists nets that its extraction splits (flow/rc_opens.py, tests/rc_opens.sh in `make test`), routes them again and stops if one is left. Tried on a copy of the Rev B work folder, the router laid the same wire for spare_g046_lo2 in the first round, the split stayed through all four rounds, and the stage stopped with the net named, so a clean Rev B build would now stop in its route stage; a change that gives the net another wire, or the extractor's cause, is still to be found |
 | Release 1.1 | open: after the RC open of Rev B is fixed, a clean `make signoff` and `make signoff-revb` of one commit, both views and record rows, then `--release` for both revisions, about 5 h 30 min in all |
 
 Earlier, the base was signed off at commit 1b350f0 (runs/signoff_clean4.rst) and Rev B at commit
@@ -216,8 +216,10 @@ correction is given in doc/specification.rst, section 1.1.
   drivers as they were. The port path to the enable of u_list_reader's clock gate, release 1.0's
   worst, keeps +0.201 ns, because the gate hangs at the root of its branch, 1.486 ns before the
   budget's reference register (runs/worst_paths_base.rst).
-- The first spare trial had an fclk skew of 0.168 ns at slow (0.041 ns in release 1.0), under
-  the 0.6 ns limit; its cause was not traced.
+- The first spare trial had an fclk skew of 0.168 ns at slow (0.041 ns in release 1.0), and the
+  Rev B layout of the first release build of 1.1 one of 0.165 ns (one fclk register at 0.633 ns
+  against a mean of 0.770 ns; 0.045 ns in release 1.0's Rev B), under the 0.6 ns limit; the
+  cause was not traced.
 - The spare cover script requires every input of every spare to be tied. After a metal-only
   change the spares in use are no longer tied, so the script must then be given the changed
   cells, which it cannot take yet. A group's centre is the mean of its cells' centres.
