@@ -217,9 +217,16 @@ extraction the stage stopped as written::
 Routing the net again therefore does not clear this case: with the change, a clean Rev B build
 of this placement stops in its route stage with the open named, instead of reaching sign-off.
 The trial's other figures after the last round (setup 0.259 ns, hold 0.081 ns at fast on the
-flow's extraction) are those of the repair's extra round and are not a build's. A change that gives this net another wire (another
-split of the group's low inputs among its four tie cells, a blockage for the router, or a
-correction of the extraction itself once its cause is traced) is open.
+flow's extraction) are those of the repair's extra round and are not a build's. A change that gives this net another wire is open.
+
+One such change was tried by hand on a copy of the Rev B route database (5_2_route.odb of this
+build): the input A2 of spare_g046_oai0 was moved from spare_g046_lo2 (eight loads) to
+spare_g046_lo3 (three loads), the wires of both nets were removed and routed again
+(global_route -start_incremental and -end_incremental, detailed_route with the flow's
+arguments), and the flow's extraction (flow/extract.tcl) of the result was read with
+rc_opens.py: ``RC OPENS 0``. The router's violations, timing and sign-off were not checked on
+that database. Moving a tie load within its group in the spare stage or in the repair is
+therefore the next change to build; the extractor's own fault was not traced.
 
 This is a trial on a copied folder, not a build. The release needs that further change, then a
 clean ``make signoff`` and ``make signoff-revb`` of the commit that holds it, the views, the

@@ -72,7 +72,7 @@ views and rows of the released layouts.
 | Spare cells | built in both revisions of the first release build: 105 groups, 2,100 cells; spare cover 172.5 um (base) and 173.8 um (Rev B) against 200 um, with Rev B's counts equal to the base's; floorplan check and scan flush count the 210 spare flops apart; each check seen failing on damaged layouts (`make spare-cover-faults`, `make spare-scan-faults`, runs/spares_trial.rst) |
 | Hand-off SDC | one file per mode and corner from `make views` (flow/handoff_sdc.tcl), now committed with the LEF and Liberty and compared by `rebuilt`; the base's under views/base (VIEWS PASS, `rebuilt` 10 of 10 in the base release run); Rev B's wait for a Rev B build that passes |
 | Worst paths and hold cells | base: runs/worst_paths_base.rst from the first release build; Rev B: waits for its release layout |
-| RC opens after routing | open: the repair now lists nets that its extraction splits (flow/rc_opens.py, tests/rc_opens.sh in `make test`), routes them again and stops if one is left. Tried on a copy of the Rev B work folder, the router laid the same wire for spare_g046_lo2 in the first round, the split stayed through all four rounds, and the stage stopped with the net named, so a clean Rev B build would now stop in its route stage; a change that gives the net another wire, or the extractor's cause, is still to be found |
+| RC opens after routing | open: the repair now lists nets that its extraction splits (flow/rc_opens.py, tests/rc_opens.sh in `make test`), routes them again and stops if one is left. Tried on a copy of the Rev B work folder, the router laid the same wire for spare_g046_lo2 in the first round, the split stayed through all four rounds, and the stage stopped with the net named, so a clean Rev B build would now stop in its route stage. Moving one input of that net to another tie cell of the group and routing both nets again gave an extraction without an open in a trial by hand (runs/release-1.1-build.rst); building that change is next |
 | Release 1.1 | open: after the RC open of Rev B is fixed, a clean `make signoff` and `make signoff-revb` of one commit, both views and record rows, then `--release` for both revisions, about 5 h 30 min in all |
 
 Earlier, the base was signed off at commit 1b350f0 (runs/signoff_clean4.rst) and Rev B at commit
