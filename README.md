@@ -33,8 +33,8 @@ now adds spare cells, so a build of the present commit does not give release 1.0
   `SIGNOFF PASS erodium_bin: 30 passed` with the scan flush, four-state check, clock report
   (gclk skew 0.382 ns at slow) and floorplan check (53.5%) passing. The machine's session had
   stopped its first sign-off run during DRC, so the sign-off steps were run again on the same
-  build (runs/signoff_clean5.rst). Its Liberty files are under views/base and its record rows
-  are the base rows of runs/signoff.csv.
+  build (runs/signoff_clean5.rst). Its Liberty files and record rows are those of views/base and
+  runs/signoff.csv at commit 1ae5a39.
 - Rev B: `make signoff-revb` from that base passed its pin check on the floorplan and the final
   layout, its floorplan check (55.8%), 30 sign-off checks including frozen logic against the
   base's final netlist and equivalence with the base's synthesized netlist, and its clock report
