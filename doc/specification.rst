@@ -1645,7 +1645,13 @@ group, followed by the role (flop0, mux0, nand2, tielo3 and so on), and the tie 
 spare_g000_lo0 and spare_g000_hi0 likewise.
 
 The gates, the tie cells and the tie nets are dont_touch, so that no repair resizes, buffers or
-removes them. The flops are left free, because the clock tree builder stops on a dont_touch flop
+removes them. One change is made to them after routing: if the extraction of the post-route
+repair splits a spare tie net (its resistors do not join all its pins) and the net keeps the same
+wire when routed again, as spare_g046_lo2 did in the Rev B build of the first 1.1 release build,
+the repair moves the load whose pin lies nearest to the net's tie cell to the tie cell of the same
+group and level with the fewest loads, below eight, and routes both nets again
+(flow/route_eco.tcl). The tie counts above are those that the spare stage places; the final
+netlist may differ by such a move, which the spare cover script's tie rules still judge. The flops are left free, because the clock tree builder stops on a dont_touch flop
 that it meets, and no later step touches a flop that drives nothing. The spares count as cells of
 the design in every figure of utilization, and the floorplan check reports the utilization without
 them as well.

@@ -32,7 +32,8 @@ proc eco_extract {name} {
 # of release 1.1 the spare tie net spare_g046_lo2 was extracted with its
 # driver on a node of its own from the first detailed route on, although its
 # wire touched every pin; no timing figure showed it, and sign-off's parasitics
-# check failed on it. Such a net has its wire routed again in the next round.
+# check failed on it. Such a net has its wire routed again in the next round,
+# and a spare tie net gives one load to another tie cell first (below).
 proc eco_rc_opens {name} {
   set listing $::env(RESULTS_DIR)/${name}_rc_opens.txt
   set output [exec python3 $::eco_script_dir/rc_opens.py $::env(RESULTS_DIR)/${name}_slow.spef $listing]
@@ -41,6 +42,74 @@ proc eco_rc_opens {name} {
   set nets [split [string trim [read $handle]] "\n"]
   close $handle
   return [lsearch -all -inline -not -exact $nets {}]
+}
+
+# The router lays the same wire again for a net whose pins are unchanged: in a
+# trial on the Rev B route of the first 1.1 build, spare_g046_lo2 was routed
+# again in each of four rounds with the identical 44 shapes and stayed split,
+# the tie cell's first segment, which ends on the pin of its nearest load,
+# apart from the rest. The loads of a spare tie net are interchangeable, so
+# for such a net the load whose pin lies nearest to the net's own tie cell is
+# moved to the tie cell of the same group and level that has the fewest loads,
+# below eight (the fanout limit), and both nets are routed again. Done by hand
+# on a copy of that database, this gave an extraction without an open; moving
+# the load nearest to the receiving tie cell instead left the split in place.
+# Returns the receiving net, or NULL if the net is no spare tie net or no tie
+# cell has room.
+proc eco_pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_tie_load_move {net round} {
+  set name [$net getName]
+  if {![regexp {^(spare_g[0-9]+_)(lo|hi)[0-9]+$} $name -> group level]} { return NULL }
+  set block [ord::get_db_block]
+  set best NULL
+  set best_loads 8
+  for {set index 0} {$index < 16} {incr index} {
+    set other [$block findNet $group$level$index]
+    if {$other eq "NULL" || $other eq $net} continue
+    set loads 0
+    foreach iterm [$other getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    if {$loads < $best_loads} {
+      set best $other
+      set best_loads $loads
+    }
+  }
+  if {$best eq "NULL"} {
+    puts "ECO round $round spare tie net $name: no tie cell of $group$level* has room for a load"
+    return NULL
+  }
+  set tie NULL
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set tie $iterm } }
+  if {$tie eq "NULL"} { return NULL }
+  lassign [eco_pin_centre $tie] tie_x tie_y
+  set moved NULL
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [eco_pin_centre $iterm] x y
+    set distance [expr {abs($x - $tie_x) + abs($y - $tie_y)}]
+    if {$moved eq "NULL" || $distance < $nearest} {
+      set moved $iterm
+      set nearest $distance
+    }
+  }
+  if {$moved eq "NULL"} { return NULL }
+  set inst [$moved getInst]
+  set held [list [$inst isDoNotTouch] [$net isDoNotTouch] [$best isDoNotTouch]]
+  # A dont_touch instance or net refuses the change (ODB-0370)
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  $best setDoNotTouch 0
+  $moved disconnect
+  $moved connect $best
+  lassign $held inst_held net_held best_held
+  $inst setDoNotTouch $inst_held
+  $net setDoNotTouch $net_held
+  $best setDoNotTouch $best_held
+  puts "ECO round $round spare tie load [$inst getName]/[[$moved getMTerm] getName] moved from $name to [$best getName] ($best_loads loads before)"
+  return $best
 }
 
 proc eco_report {step} {
@@ -320,14 +389,20 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       incr rerouted
     }
   }
-  # Nets with an open RC network, dont_touch ones too: only their wire goes
+  # Nets with an open RC network, dont_touch ones too: only their wire goes.
+  # A spare tie net gives one load to another tie cell, and both are routed.
   foreach name $rc_opens {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
+    set nets [list $net]
+    set receiving [eco_tie_load_move $net $round]
+    if {$receiving ne "NULL"} { lappend nets $receiving }
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
     }
   }
   puts "ECO round $round nets routed again $rerouted, [llength $rc_opens] of them for an open RC network"
