@@ -45,3 +45,5 @@ route,0.506,0.000,0.056,0,0,1059566,69405,2f96461,spare trial 1 (working copy; t
 route,0.078,0.000,0.079,0,0,,,e797727,"spare trial 2 (fresh clone, empty build folder): 105 groups covering the placeable area; sign-off slack only; spare cover 172.5 um (limit 200); floorplan check and scan flush pass; 54.3% final (53.6% without spares); post-route repair 4 rounds; Rev B from it through placement: 105 groups moved, cover 173.3 um with the base's counts"
 route,0.078,0.000,0.079,0,0,1066806,70021,5e16209,first release build of 1.1 (fresh clone; empty build folder): 29 sign-off checks pass and rebuilt fails against the 1.0 views; DRC 3238 s and LVS pass; IR 0.16% at 44.02 mW; gclk skew 0.424 ns slow; 54.3% final (53.6% without spares); spare cover 172.5 um; scan flush four-state check clock report floorplan check and views check pass; release run at 132511d SIGNOFF PASS 31 passed
 route,0.260,0.000,0.042,0,0,1064000,,5e16209,Rev B of the first release build of 1.1 (make signoff-revb from that base in the same clone): SIGNOFF FAIL with 29 passed; parasitics failed on the spare tie net spare_g046_lo2 split by the extraction (LVS passes); rebuilt failed with no Rev B views; DRC 3451 s; 43.72 mW; gclk skew 0.448 ns slow; fclk skew 0.165 ns slow; 56.6% final (55.8% without spares); spare cover 173.8 um; rows of runs/signoff.csv not committed
+route,0.078,0.000,0.079,0,0,1066806,70021,3278e5a,"second release build of 1.1 (fresh clone at ab68638 brought to 3278e5a before the post-route repair; empty build folder): make signoff SIGNOFF PASS 30 passed; DRC 4289 s and LVS pass; layout figures views and record rows equal to the first release build byte for byte; scan flush four-state check clock report floorplan check spare cover and views check pass; release run at 3278e5a SIGNOFF PASS 31 passed"
+route,0.198,0.000,0.042,0,,,,3278e5a,"Rev B of the second release build of 1.1 (make signoff-revb from that base in the same clone; remaining steps by hand beside the --record run): repair moved spare_g046_oai0/A2 to spare_g046_lo3 in round 1 and no later extraction split a net; parasitics 3 of 3 in the views step; VIEWS PASS; pin check floorplan check (56.6% final; 55.9% without spares) spare cover (173.8 um) and clock report from make views (gclk skew 0.461 ns slow; fclk 0.165 ns) pass; slack from make worst-paths on the sign-off extraction; --record run still running when recorded"

@@ -10,20 +10,22 @@ The tables were written by ``make worst-paths REVISION=base PATHS_PARASITICS=bui
    * - Input
      - File
    * - Database
-     - ``/work/rel11/build/flow/results/ihp-sg13g2/erodium_bin/base/6_final.odb``
+     - ``/work/rel12/build/flow/results/ihp-sg13g2/erodium_bin/base/6_final.odb``
    * - Parasitics, slow corner
-     - ``/work/rel11/build/signoff/erodium_bin_parasitics/parasitics/slow_1p08V_125C.spef``
+     - ``/work/rel12/build/signoff/erodium_bin_parasitics/parasitics/slow_1p08V_125C.spef``
    * - Parasitics, fast corner
-     - ``/work/rel11/build/signoff/erodium_bin_parasitics/parasitics/fast_1p32V_m40C.spef``
+     - ``/work/rel12/build/signoff/erodium_bin_parasitics/parasitics/fast_1p32V_m40C.spef``
 
-This record holds the report of ``make worst-paths`` on the base layout of the first release build
-of release 1.1, the clean ``make signoff`` of commit 5e16209 in a fresh clone
-(runs/release-1.1-build.rst), whose release run passed; it was run with the parasitics of that
-build's sign-off extraction (the parasitics-only run of the make signoff target, the same
-extraction as its sign-off run). Sections 1 to 4 are the report as the target wrote it
-(build/paths/base/worst_paths.rst), unchanged, as are the title and the table of inputs; this
-section was written from it and from a timing report of the worst path read in an OpenROAD session
-on the same database, constraints and slow SPEF.
+This record holds the report of ``make worst-paths`` on the base layout of release 1.1, the clean
+``make signoff`` of the release build in a fresh clone brought to commit 3278e5a
+(runs/release-1.1.rst); it was run with the parasitics of that build's sign-off extraction (the
+parasitics-only run of the make signoff target, the same extraction as its sign-off run).
+Sections 1 to 4 are the report as the target wrote it (build/paths/base/worst_paths.rst),
+unchanged, as are the title and the table of inputs. The report of the first release build of
+1.1 (commit 5e16209), from which this summary was first written, has sections 1 to 4 equal to
+these character for character, since the base layout is the same. This section was written from
+the report and from a timing report of the worst path read in an OpenROAD session on the first
+release build's database, constraints and slow SPEF.
 
 Summary
 -------

@@ -44,36 +44,42 @@ now adds spare cells, so a build of the present commit does not give release 1.0
 
 **Release 1.1 is in progress and not released.** It adds spare cells for metal-only changes,
 hand-off constraints that stand alone, and records of the worst paths (doc/specification.rst,
-section 14, doc/integration.rst, sections 7 and 8). Its first release build ran in a fresh clone
-of commit 5e16209 with an empty build folder (runs/release-1.1-build.rst):
+section 14, doc/integration.rst, sections 7 and 8). Two release builds have run, each in a fresh
+clone with an empty build folder.
 
-- Base: the clean `make signoff` failed only `rebuilt`, against release 1.0's views, as expected;
-  the scan flush, four-state check, clock report, floorplan check, spare cover and views check
-  passed. Its views (with the hand-off SDC) and record rows were committed in 132511d, and at that
-  commit `signoff run signoff/erodium_bin.toml --release` ended in
-  `SIGNOFF PASS erodium_bin: 31 passed; not applicable: frozen, levels, faults`. Figures: setup
-  +0.078 ns, hold +0.079 ns, 70,021 cells placed with 2,100 spares, 54.3% (53.6% without
+- First release build, commit 5e16209 (runs/release-1.1-build.rst): the base passed, and its
+  views and rows, committed in 132511d, gave SIGNOFF PASS with `--release`. Rev B failed
+  sign-off's `parasitics` check on the spare tie net spare_g046_lo2, which the extraction split
+  into a driver stub and its loads although LVS passed, and routing the net again gave the same
+  wire.
+- Flow change, commit 3278e5a: the post-route repair moves the load nearest to the tie cell of
+  such a split spare tie net to another tie cell of its group and routes both nets again; on a
+  copy of the first build's Rev B route database the split was gone from the next extraction on.
+- Second release build, clone brought to commit 3278e5a before its post-route repair ran
+  (runs/release-1.1-build2.rst): the base's clean `make signoff` ended in
+  `SIGNOFF PASS erodium_bin: 30 passed` with the scan flush, four-state check, clock report,
+  floorplan check, spare cover and views check passing; its layout, figures, views and record
+  rows equal the first build's byte for byte, so views/base and the base rows of
+  runs/signoff.csv are this build's too, and at commit 3278e5a
+  `signoff run signoff/erodium_bin.toml --release` ended in
+  `SIGNOFF PASS erodium_bin: 31 passed; not applicable: frozen, levels, faults`. Base figures:
+  setup +0.078 ns, hold +0.079 ns, 70,021 cells placed with 2,100 spares, 54.3% (53.6% without
   spares), gclk 2.101 to 2.525 ns with 0.424 ns skew at slow, fclk skew 0.038 ns, IR 0.16% at
   44.02 mW, every design cell within 172.5 um of a spare group.
-- Rev B: `make signoff-revb` from that base built the layout, and its pin check, floorplan check
-  and spare cover (173.8 um, the base's 105 groups) passed, but sign-off's `parasitics` check
-  failed on the spare tie net spare_g046_lo2, which the extraction splits into a driver stub and
-  the loads from the first detailed route on, so no Rev B views were written and Rev B is not
-  signed off. The post-route repair now finds such nets in each of its extractions, routes them
-  again and stops if one is left (flow/rc_opens.py, commit 75d2263); routing this net again gave
-  the same wire, so the fix itself is still open.
+- Rev B of the second release build: `make signoff-revb JOBS=6` from that base reached GDS, and with the repair's load move on spare_g046_lo2 the extraction no longer splits it: the parasitics-only sign-off run of the views step passed `parasitics` 3 of 3, and the pin check, floorplan check (56.6%, 55.9% without spares), spare cover (173.8 um, the base's counts), views check with the hand-off SDC comparison and clock report (gclk skew 0.461 ns at slow, fclk 0.165 ns) passed. Its `--record` sign-off run was still running when this was written, so Rev B has no verdict yet. runs/worst_paths_revb.rst holds its worst paths (setup +0.198 ns, hold +0.042 ns on sign-off's extraction).
 
-So views/base and the base rows of runs/signoff.csv now hold the base of that build, while
-views/revb and the Rev B rows are still release 1.0's. Release 1.0, commit 1ae5a39, holds the
-views and rows of the released layouts.
+views/revb and the Rev B rows of runs/signoff.csv are still release 1.0's, and the Rev B
+[[rebuilt]] entries name hand-off SDC files that views/revb does not hold yet, so a Rev B
+sign-off run of the present commit fails `rebuilt` until the Rev B views of 1.1 are committed.
+Release 1.0, commit 1ae5a39, holds the views and rows of the released layouts.
 
 | Release 1.1 item | State |
 |---|---|
-| Spare cells | built in both revisions of the first release build: 105 groups, 2,100 cells; spare cover 172.5 um (base) and 173.8 um (Rev B) against 200 um, with Rev B's counts equal to the base's; floorplan check and scan flush count the 210 spare flops apart; each check seen failing on damaged layouts (`make spare-cover-faults`, `make spare-scan-faults`, runs/spares_trial.rst) |
-| Hand-off SDC | one file per mode and corner from `make views` (flow/handoff_sdc.tcl), now committed with the LEF and Liberty and compared by `rebuilt`; the base's under views/base (VIEWS PASS, `rebuilt` 10 of 10 in the base release run); Rev B's wait for a Rev B build that passes |
-| Worst paths and hold cells | base: runs/worst_paths_base.rst from the first release build; Rev B: waits for its release layout |
-| RC opens after routing | open: the repair now lists nets that its extraction splits (flow/rc_opens.py, tests/rc_opens.sh in `make test`), routes them again and stops if one is left. Tried on a copy of the Rev B work folder, the router laid the same wire for spare_g046_lo2 in the first round, the split stayed through all four rounds, and the stage stopped with the net named, so a clean Rev B build would now stop in its route stage. Moving one input of that net to another tie cell of the group and routing both nets again gave an extraction without an open in a trial by hand (runs/release-1.1-build.rst); building that change is next |
-| Release 1.1 | open: after the RC open of Rev B is fixed, a clean `make signoff` and `make signoff-revb` of one commit, both views and record rows, then `--release` for both revisions, about 5 h 30 min in all |
+| Spare cells | built in both revisions: 105 groups, 2,100 cells; spare cover 172.5 um (base) and 173.8 um (Rev B) against 200 um, with Rev B's counts equal to the base's; floorplan check and scan flush count the 210 spare flops apart; each check seen failing on damaged layouts (`make spare-cover-faults`, `make spare-scan-faults`, runs/spares_trial.rst) |
+| Hand-off SDC | one file per mode and corner from `make views` (flow/handoff_sdc.tcl), committed with the LEF and Liberty and compared by `rebuilt`; the base's under views/base (VIEWS PASS, `rebuilt` 10 of 10 in the base release run); Rev B's: built and checked in the second release build (VIEWS PASS), not committed until its sign-off run has passed |
+| Worst paths and hold cells | base: runs/worst_paths_base.rst, whose tables the second release build gave again unchanged; Rev B: runs/worst_paths_revb.rst from the Rev B layout of the second release build and its sign-off extraction (written while its `--record` run was still running) |
+| RC opens after routing | built: the repair lists nets that its extraction splits (flow/rc_opens.py, tests/rc_opens.sh in `make test`), moves one load of a split spare tie net to another tie cell of its group (commit 3278e5a), routes them again and stops if one is left. In the second release build the repair moved spare_g046_oai0/A2 to spare_g046_lo3 in its first round, and no later extraction listed an RC open; sign-off's `parasitics` check passed on Rev B. |
+| Release 1.1 | open: the Rev B `--record` run of the second release build, the Rev B views and rows committed, then `--release` for both revisions at one commit; the clone /work/rel12 holds both layouts, so this takes about 1 h 30 min if it is still there, and about 5 h 30 min from the start if not |
 
 Earlier, the base was signed off at commit 1b350f0 (runs/signoff_clean4.rst) and Rev B at commit
 376bc1a from that base (runs/revb_signoff_clean.rst). The first Rev B build, from commit 1b350f0,
@@ -132,9 +138,9 @@ revision. Unless named otherwise, the figures come from the clean `make signoff`
 | Coverage | 90% lines and branches | 99.38% lines, 98.65% branches | sign-off `coverage` |
 | DRC, LVS | clean | pass (SRAMs are black boxes; density not checked) | sign-off decks |
 
-The base of the first release build of release 1.1, with spare cells, meets the same targets
-with the figures given in section 1 and runs/release-1.1-build.rst (setup +0.078 ns, hold +0.079
-ns, gclk skew 0.424 ns at slow, IR 0.16% at 44.02 mW, 54.3%). This table keeps release 1.0's
+The base of both release builds of release 1.1, with spare cells, meets the same targets with
+the figures given in section 1, runs/release-1.1-build.rst and runs/release-1.1-build2.rst (setup
++0.078 ns, hold +0.079 ns, gclk skew 0.424 ns at slow, IR 0.16% at 44.02 mW, 54.3%). This table keeps release 1.0's
 until both revisions of 1.1 are released.
 
 The following table sets the targets against the measured figures of Rev B. Unless named
@@ -197,29 +203,32 @@ correction is given in doc/specification.rst, section 1.1.
   overflow holds 4,096 entries.
 - The trunk runs at minimum width in both revisions. The GRT-0183 handler is kept for the
   branch rule, which it takes off if the router stops on a branch net.
-- The views check notes 2,104 drivers without parasitics in each corner of the base of the first
-  release build of 1.1 (526 in release 1.0's base and 556 in its Rev B). Read with OpenSTA's
-  annotation report at typical on that build's base views, they are the 1,575 open outputs of the
+- The views check notes 2,104 drivers without parasitics in each corner of the base of both
+  release builds of 1.1 and 2,070 in the Rev B of the second (526 in release 1.0's base and 556 in
+  its Rev B). Read with OpenSTA's annotation report at typical on the first build's base views, they are the 1,575 open outputs of the
   spare cells (15 in each of the 105 groups), the clock tree's dummy load cells (clkload*, 419)
   whose outputs drive nothing, 72 SRAM read-data outputs that the design leaves unused (64 B_DOUT,
   8 A_DOUT) and 38 input ports that the logic does not read (ahb_haddr[1:0], ahb_hsize[2:0],
   ahb_htrans[0], ahb_hwdata[31:12] and the reserved seg_data[139:128]). Each is a driver without a
-  load, so it has no wire to extract.
+  load, so it has no wire to extract. Rev B's were not read one by one.
 - The IR-drop feed points come from flow/feed_points.tcl with an assumed 200 um pitch of the top
   level's TopMetal2 straps, which the top-level owner must confirm. The kit's stricter antenna
   deck and DRC density were not run.
 
-- Setup margin of the base with spares: +0.078 ns in the first release build of 1.1, against
-  +0.185 ns in release 1.0, after all four rounds of the post-route repair. The worst path runs
+- Setup margin of the base with spares: +0.078 ns in both release builds of 1.1 (the same
+  layout), against +0.185 ns in release 1.0, after all four rounds of the post-route repair. The worst path runs
   from u_list_reader/table_odd to the memory enable of edge-store bank 2 through 14 cells, with
   about 3.4 ns in four weak drivers on long wires and a skew of -0.49 ns; the repair left those
   drivers as they were. The port path to the enable of u_list_reader's clock gate, release 1.0's
   worst, keeps +0.201 ns, because the gate hangs at the root of its branch, 1.486 ns before the
   budget's reference register (runs/worst_paths_base.rst).
 - The first spare trial had an fclk skew of 0.168 ns at slow (0.041 ns in release 1.0), and the
-  Rev B layout of the first release build of 1.1 one of 0.165 ns (one fclk register at 0.633 ns
-  against a mean of 0.770 ns; 0.045 ns in release 1.0's Rev B), under the 0.6 ns limit; the
-  cause was not traced.
+  Rev B layouts of both release builds of 1.1 one of 0.165 ns (0.045 ns in release 1.0's Rev B),
+  under the 0.6 ns limit. In the second build's Rev B, read from the final database, one fclk
+  register, u_ahb_registers/tolerance[3], hangs directly on the level-3 buffer
+  clkbuf_3_0__f_fclk_root_net while 283 others hang on leaf buffers, the same kind of
+  placement as in the Rev B build of commit 376bc1a; its arrival was not read in a timing session,
+  and the spare trial's case was not read. Nothing in the flow prevents it.
 - The spare cover script requires every input of every spare to be tied. After a metal-only
   change the spares in use are no longer tied, so the script must then be given the changed
   cells, which it cannot take yet. A group's centre is the mean of its cells' centres.
@@ -229,15 +238,21 @@ correction is given in doc/specification.rst, section 1.1.
   The views check's port groups are written into flow/check_views.py from constraints/*.sdc, so
   a new port group must be added there as well.
 - The mean clock arrivals and reference pins in doc/integration.rst, sections 4.3 and 8.4, are
-  the base's of the first release build of 1.1; Rev B's follow with its views. The hand-off SDC
+  the base's of the release builds of 1.1 (equal in both); Rev B's follow with its views. The hand-off SDC
   headers give each corner's arrivals of the build that wrote them.
-- The extraction split the routed tie net spare_g046_lo2 of Rev B into a driver stub and its
-  loads, although its wire lands a via on all nine pins and its Metal2 segments meet end to end
-  at one pin. Sign-off's LVS of the same GDS passed, so the metal is joined and the split is the
-  extractor's reading of this wire; since the SPEF goes to the top level, the net must still be
-  extracted whole. The repair now finds such a net and routes it again, but in a trial the router
-  laid the same wire; why the extractor splits this wire was not traced. The flow's timing figures had not shown the
-  split, because no timing path runs through a tie net.
+- The extraction split the routed Rev B tie net spare_g046_lo2 of the first release build of 1.1
+  into a driver stub and its loads, although its wire landed a via on all nine pins and LVS of
+  the same GDS passed. Why the extractor reads that wire as split was not traced. The repair now
+  moves one load of a split spare tie net to another tie cell of its group, which changes the
+  wire (commit 3278e5a, runs/release-1.1-build2.rst); a split net that is not a spare tie net is
+  only routed again, which did not help in this case, so such a net would stop the flow in its
+  route stage. The flow's timing figures had not shown the split, because no timing path runs
+  through a tie net.
+- The second release build's clone was brought from commit ab68638 to 3278e5a while the base's
+  detailed route ran, before the post-route repair stage read flow/route_eco.tcl, the one flow
+  file that the pull changed; the file's date was set back so that make would not route the base
+  again. Both revisions ran the repair of 3278e5a, and the base's earlier stages ran from files
+  equal to those of 3278e5a.
 
 ## 4. Tools
 
