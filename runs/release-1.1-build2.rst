@@ -94,7 +94,7 @@ of 3278e5a.
      - Rev B flow to GDS in 2 h 39 min (07:07 UTC; the base's sign-off run and the base release run ran beside it); the sequence was then stopped at its pin check and its remaining steps were run by hand (next row)
    * - 3278e5a
      - ``make signoff-revb-run JOBS=6`` (the ``--record`` run), and beside it ``make signoff-revb-pins``, ``make signoff-revb-floorplan``, ``make signoff-revb-views`` and ``make signoff-revb-spares``, each with ``JOBS=6``, all from 07:08 UTC
-     - pin check CHECK PASS (334 pins); floorplan check CHECK PASS; views step: ``parasitics`` 3 of 3 in the parasitics-only run, then VIEWS PASS; spare cover CHECK PASS; the ``--record`` run had passed 20 checks, among them parasitics, slack, frozen and equiv, and was in its later checks (DRC among them) when this record was written
+     - pin check CHECK PASS (334 pins); floorplan check CHECK PASS; views step: ``parasitics`` 3 of 3 in the parasitics-only run, then VIEWS PASS; spare cover CHECK PASS; at 07:54 UTC the ``--record`` run had passed 28 checks (lock, design, size, structure, placement, antenna, grid, frozen, equiv, crossings, parasitics, electrical, slack, corners, bench, coverage, clocks, constrained, exceptions, sdc, gatesim, macros, routing, power, ir, lvs, rtl, mutants) and failed none, with DRC still running (eight of its nine deck parts done); ``rebuilt``, ``goals`` and ``record`` had not reported
 
 Base
 ----

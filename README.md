@@ -66,7 +66,7 @@ clone with an empty build folder.
   setup +0.078 ns, hold +0.079 ns, 70,021 cells placed with 2,100 spares, 54.3% (53.6% without
   spares), gclk 2.101 to 2.525 ns with 0.424 ns skew at slow, fclk skew 0.038 ns, IR 0.16% at
   44.02 mW, every design cell within 172.5 um of a spare group.
-- Rev B of the second release build: `make signoff-revb JOBS=6` from that base reached GDS, and with the repair's load move on spare_g046_lo2 the extraction no longer splits it: the parasitics-only sign-off run of the views step passed `parasitics` 3 of 3, and the pin check, floorplan check (56.6%, 55.9% without spares), spare cover (173.8 um, the base's counts), views check with the hand-off SDC comparison and clock report (gclk skew 0.461 ns at slow, fclk 0.165 ns) passed. Its `--record` sign-off run was still running when this was written, so Rev B has no verdict yet. runs/worst_paths_revb.rst holds its worst paths (setup +0.198 ns, hold +0.042 ns on sign-off's extraction).
+- Rev B of the second release build: `make signoff-revb JOBS=6` from that base reached GDS, and with the repair's load move on spare_g046_lo2 the extraction no longer splits it: the parasitics-only sign-off run of the views step passed `parasitics` 3 of 3, and the pin check, floorplan check (56.6%, 55.9% without spares), spare cover (173.8 um, the base's counts), views check with the hand-off SDC comparison and clock report (gclk skew 0.461 ns at slow, fclk 0.165 ns) passed. Its `--record` sign-off run had passed 28 checks (LVS, IR, slack, frozen logic and equivalence among them) and failed none when this was written, with DRC still running, so Rev B has no verdict yet. runs/worst_paths_revb.rst holds its worst paths (setup +0.198 ns, hold +0.042 ns on sign-off's extraction).
 
 views/revb and the Rev B rows of runs/signoff.csv are still release 1.0's, and the Rev B
 [[rebuilt]] entries name hand-off SDC files that views/revb does not hold yet, so a Rev B
