@@ -731,12 +731,11 @@ sources.VSS = [
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# The LEF and Liberty under views/revb are still those of release 1.0: the LEF
-# from the clean make signoff-revb of commit 376bc1a, the Liberty from the make
-# signoff-revb built from the base of commit 1712385 (make views REVISION=revb,
-# flow/views.tcl, flow/timing_model.tcl). The hand-off SDC (flow/handoff_sdc.tcl)
-# joins them when the Rev B views of release 1.1 are installed, so until then
-# this check fails on the missing SDC files as well as on the new layout.
+# The LEF, Liberty and hand-off SDC under views/revb come from make views
+# REVISION=revb (flow/views.tcl, flow/timing_model.tcl, flow/handoff_sdc.tcl)
+# in the make signoff-revb of the release build of release 1.1 (commit 3278e5a),
+# built from the base of that build. make signoff-revb builds them again
+# before its sign-off run; sign-off compares the two.
 [[rebuilt]]
 committed = "views/revb/erodium_bin.lef"
 built     = "build/views/revb/erodium_bin.lef"

@@ -8,8 +8,8 @@ them here.
 
 | Folder | Source |
 |---|---|
-| base/ | clean `make signoff` of commit 5e16209, the first release build of release 1.1, with spare cells (runs/release-1.1-build.rst); its release run passed `rebuilt` 10 of 10 |
-| revb/ | release 1.0: LEF from the clean `make signoff-revb` of commit 376bc1a, unchanged since; Liberty from `make signoff-revb` built from the base of the clean run of commit 1712385. No hand-off SDC yet: the Rev B build of release 1.1 failed sign-off before its views were written |
+| base/ | clean `make signoff` of the release build of release 1.1 (commit 3278e5a), with spare cells (runs/release-1.1.rst); equal to the first release build's of commit 5e16209 |
+| revb/ | `make signoff-revb` of the release build of release 1.1 (commit 3278e5a), built from that base, with spare cells (runs/release-1.1.rst) |
 
 Sign-off's rebuilt check compares these files with the ones that `make signoff` and
 `make signoff-revb` build again ([[rebuilt]] in signoff/erodium_bin.toml and
