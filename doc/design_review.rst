@@ -283,9 +283,9 @@ release order, not the RTL.
      - low
      - The views of both revisions and the record rows are committed from the release build
        first, and the release runs then judge that commit on the same build.
-     - Base release run of the first release build of 1.1 (run record Release 1.1, first
-       release build), with ``rebuilt`` 10 of 10 and ``record`` 18 of 18; the Rev B release run
-       is still to come
+     - Release runs of both revisions at the release commit of 1.1, on the release build, after
+       its views and rows were committed (run record Release 1.1): ``rebuilt`` 10 of 10 and
+       ``record`` 18 of 18 in each
 
 Coverage status
 ===============
@@ -362,8 +362,9 @@ the following list, each with the reason that no legal test kills it.
 
 Findings E and K are also covered by the scan flush, which shifts every chain with test_mode and
 scan_en high and both resets held high. It passed on the routed base layout of the route stage
-run again, whose RTL predates the release of frst_n on fclk but has the same running flags. It
-has not been run on the current RTL, which has not been routed.
+run again, whose RTL predates the release of frst_n on fclk but has the same running flags, and
+it passed on the base layouts of release 1.0 and release 1.1, built from the current RTL (run
+records Release 1.0 and Release 1.1).
 
 Findings 7, 8, 10, 11 and 12 are covered by runs on the layout. The following table gives the
 run of each and what it showed in the first clean sign-off run (runs/signoff_first.rst).
@@ -395,3 +396,12 @@ run of each and what it showed in the first clean sign-off run (runs/signoff_fir
      - Sign-off hold at every corner, hold cells in the run table
      - Hold is met at every corner (+0.046 ns at fast). The flow put in 1,338 hold cells at the
        clock tree, 149 at global route and about 300 after routing.
+
+The same runs on the layouts of release 1.1 (run record Release 1.1) give: for finding 7, 54.3%
+(base) and 56.6% (Rev B) of the core with macros and spare cells once routed; for finding 8, a
+lane channel of 495.8 um in the base and 423.8 um in Rev B, with the floorplan check passing on
+both; for finding 11, gclk insertion at most 2.525 ns (base) and 2.449 ns (Rev B) at slow, with
+skews of 0.424 ns and 0.461 ns within the 0.6 ns limit, nothing pending; for finding 12, hold met
+at every corner (+0.079 ns and +0.042 ns), with 1,971 and 1,946 hold cells in the final layouts.
+The lane path of finding 10 was not read again in these layouts; the worst setup slack is +0.078
+ns (base) and +0.198 ns (Rev B).

@@ -438,11 +438,9 @@ eight rows of feed points, from y = 100 to 1500 um.
 
 The 3% limit of the specification is the block's share of the static drop, from the feed points
 to the cells. The drop of the top-level grid up to the feed points is outside it. The figures are
-given in the following table. The base figures come from the clean make signoff of commit
-5e16209, the first release build of release 1.1, whose layout holds the spare cells (run record
-Release 1.1, first release build). The Rev B figures come from the clean make signoff-revb built
-from the base of commit 1712385 (run record Clean make signoff-revb from the base of commit
-1712385), the Rev B layout of release 1.0.
+given in the following table. The figures come from the sign-off runs of the release build of
+release 1.1 (run record Release 1.1): the clean make signoff (base) and the make signoff-revb
+built from that base (Rev B), whose layouts hold the spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -454,15 +452,15 @@ from the base of commit 1712385 (run record Clean make signoff-revb from the bas
      - Limit
    * - Power on the workload, func, typical
      - 44.0 mW
-     - 43.8 mW
+     - 43.7 mW
      -
    * - Static IR drop, VDD
      - 0.16% (1.96 mV)
-     - 0.08% (0.91 mV)
+     - 0.10% (1.24 mV)
      - 3%
    * - Static IR drop, VSS
      - 0.16% (1.96 mV)
-     - 0.08% (1.01 mV)
+     - 0.11% (1.33 mV)
      - 3%
    * - Feed points, VDD and VSS
      - 325 and 333
@@ -495,9 +493,9 @@ Clock table
 The insertion delay is the late arrival of the rising edge at every clock sink, counted from the
 clock pin, and the skew is the maximum less the minimum. The sinks are the register clock pins
 and the 15 SRAM clock pins (the two tile-table SRAMs have two each). The following table comes
-from flow/clock_report.tcl with sign-off's parasitics on the final databases of the clean make
-signoff of commit 5e16209 (base, the first release build of release 1.1) and of the clean make
-signoff-revb built from the base of commit 1712385 (Rev B, release 1.0). The
+from flow/clock_report.tcl with sign-off's parasitics on the final databases of the release
+build of release 1.1: the clean make signoff (base) and the make signoff-revb built from that
+base (Rev B), in one clone at commit 3278e5a (run record Release 1.1). The
 same figures are in the clock table of each revision's views (section 8). The func and shift
 modes give the same figures.
 
@@ -513,23 +511,28 @@ Base      gclk   fast     SRAM pins  15     0.911         0.948      1.008      
 Base      fclk   slow     all        285    0.748         0.771      0.786         0.038
 Base      fclk   typical  all        285    0.465         0.481      0.491         0.026
 Base      fclk   fast     all        285    0.309         0.321      0.329         0.020
-Rev B     gclk   slow     all        7106   1.872         2.111      2.297         0.425
-Rev B     gclk   slow     SRAM pins  15     1.872         1.972      2.185         0.313
-Rev B     gclk   typical  all        7106   1.191         1.336      1.451         0.260
-Rev B     gclk   typical  SRAM pins  15     1.191         1.256      1.366         0.175
-Rev B     gclk   fast     all        7106   0.804         0.900      0.970         0.166
-Rev B     gclk   fast     SRAM pins  15     0.804         0.859      0.920         0.115
-Rev B     fclk   slow     all        285    0.747         0.768      0.791         0.045
-Rev B     fclk   typical  all        285    0.466         0.478      0.492         0.026
-Rev B     fclk   fast     all        285    0.312         0.318      0.327         0.015
+Rev B     gclk   slow     all        7106   1.988         2.215      2.449         0.461
+Rev B     gclk   slow     SRAM pins  15     1.988         2.128      2.340         0.351
+Rev B     gclk   typical  all        7106   1.273         1.405      1.544         0.271
+Rev B     gclk   typical  SRAM pins  15     1.273         1.362      1.464         0.191
+Rev B     gclk   fast     all        7106   0.850         0.948      1.027         0.177
+Rev B     gclk   fast     SRAM pins  15     0.850         0.930      1.019         0.169
+Rev B     fclk   slow     all        285    0.633         0.770      0.798         0.165
+Rev B     fclk   typical  all        285    0.392         0.479      0.495         0.103
+Rev B     fclk   fast     all        285    0.261         0.319      0.329         0.068
 ========  =====  =======  =========  =====  ============  =========  ============  =========
 
 The specification limits the gclk tree at the slow corner to 3.0 ns of insertion and 0.6 ns of
 skew; both are met, and the project's clock report passes in both modes. The tree's delay
 chains are corrected once more on the extracted parasitics after routing (Erodium-BIN
 Specification, section 13.1). The worst clock-pin slew at the typical corner is 0.118 ns on
-gclk and 0.037 ns on fclk in the base, and 0.102 ns and 0.038 ns in the Rev B layout of release
-1.0.
+gclk and 0.037 ns on fclk in the base, and 0.066 ns and 0.057 ns in Rev B. The fclk skew of Rev B,
+0.165 ns at slow against 0.038 ns in the base, comes from one register,
+u_ahb_registers/tolerance[3], whose clock pin hangs on the net of a level-3 buffer of the fclk
+tree (clknet_3_0__leaf_fclk_root_net) instead of a leaf buffer. Read in a timing session at the
+slow corner on sign-off's extraction, its clock arrives 0.113 ns before that of the next fclk
+register, and the other 284 registers lie within 0.054 ns of each other. The flow does not
+prevent such a placement, and the 0.6 ns limit holds.
 
 Port budgets
 ============
@@ -628,7 +631,8 @@ common source as the block's mean, which is the arrival at the block's clock pin
 in the following table. Any difference between the two adds to or takes from the budget, and the
 top level must time it. The spread is the largest distance of a register at a port from the mean,
 which sign-off holds within 0.5 ns. The figures are sign-off's clocks check in the func mode on
-the base layout of the first release build of release 1.1.
+the layouts of release 1.1 (run record Release 1.1). The mean at each corner is the one that the
+hand-off SDC of that corner gives in its header (section 8.4).
 
 ========  =======  ==============  ================  ==============  ================
 Revision  Corner   gclk mean (ns)  gclk spread (ns)  fclk mean (ns)  fclk spread (ns)
@@ -636,6 +640,9 @@ Revision  Corner   gclk mean (ns)  gclk spread (ns)  fclk mean (ns)  fclk spread
 Base      slow     2.179           0.170             0.734           0.022
 Base      typical  1.382           0.139             0.458           0.015
 Base      fast     0.932           0.126             0.306           0.012
+Rev B     slow     2.110           0.148             0.733           0.131
+Rev B     typical  1.338           0.097             0.456           0.083
+Rev B     fast     0.903           0.080             0.304           0.056
 ========  =======  ==============  ================  ==============  ================
 
 Resets
@@ -967,9 +974,9 @@ about 8 ps. The header of each file lists its reference pins with their early an
 and the mean arrival of the clock's registers at that corner. The pins are named as in
 erodium_bin.v, with which the file must be read.
 
-The reference pins of the base layout of the first release build of release 1.1 are given in the
-following table, from the headers of its hand-off SDC files under views/base. Both modes take
-the same pins. The Rev B files follow with the Rev B views of release 1.1.
+The reference pins of both layouts of release 1.1 are given in the following table, from the
+headers of the hand-off SDC files under views/base and views/revb, written by make views in the
+release build (run record Release 1.1). Both modes take the same pins.
 
 ========  =======  =====  ============================================================  ==========  =========  =========
 Revision  Corner   Clock  Reference pin                                                 Early (ns)  Late (ns)  Mean (ns)
@@ -980,6 +987,12 @@ Base      typical  gclk   u_edge_store/gen_output[0].data[9]$_DFFE_PP_/CLK      
 Base      typical  fclk   u_clock_crossing/status_frame_count[5]$_DFFE_PN0P_/CLK        0.435       0.481      0.458
 Base      fast     gclk   u_edge_store/gen_output[7].data[7]$_DFFE_PP_/CLK              0.885       0.978      0.931
 Base      fast     fclk   u_ahb_registers/write_index[2]$_DFFE_PN0P_/CLK                0.291       0.321      0.306
+Rev B     slow     gclk   u_edge_store/gen_output[6].data[28]$_DFFE_PP_/CLK             2.005       2.216      2.110
+Rev B     slow     fclk   u_clock_crossing/status_entry_cycles[25]$_DFFE_PN0P_/CLK      0.697       0.770      0.733
+Rev B     typical  gclk   u_edge_store/gen_input[5].data[56]$_DFFE_PP_/CLK              1.271       1.405      1.338
+Rev B     typical  fclk   u_clock_crossing/status_lane_cycles[30]$_DFFE_PN0P_/CLK       0.433       0.479      0.456
+Rev B     fast     gclk   u_edge_store/read_select[3]$_DFF_PN0_/CLK                     0.858       0.948      0.903
+Rev B     fast     fclk   u_clock_crossing/config_snapshot[2]$_DFFE_PP_/CLK             0.289       0.320      0.304
 ========  =======  =====  ============================================================  ==========  =========  =========
 
 The view check reads each hand-off SDC with OpenSTA on the netlist view, the libraries of its
@@ -1095,5 +1108,7 @@ Layout figures
 
 The outline and the pins of both revisions come from the databases named in section 1.2. The
 other figures of this document that depend on the layout (clock table, reference arrival, IR
-drop, chain lengths) come from the runs named with them. They will be replaced by those of the
-final sign-off run of each revision, and its clock table view then replaces section 3.2.
+drop, chain lengths) come from the runs named with them, which for release 1.1 are the runs of
+its release build (run record Release 1.1). The clock table view of each revision
+(erodium_bin_clocks.csv, written by make views) gives the figures of section 3.2 for the build
+that wrote it.

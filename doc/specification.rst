@@ -1361,7 +1361,8 @@ the base's synthesized netlist. The Rev B pin check compares the signal pins and
 the base's, and it passed on the floorplan of ``make signoff-revb`` at commit 1b350f0 with all
 334 signal pins compared. The frozen and equivalence checks passed on the final layout of that
 first Rev B build (run record First Rev B build from the signed-off base), and the pin, frozen
-and equivalence checks passed again on the Rev B layout of release 1.0.
+and equivalence checks passed again on the Rev B layouts of release 1.0 and release 1.1 (run
+record Release 1.1).
 
 Clocking and power
 ==================
@@ -1498,18 +1499,15 @@ Layout figures
 --------------
 
 The figures of the layouts are given in the following table, each with the run that made it.
-The base figures after routing come from the first release build of release 1.1, the clean make
-signoff of commit 5e16209, whose layout holds the spare cells of section 14 (run record Release
-1.1, first release build), except the lane channel density and the SRAM feeds. The Rev B figures
-after routing and those two rows come from the layouts of release 1.0 (the clean make signoff of
-commit 1712385 and the clean make signoff-revb built from it), which hold no spare cells; the Rev
-B layout of release 1.1 has not passed sign-off yet.
-The base utilization before routing, the lane channel density before routing and the SRAM pin
-buffers were read from the databases of the stage-split run of commit 7df51d5, whose stages
-before routing the clean make signoff of that commit built again; they hold no spare cells. Utilization is the area of all cells and SRAMs over the core, by the formula of
-flow/check_floorplan.tcl, and the lane channel density comes from flow/revb_channels.tcl. The
-Rev B figures up to the tree stage come from ``make signoff-revb`` at commit 1b350f0, in the same
-439-row outline.
+The figures after routing come from the release build of release 1.1, the clean make signoff
+and the make signoff-revb built from its base in one clone at commit 3278e5a, whose layouts hold
+the spare cells of section 14 (run record Release 1.1). The base utilization before routing, the
+lane channel density before routing and the SRAM pin buffers were read from the databases of the
+stage-split run of commit 7df51d5, whose stages before routing the clean make signoff of that
+commit built again; they hold no spare cells. Utilization is the area of all cells and SRAMs over
+the core, by the formula of flow/check_floorplan.tcl, and the lane channel density comes from
+flow/revb_channels.tcl. The Rev B figures up to the tree stage come from ``make signoff-revb`` at
+commit 1b350f0, in the same 439-row outline, also without spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -1525,43 +1523,43 @@ Rev B figures up to the tree stage come from ``make signoff-revb`` at commit 1b3
      - Base: stage-split run of commit 7df51d5. Rev B: make signoff-revb at commit 1b350f0
    * - Utilization, final, with and without the spare cells
      - 54.3%, 53.6%
-     - 55.8%, no spares
+     - 56.6%, 55.9%
      - Floorplan check on the final layouts
    * - Lane channel density at placement, after the tree
      - 47.7%, 50.6%
      - 50.5%, 53.7%
      - Base: stage-split run of commit 7df51d5. Rev B: make signoff-revb at commit 1b350f0
-   * - Lane channel density, final
-     - 51.1%
-     - 53.6%
-     - flow/revb_channels.tcl on the final layouts of release 1.0
+   * - Lane channel density, final, spare cells included
+     - 51.8%
+     - 55.8%
+     - flow/revb_channels.tcl on the final layouts
    * - gclk insertion min / mean / max at slow, SRAM pins included (ns)
      - 2.101 / 2.288 / 2.525
-     - 1.872 / 2.111 / 2.297
+     - 1.988 / 2.215 / 2.449
      - Clock report on sign-off's extraction of the final layouts
    * - gclk skew at slow, typical and fast, SRAM pins included (ns)
      - 0.424, 0.279, 0.212
-     - 0.425, 0.260, 0.166
+     - 0.461, 0.271, 0.177
      - As above
    * - SRAM feeds, nets with a non-default rule
-     - 8, 433
-     - 8, 460
-     - Final layouts of release 1.0
+     - 8, 444
+     - 8, 464
+     - Final databases, read by query
    * - Hold buffers
      - 1,971
-     - 1,835
-     - Final layouts (base: make worst-paths)
+     - 1,946
+     - Final layouts, make worst-paths
    * - SRAM pin buffers, outputs and inputs
      - 712 and 877
      - 712 and 877
      - Base: stage-split run of commit 7df51d5. Rev B: make signoff-revb at commit 1b350f0
    * - Static IR drop, worst net
      - 0.16% (1.96 mV) on VDD at 44.02 mW
-     - 0.08% (1.01 mV) on VSS at 43.82 mW
+     - 0.11% (1.33 mV) on VSS at 43.73 mW
      - Sign-off runs of the final layouts
    * - Spare groups, largest distance from a design cell to a complete group
      - 105, 172.5 um
-     - none in release 1.0; 105, 173.8 um in the Rev B layout of the first release build of 1.1
+     - 105, 173.8 um
      - Spare cover script on the final layouts
    * - Feed points, VDD and VSS together
      - 658
@@ -1571,9 +1569,9 @@ Rev B figures up to the tree stage come from ``make signoff-revb`` at commit 1b3
 
 With 4.15% less core height, Rev B stands 2.3 points of utilization above the base at
 placement and 2.4 points after the tree, and its lane channel is about 3 points denser. The
-final layouts of release 1.0 keep the gap: 55.8% against 53.5%, and 53.6% against 51.1% in the
-lane channel. In the first release build of 1.1, with spares, Rev B's final layout stands at
-56.6% against the base's 54.3%. An
+final layouts of release 1.1 keep the gap: 56.6% against 54.3%, and 55.8% against 51.8% in the
+lane channel, spare cells included (release 1.0, without spares: 55.8% against 53.5%, and 53.6%
+against 51.1%). An
 earlier Rev B trial in an outline of 440 rows, built before the SRAM feed groups and the branch
 spacing, is described in the run record Rev B flow on a stand-in base. Its figures belong to
 that outline and are not repeated here.

@@ -235,8 +235,10 @@ record rows and the two ``--release`` runs, as in this record.
 Pictures
 --------
 
-runs/routed_base_1.1_build.png shows the base's final GDS of this build, drawn by
-flow/layout_gds_image.py as ``make route-image`` draws it. runs/spares_revb_build.png shows the
+runs/routed_base_1.1.png shows the base's final GDS of this build, drawn by
+flow/layout_gds_image.py as ``make route-image`` draws it (first committed as
+runs/routed_base_1.1_build.png; drawn again from the release build's base GDS, it came out byte
+for byte the same, and it is the picture of release 1.1). runs/spares_revb_build.png shows the
 Rev B final layout's cell boxes with the spare cells in green, drawn by flow/layout_boxes.tcl and
 flow/layout_image.py from 6_final.odb.
 

@@ -164,7 +164,8 @@ same kind of placement that gave the Rev B build of commit 376bc1a its 0.162 ns;
 that register was not read in a timing session here. The limit is 0.6 ns, and nothing in the flow
 prevents it.
 
-Picture. runs/routed_revb_1.1_build2.png is the final GDS of this Rev B, drawn by
+Picture. runs/routed_revb_1.1.png (first committed as runs/routed_revb_1.1_build2.png) is the
+final GDS of this Rev B, drawn by
 flow/layout_gds_image.py with ``IMAGE_GDS=build/flow_revb/results/ihp-sg13g2/erodium_bin/base/6_final.gds
 IMAGE_PNG=runs/routed_revb_1.1_build2.png klayout -zz -r flow/layout_gds_image.py`` (the command
 of ``make route-image-revb`` with another output name).
@@ -173,8 +174,11 @@ Worst paths. ``make -j3 worst-paths REVISION=revb
 PATHS_PARASITICS=build/signoff/erodium_bin_revb_parasitics/parasitics`` ran on this layout
 (PATHS PASS); runs/worst_paths_revb.rst holds its report and a summary.
 
-What is open
-------------
+What was open
+-------------
+
+These items were open when this record was written; they were done afterwards on the same build,
+and release 1.1 was released at commit 4e8156d (runs/release-1.1.rst).
 
 - The ``--record`` run of Rev B, which was running when this record was written, then
   ``make signoff-revb-clock`` on its extraction; ``rebuilt`` is expected to fail there, since

@@ -47,3 +47,6 @@ route,0.078,0.000,0.079,0,0,1066806,70021,5e16209,first release build of 1.1 (fr
 route,0.260,0.000,0.042,0,0,1064000,,5e16209,Rev B of the first release build of 1.1 (make signoff-revb from that base in the same clone): SIGNOFF FAIL with 29 passed; parasitics failed on the spare tie net spare_g046_lo2 split by the extraction (LVS passes); rebuilt failed with no Rev B views; DRC 3451 s; 43.72 mW; gclk skew 0.448 ns slow; fclk skew 0.165 ns slow; 56.6% final (55.8% without spares); spare cover 173.8 um; rows of runs/signoff.csv not committed
 route,0.078,0.000,0.079,0,0,1066806,70021,3278e5a,"second release build of 1.1 (fresh clone at ab68638 brought to 3278e5a before the post-route repair; empty build folder): make signoff SIGNOFF PASS 30 passed; DRC 4289 s and LVS pass; layout figures views and record rows equal to the first release build byte for byte; scan flush four-state check clock report floorplan check spare cover and views check pass; release run at 3278e5a SIGNOFF PASS 31 passed"
 route,0.198,0.000,0.042,0,,,,3278e5a,"Rev B of the second release build of 1.1 (make signoff-revb from that base in the same clone; remaining steps by hand beside the --record run): repair moved spare_g046_oai0/A2 to spare_g046_lo3 in round 1 and no later extraction split a net; parasitics 3 of 3 in the views step; VIEWS PASS; pin check floorplan check (56.6% final; 55.9% without spares) spare cover (173.8 um) and clock report from make views (gclk skew 0.461 ns slow; fclk 0.165 ns) pass; slack from make worst-paths on the sign-off extraction; --record run still running when recorded"
+route,0.198,0.000,0.042,0,0,1064632,69743,3278e5a,Rev B of the release build of 1.1 (second release build; make signoff-revb from that base in the same clone): --record run 30 passed and rebuilt failed only against release 1.0's Rev B views; DRC 3189 s and LVS pass; frozen 0 changes and equiv 104 of 104; IR 0.11% at 43.73 mW; gclk skew 0.461 ns slow; fclk skew 0.165 ns (one register on a level-3 buffer); 56.6% final (55.9% without spares); pin check floorplan check spare cover (173.8 um) clock report and views check pass; views and Rev B rows committed as 4e8156d
+release,0.078,0.000,0.079,0,0,1066806,70021,4e8156d,release 1.1 base: signoff --release SIGNOFF PASS 31 passed (rebuilt 10 of 10; record 18 of 18; pending empty) on the release build; figures equal to its --record run
+release,0.198,0.000,0.042,0,0,1064632,69743,4e8156d,release 1.1 Rev B: signoff --release SIGNOFF PASS 32 passed (rebuilt 10 of 10; record 18 of 18; frozen; pending empty) on the release build; figures equal to its --record run

@@ -21,7 +21,9 @@ second release build of release 1.1, the ``make signoff-revb`` built in the same
 build's base (runs/release-1.1-build2.rst); it was run with the parasitics of that build's
 sign-off extraction (the parasitics-only run of the views step, whose ``parasitics`` check
 passed). When it was written, the ``--record`` sign-off run of this layout was still running, so
-the layout had not yet been judged by the whole sign-off. Sections 1 to 4 are the report as the
+the layout had not yet been judged by the whole sign-off. That run later passed every check but
+``rebuilt`` (against release 1.0's Rev B views) and gave the same worst setup and hold slack,
++0.198 and +0.042 ns (runs/release-1.1.rst), and the layout is that of release 1.1. Sections 1 to 4 are the report as the
 target wrote it (build/paths/revb/worst_paths.rst), unchanged, as are the title and the table of
 inputs; this section was written from the report alone. No cell of the worst paths was read one
 by one.
