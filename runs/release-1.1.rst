@@ -294,8 +294,10 @@ Rev B. Against release 1.0's Rev B:
   placement differs throughout, and the cause was not traced.
 - IR drop: 0.10% (1.24 mV) on VDD and 0.11% (1.33 mV) on VSS, against 0.08%, both at the clock
   gate feed buffer gclk_gate_feed_nw_0; the 3% limit holds.
-- Timed endpoints: 32,527 against the base's 32,529, as in 1.0 (the clock-gate clone
-  u_append_even/u_queue_clock_gate.u_cell_nw, which Rev B does not have).
+- Timed endpoints: 32,527 against the base's 32,529, the same counts as in 1.0, where the
+  difference was the enable of the clock-gate clone u_append_even/u_queue_clock_gate.u_cell_nw,
+  which the base has and Rev B did not; the timing listings of 1.1 were not compared to confirm
+  that it is the same pin.
 
 Project scripts
 ---------------
