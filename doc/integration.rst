@@ -739,7 +739,7 @@ test ports are given in the following table.
 =============  =========  ===================================================================
 Port           Direction  Function
 =============  =========  ===================================================================
-test_mode      in         1 in shift. The reset pins then bypass their synchronizers
+test_mode      in         1 in shift. grst_n then bypasses its reset synchronizer
 scan_en        in         1 in shift. Scan enable of every flop and test enable of every clock
                           gate, so every gated clock runs
 scan_in[7:0]   in         Chain inputs, bit n to chain n

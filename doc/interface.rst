@@ -20,8 +20,9 @@ free, and for the entries dropped once a column parity has run out of blocks.
 Clocks and modes
 ================
 
-The two clocks are asynchronous to each other. They are given in the following table, under
-their SDC names, which are the same in both modes.
+The two clocks are asynchronous to each other. Both run without stopping in func, also outside a
+reset. They are given in the following table, under their SDC names, which are the same in both
+modes.
 
 =====  =====  ==================  ==================  ===============================
 Clock  Port   func                shift               Setup / hold uncertainty (ns)
@@ -168,9 +169,10 @@ Requests
 --------
 
 A request is taken at the end of a cycle in which rd_req_valid and rd_req_ready are both high.
-rd_req_ready is high only in READOUT and only while no answer is in progress. It falls in the
-cycle after a request is taken and rises again in the cycle after the last word of the answer
-has been taken. The tile codes are given in the following table.
+rd_req_ready is high only in READOUT and only while no answer is in progress. It first rises in
+the cycle after done rises. It falls in the cycle after a request is taken and rises again in the
+cycle after the last word of the answer has been taken. The tile codes are given in the following
+table.
 
 ===========  ====================================================================================
 Tile code    Answer
@@ -194,9 +196,8 @@ when the list is empty. When OVERFLOW is set, a list may lack entries that were 
 is still terminated and holds no entry of another tile.
 
 rd_data_valid, rd_data and rd_data_last stay unchanged while rd_data_valid is high and
-rd_data_ready is low. While rd_data_ready stays high from cycle 5 on, the words follow one per
-cycle without a gap. After rd_data_ready has been low, rd_data_valid can be low for a few cycles
-before the next word.
+rd_data_ready is low. From cycle 5 until the last word is taken, rd_data_valid stays high, so the
+words follow one per cycle whenever rd_data_ready is high.
 
 Cycle by cycle
 --------------
@@ -312,9 +313,10 @@ clocks running. The reasons are given in the Erodium-BIN Specification, section 
 one domain leaves the other domain running, and the two may also be asserted together or overlap
 in any way.
 
-In shift both resets are held high. In test mode grst_n reaches the graphics flops without its
-synchronizer, so it is released like a shift-mode input, at most 20 ns after a rising gclk edge
-(section 3.1), and frst_n at most 20 ns after a rising fclk edge.
+In shift both resets are held high. Func operation after shift begins with a reset of both
+domains in func. In test mode grst_n reaches the graphics flops without its synchronizer, so it
+is released like a shift-mode input, at most 20 ns after a rising gclk edge (section 3.1), and
+frst_n at most 20 ns after a rising fclk edge.
 
 During a reset
 --------------

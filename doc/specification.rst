@@ -527,7 +527,7 @@ A lane-cycle qualifies when all four contexts of the lane are busy and the queue
 reserved slots is below 8. A step counts when the cycle qualifies and the context in S0 takes a
 SPLIT or an EMIT. The figure steps_per_lane_cycle is the sum of the counted steps of all lanes
 divided by the sum of their qualifying cycles (LANE_STEPS / LANE_CYCLES), and it must be at
-least 1.0.
+least 1.0 in every frame.
 
 Clock gate
 ----------
@@ -752,14 +752,18 @@ Code  Phase      Work                                                        Lea
 3     CONFIG     Configuration copy (section 8.2). Transform to identity,    copy committed
                  OVERFLOW, row counters, block counters and status counters
                  cleared
-4     BINNING    Beats accepted (seg_ready may be high)                      END_FRAME accepted
+4     BINNING    Beats accepted (seg_ready may be high)                      END_FRAME passed on by
+                                                                             segment_input, after the
+                                                                             beats ahead of it
 5     DRAIN      Remaining work runs out                                     every unit idle
 6     PREFIX     Prefix pass, 180 steps (section 6.7)                        pass done
 7     READOUT    Read port open, done high                                   release (tile 511)
                                                                              accepted
 ====  =========  ==========================================================  ==========================
 
-After READOUT the phase returns to CLEAR. DRAIN waits until segment_input, affine_transform,
+After READOUT the phase returns to CLEAR. CLEAR takes the 180 cycles after the gclk edge at
+which the graphics logic leaves reset, or cycles 2 to 181 after a release taken at the end of
+cycle 0. DRAIN waits until segment_input, affine_transform,
 curve_dispatch, every lane, line_binner, both append queues and pipelines and the link queue
 have been idle in four consecutive cycles. The idle flags come from registers in several units,
 and the four cycles cover a handoff between two of them. FRAME_COUNT counts entries into
