@@ -6,8 +6,8 @@
     "rtl/clock_gate.sv",
     "rtl/sram_1p_64x64.sv",
     "rtl/sram_1p_512x64.sv",
-    "rtl/sram_1p_512x16.sv",
     "rtl/sram_2p_256x32.sv",
+    "rtl/sram_2p_512x16.sv",
     "rtl/segment_input.sv",
     "rtl/affine_transform.sv",
     "rtl/curve_dispatch.sv",
@@ -59,8 +59,8 @@
   "macros": [
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_512x16_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},

@@ -132,8 +132,9 @@ following table in the order that a segment passes through them.
      - Eight 512x64 banks, two write ports, one read port
      - two writes or one read per cycle
    * - link_table
-     - Next-block pointer of each of the 512 blocks, one 512x16 SRAM behind a link queue
-     - one write or one read per cycle
+     - Next-block pointer of each of the 512 blocks, one 512x16 two-port SRAM with a write port
+       for each pipeline
+     - two writes or one read per cycle
    * - list_reader
      - Read port, header then entries, walks the block links
      - one word per cycle
@@ -157,15 +158,18 @@ segment_input accepts beats into a two-entry skid buffer, so seg_ready comes fro
 It takes beats only in the BINNING phase. A segment beat is held for as many cycles as it has
 points and sent on as one point per cycle, P0 first, with the curve kind and a last flag. A
 TRANSFORM beat becomes a transform load in stream order, an END_FRAME beat a pulse to
-frame_control, and a beat with any other opcode is consumed and ignored (section 3.2).
+frame_control, and a beat with any other opcode is consumed and ignored (section 3.2). A
+TRANSFORM or END_FRAME beat at the head of the buffer is passed on at the edge that takes the
+last point ahead of it into affine_transform, so it takes one cycle.
 
 affine_transform
 ----------------
 
 affine_transform holds the coefficients a, b, c, d, tx and ty, which are reset to the identity
 when a frame starts. It maps one point per cycle in two pipeline stages (section 4.1) and
-assembles the points of a segment into a curve (section 3.4). A transform load travels in order
-with the points, so it applies from the next segment beat on.
+assembles the points of a segment into a curve (section 3.4). The first stage computes a
+point's products with the coefficients of the cycle in which it takes the point, so a transform
+loaded at the edge that takes the last point of a segment applies from the next segment beat on.
 
 curve_dispatch
 --------------
@@ -211,10 +215,12 @@ read never meets a write.
 Link table
 ----------
 
-The link table holds the next block of every block in one 512x16 single-port SRAM, addressed
-by the global block number {parity, b}, with the next block in bits [8:0]. Both pipelines push
-link writes into a shared eight-entry queue, which writes one link per cycle and serves the two
-pipelines in turn. list_reader reads it in READOUT with a latency of two cycles.
+The link table holds the next block of every block in one 512x16 two-port SRAM, addressed by the
+global block number {parity, b}, with the next block in bits [8:0]. The even pipeline writes its
+links through port A and the odd pipeline through port B, so both can write in the same cycle and
+their addresses differ in the parity bit. list_reader reads through port A in READOUT with a
+latency of two cycles. Links are written only in BINNING and DRAIN, so a read and a write never
+meet on port A.
 
 list_reader
 -----------
@@ -274,7 +280,8 @@ following table.
      - Toggle handshake, refreshed continuously (section 8.4)
    * - Interrupt enables
      - fabric to graphics
-     - Two-bit level synchronizer
+     - Two-flop synchronizer per bit. The pair is taken when two consecutive samples agree
+       (section 8.3)
    * - Interrupt clears
      - fabric to graphics
      - Toggle per pending bit, edges ignored while the fabric domain is in reset
@@ -685,8 +692,8 @@ Stage  Work
 A0     Tile-table address to port A (read), latched by the macro at the end of the cycle
 A1     Read data captured in the tile-table data register at the macro
 A2     Word selected from the read data or the bypass, new word computed, block allocated
-A3     Word written through port B, entry sent to the edge_store write port, link write pushed
-       into the link queue
+A3     Word written through port B, entry sent to the edge_store write port, link written
+       through the pipeline's own port of the link table
 =====  ==============================================================================================
 
 Appends to one tile may follow each other in consecutive cycles, and each must see the word left
@@ -694,25 +701,20 @@ by the one before it. The read in A0 reflects only writes made before the edge t
 and the two-port macro has no conflict handling, so a port B write to the same address at that
 same edge gives undefined read data. A2 therefore takes the word of the youngest append to the
 same address among the three ahead of it: the one in A3, and the two that wrote at the two
-advancing edges before (the older of these at the same edge as its own read). The pipeline
-stalls as a whole only when it must push a link write and the link queue is full, so the three
-appends ahead keep their order relative to the reads. While it stalls, port A is not read, no
-word is written and the tile-table data register holds its value, because a read in a stall
-cycle would replace the data that the append in A1 has yet to capture.
+edges before (the older of these at the same edge as its own read). The pipeline never stalls,
+because no write of A3 can be refused.
 
 The tile_append queue holds eight appends, takes up to two per cycle and raises its registered
 space signal when at least two places are free. The external tile-table port (section 9.1) is
 used only while the queue and the pipeline are empty.
 
-Link queue
-----------
+Link writes
+-----------
 
-Link writes {addr[8:0], next[8:0]} from both pipelines enter one eight-entry queue in front of
-the link table, which takes one write per cycle and serves the pipelines in turn. A pipeline
-that must push into a full queue stalls, and its appends wait in its queue. A link write is
-needed only when a tail block is full, once in eight appends to a tile, so in sustained work the
-two pipelines need at most one link write in four cycles. A burst can still fill the queue when
-many tails fill at once.
+A link write {addr[8:0], next[8:0]} is needed when a tail block is full, once in eight appends to
+a tile. Many tails can fill in consecutive appends, so both pipelines can need a link write in
+every cycle, for up to 128 cycles in a frame. Each pipeline therefore writes its link in A3
+through its own port of the link table, and no link write waits.
 
 Entry rate
 ----------
@@ -721,8 +723,8 @@ An append is counted when it is issued into A0, including an append that A2 late
 lack of a block. The figure entries_per_cycle is the number of appends issued by both pipelines
 in cycles in which both queues are busy, divided by the number of such cycles (ENTRY_COUNT /
 ENTRY_CYCLES), so it counts the append slots used per cycle with both queues busy. A pipeline
-with a busy queue issues in every cycle except while it stalls on the link queue, so the figure
-is 2.0 unless link stalls fall into such cycles. It must be at least 2.0.
+with a busy queue issues in every cycle, so the figure is 2.0 in every frame. It must be at
+least 2.0.
 
 Overflow
 --------
@@ -763,10 +765,10 @@ Code  Phase      Work                                                        Lea
 
 After READOUT the phase returns to CLEAR. CLEAR takes the 180 cycles after the gclk edge at
 which the graphics logic leaves reset, or cycles 2 to 181 after a release taken at the end of
-cycle 0. DRAIN waits until segment_input, affine_transform,
-curve_dispatch, every lane, line_binner, both append queues and pipelines and the link queue
-have been idle in four consecutive cycles. The idle flags come from registers in several units,
-and the four cycles cover a handoff between two of them. FRAME_COUNT counts entries into
+cycle 0. DRAIN waits until segment_input, affine_transform, curve_dispatch, every lane,
+line_binner and both append queues and pipelines have been idle in four consecutive cycles. The
+idle flags come from registers in several units, and the four cycles cover a handoff between
+two of them. FRAME_COUNT counts entries into
 READOUT since the last graphics reset. It is 32 bits wide and wraps to 0 after 0xFFFF_FFFF.
 
 Configuration copy
@@ -836,8 +838,13 @@ the pulse flips a clear toggle at the next fclk edge. The graphics side sees the
 two synchronizer flops, registers the clear pulse at the third gclk edge, clears the pending bit
 at the fourth and updates irq at the fifth. irq therefore falls at most 12.5 ns plus five gclk
 cycles after the data phase, 56.0 ns, or 64.7 ns when the first sample resolves late. A CONTROL
-write changes the fabric enables at the end of its data phase, and irq follows at the third gclk
-edge after that, within 26.1 ns (34.8 ns when the first sample resolves late).
+write changes the fabric enables at the end of its data phase. The two bits can reach their
+synchronizers in different gclk cycles, so the graphics side takes a new pair only when two
+consecutive synchronized samples agree. Each CONTROL value lasts at least one fclk cycle and the
+crossing bound of one gclk period keeps the two bits less than one gclk cycle apart, so a pair
+mixed from two values never lasts two samples and irq never follows a pair that software did
+not write. The pair is taken at the fourth gclk edge after the data phase and irq follows at the
+fifth, within 43.5 ns, or 52.2 ns when a first sample resolves late.
 
 Status snapshot
 ---------------
@@ -847,6 +854,12 @@ FRAME_COUNT, the four status counters and the block counts, and toggles a reques
 side loads its copy when it sees the toggle and toggles its acknowledge back, and the graphics
 side then loads the next snapshot. While graphics_running is low the fabric copy is held at the
 graphics reset values, which are all 0 (section 10.2).
+
+A fabric reset clears the fabric copy and returns the acknowledge to 0. While fabric_running is
+low, the graphics side holds the request at 0 and reloads the holding register in every cycle.
+At the first gclk edge with fabric_running high it toggles the request with a snapshot taken at
+that edge, so the first refresh after the release is no older than the lag below, and the copy
+reads 0 until then.
 
 The fabric side loads the copy at the third fclk edge after the request toggles, at most
 37.5 ns later, and the graphics side loads the next snapshot at the third gclk edge after the
@@ -998,7 +1011,7 @@ Fabric reset alone
 The fabric registers return to their reset values (CONTROL 0, TOLERANCE 4, VIEWPORT 30 x 12),
 and the fabric copies of the status read 0 until the snapshot restarts after the release. The
 graphics frame continues on its committed configuration, because fabric_running acts only on
-the configuration copy and the interrupt clears. Because the enables in CONTROL are 0, irq
+the configuration copy, the status snapshot request and the interrupt clears. Because the enables in CONTROL are 0, irq
 falls, while the pending bits keep their values. A configuration copy that overlaps the fabric
 reset is discarded and repeated after the release, and it then takes the registers as they are
 at that time.
@@ -1059,6 +1072,12 @@ frst_n rises, so a reset of 50 ns keeps it low for more than 50 ns, which is at 
 cycles (52.2 ns). The hold samples fabric_running in each of the four cycles after the load. A
 fabric reset that starts anywhere between the snapshot and the load therefore shows as a low
 flag in at least the last three samples, and the capture is discarded.
+
+The status request needs the same margin. fabric_running falls at most two gclk edges after
+frst_n falls, and the request is 0 from the next edge, within 26.1 ns. The fabric synchronizer
+of the request stays in reset for the 50 ns of the port, so the fabric side leaves reset with
+request and acknowledge both 0 and copies nothing until the graphics side toggles the request
+with a fresh snapshot (section 8.4).
 
 Both clocks must run because neither a synchronizer nor the stages of a crossing change without
 edges of their own clock. A reset given while one clock is stopped leaves that domain with stale
@@ -1725,7 +1744,7 @@ crossings are checked by the testbench against the Erodium-BIN Interface, not th
 Murphi models
 -------------
 
-The append protocol (tile table, bypass, block allocation, link queue and reader) is
+The append protocol (tile table, bypass, block allocation, link writes and reader) is
 model-checked in Murphi. The models, their sizes, what they leave out and their results are
 described in Erodium-BIN append protocol, Murphi models. append_protocol follows the messages of
 both pipelines and the reader over repeated frames, and append_pipeline follows one pipeline
@@ -1734,14 +1753,14 @@ cycle by cycle. Their results are given in the following table.
 ================  ==========  ========  ======
 Model             States      Time (s)  Result
 ================  ==========  ========  ======
-append_protocol   1,756,450   31        pass
-append_pipeline   2,265,283   43        pass
+append_protocol   544,625     9         pass
+append_pipeline   1,676,573   19        pass
 ================  ==========  ========  ======
 
-Two counterexamples corrected the design. A bypass of two appends loses an entry and its delta,
-so the bypass covers three appends ahead (section 7.3), and a tile-table read in a stall cycle
-replaces the data of the append in A1, so the table is not read while the pipeline stalls. A
-third counterexample, found with the reader changed to follow the link of a full tail block,
-shows why the reader stops at the tail (section 9.2), because that link is stale from an earlier
-frame. Each became a frame case that the testbench runs: bypass_distance, link_stall, and
-stale_link_a followed by stale_link_b in consecutive frames without a reset.
+Two counterexamples shape the design. A bypass of two appends loses an entry and its delta, so
+the bypass covers three appends ahead (section 7.3). A counterexample found with the reader
+changed to follow the link of a full tail block shows why the reader stops at the tail (section
+9.2), because that link is stale from an earlier frame. Each is a frame case that the testbench
+runs: bypass_distance, and stale_link_a followed by stale_link_b in consecutive frames without a
+reset. The frame cases link_stall and link_burst are bursts of appends that each need a link
+write, in which both pipelines must still issue in every cycle.

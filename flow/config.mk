@@ -23,8 +23,8 @@ export NUM_CORES       = 4
 # ----------------------------------------------------------------------------
 SRAM_MACROS = RM_IHPSG13_1P_64x64_c2_bm_bist \
               RM_IHPSG13_1P_512x64_c2_bm_bist \
-              RM_IHPSG13_1P_512x16_c2_bm_bist \
-              RM_IHPSG13_2P_256x32_c2_bm_bist
+              RM_IHPSG13_2P_256x32_c2_bm_bist \
+              RM_IHPSG13_2P_512x16_c2_bm_bist
 
 SRAM_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
 SRAM_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(macro)_fast_1p32V_m55C.lib)
@@ -60,8 +60,10 @@ export SYNTH_CANONICALIZE_TCL  = $(FLOW_SCRIPTS)/synth_registers.tcl
 # ----------------------------------------------------------------------------
 # Starting utilization of cells with scan and macros over the core, the
 # width to height ratio, and the height factor. Rev B passes 0.96 and the
-# base core size in um ("width height").
-export BLOCK_UTILIZATION  ?= 0.50
+# base core size in um ("width height"). At 0.50 the die of this netlist
+# comes to 4,957,697 um2, over the specification's 4,950,000 um2, so the
+# start is the lowest setting whose rounded outline fits (50.2%).
+export BLOCK_UTILIZATION  ?= 0.5015
 export BLOCK_ASPECT_RATIO ?= 1.6
 export BLOCK_HEIGHT_SCALE ?= 1.0
 export BLOCK_CORE_SIZE    ?=

@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
       }
       dict set tables $parity $inst
     }
-    RM_IHPSG13_1P_512x16_c2_bm_bist {
+    RM_IHPSG13_2P_512x16_c2_bm_bist {
       lappend links $inst
     }
   }
@@ -127,7 +127,12 @@ for {set column 0} {$column < 3} {incr column} {
 }
 place_on_grid [dict get $banks 6] $north_gap $n3_y R0
 place_on_grid [dict get $banks 7] [expr {2 * $north_gap + $bank_width}] $n3_y R0
-place_on_grid [lindex $links 0] [expr {3 * $north_gap + 2 * $bank_width}] $n3_y R0
+
+# The link table is taller than a bank. Its top stays at the top of N3, clear
+# of bank 5 above, and its pin edge drops to the route grid below n3_y.
+set link_height [expr {[[[lindex $links 0] getMaster] getHeight] / double($dbu)}]
+set link_y [pin_edge_below [expr {$n3_y + $bank_height - $link_height}] down]
+place_on_grid [lindex $links 0] [expr {3 * $north_gap + 2 * $bank_width}] $link_y R0
 
 # ----------------------------------------------------------------------------
 # South tile tables

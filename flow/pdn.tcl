@@ -31,7 +31,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # covers only the lower 39 to 47 um and VDDARRAY! the rest, so the Metal5
 # pitch of 16 um puts a strap of each net across both.
 define_pdn_grid -name sram -macro -voltage_domains CORE -grid_over_boundary \
-  -cells {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+  -cells {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist}
 add_pdn_stripe -grid sram -layer Metal5 -width 1.6 -pitch 16.0 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

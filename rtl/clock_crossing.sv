@@ -252,8 +252,13 @@ module clock_crossing (
         .q     (status_ack_sync)
     );
 
+    // A fabric reset returns the acknowledge to 0. The request is held at 0
+    // and the snapshot kept fresh until the fabric runs again, so the first
+    // request after the release announces a snapshot taken after it.
     always_ff @(posedge gclk or negedge grst_n_sync) begin
         if (!grst_n_sync) begin
+            status_req <= 1'b0;
+        end else if (!fabric_running) begin
             status_req <= 1'b0;
         end else if (status_ack_sync == status_req) begin
             status_req <= !status_req;
@@ -261,7 +266,7 @@ module clock_crossing (
     end
 
     always_ff @(posedge gclk) begin
-        if (status_ack_sync == status_req) begin
+        if (!fabric_running || status_ack_sync == status_req) begin
             status_hold <= {phase, done, overflow, pend_done, pend_ovf, frame_count,
                             lane_steps, lane_cycles, entry_count, entry_cycles,
                             blocks_even, blocks_odd};
@@ -347,13 +352,33 @@ module clock_crossing (
     // ========================================================================
     // Interrupt enables
     // ========================================================================
+    // The two bits can reach their synchronizers in different cycles, which
+    // gives a pair that was never written for one sample. A pair is taken only
+    // when two consecutive samples agree. Each CONTROL value lasts at least one
+    // fclk cycle and the bits arrive less than one gclk cycle apart, so a
+    // mixed pair never lasts two samples.
+    logic [1:0] irq_enable_sync;
+    logic [1:0] irq_enable_sample;
+
     synchronizer #(
         .WIDTH (2)
     ) u_irq_enable_sync (
         .clk   (gclk),
         .rst_n (grst_n_sync),
         .d     (fabric_irq_enable),
-        .q     (irq_enable)
+        .q     (irq_enable_sync)
     );
+
+    always_ff @(posedge gclk or negedge grst_n_sync) begin
+        if (!grst_n_sync) begin
+            irq_enable_sample <= 2'b00;
+            irq_enable        <= 2'b00;
+        end else begin
+            irq_enable_sample <= irq_enable_sync;
+            if (irq_enable_sync == irq_enable_sample) begin
+                irq_enable <= irq_enable_sample;
+            end
+        end
+    end
 
 endmodule

@@ -107,14 +107,12 @@ module erodium_bin #(
     logic [1:0]                 link_wr_valid;
     logic [17:0]                link_wr_addr;
     logic [17:0]                link_wr_next;
-    logic [1:0]                 link_wr_ready;
     logic [1:0]                 append_idle;
     logic [1:0]                 append_overflow;
     logic [1:0]                 queue_busy;
     logic [1:0]                 append_issue;
     logic [8:0]                 blocks_even;
     logic [8:0]                 blocks_odd;
-    logic                       link_idle;
 
     // tile-table external ports
     logic [1:0]                 ext_rd_enable;
@@ -329,7 +327,6 @@ module erodium_bin #(
         .link_wr_valid   (link_wr_valid[0]),
         .link_wr_addr    (link_wr_addr[8:0]),
         .link_wr_next    (link_wr_next[8:0]),
-        .link_wr_ready   (link_wr_ready[0]),
         .ext_rd_enable   (ext_rd_enable[0]),
         .ext_rd_addr     (ext_rd_addr[7:0]),
         .ext_rd_data     (ext_rd_data[31:0]),
@@ -362,7 +359,6 @@ module erodium_bin #(
         .link_wr_valid   (link_wr_valid[1]),
         .link_wr_addr    (link_wr_addr[17:9]),
         .link_wr_next    (link_wr_next[17:9]),
-        .link_wr_ready   (link_wr_ready[1]),
         .ext_rd_enable   (ext_rd_enable[1]),
         .ext_rd_addr     (ext_rd_addr[15:8]),
         .ext_rd_data     (ext_rd_data[63:32]),
@@ -399,11 +395,9 @@ module erodium_bin #(
         .wr_valid  (link_wr_valid),
         .wr_addr   (link_wr_addr),
         .wr_next   (link_wr_next),
-        .wr_ready  (link_wr_ready),
         .rd_enable (link_rd_enable),
         .rd_addr   (link_rd_addr),
-        .rd_data   (link_rd_data),
-        .link_idle (link_idle)
+        .rd_data   (link_rd_data)
     );
 
     // ========================================================================
@@ -456,7 +450,6 @@ module erodium_bin #(
         .lane_idle       (lane_idle),
         .binner_idle     (binner_idle),
         .append_idle     (append_idle),
-        .link_idle       (link_idle),
         .phase           (phase),
         .accept_enable   (accept_enable),
         .readout         (readout),

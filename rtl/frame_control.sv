@@ -20,7 +20,6 @@ module frame_control #(
     input  logic [NUM_LANES-1:0] lane_idle,
     input  logic                 binner_idle,
     input  logic [1:0]           append_idle,
-    input  logic                 link_idle,
 
     // phase
     output logic [2:0]           phase,
@@ -206,7 +205,7 @@ module frame_control #(
             drain_count <= 2'd0;
         end else begin
             all_idle <= input_idle && transform_idle && dispatch_idle && (&lane_idle)
-                        && binner_idle && (&append_idle) && link_idle;
+                        && binner_idle && (&append_idle);
             if (phase != PHASE_DRAIN || !all_idle) begin
                 drain_count <= 2'd0;
             end else if (!drained) begin

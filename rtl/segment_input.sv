@@ -177,11 +177,12 @@ module segment_input (
         end
     end
 
-    // Transform and end of frame wait until the last point ahead of them has
-    // been taken, which keeps them in stream order with the points.
-    assign transform_load  = head_transform && !point_valid && point_ready;
+    // Transform and end of frame go at the edge that takes the last point
+    // ahead of them. That point's products use the coefficients of this cycle,
+    // so a transform loaded at the same edge applies only to later points.
+    assign transform_load  = head_transform && point_free;
     assign transform_coeff = head_payload[95:0];
-    assign end_of_frame    = head_end && !point_valid;
+    assign end_of_frame    = head_end && point_free;
 
     assign pop = (send_point && send_last) || transform_load || end_of_frame || head_ignored;
 

@@ -24,7 +24,6 @@ module tile_append #(
     output logic         link_wr_valid,
     output logic [8:0]   link_wr_addr,
     output logic [8:0]   link_wr_next,
-    input  logic         link_wr_ready,
 
     input  logic         ext_rd_enable,
     input  logic [7:0]   ext_rd_addr,
@@ -64,8 +63,6 @@ module tile_append #(
     logic [1:0]   half_delta [2];
     logic [63:0]  half_entry [2];
 
-    logic         stall;
-    logic         advance;
     logic         issue;
 
     logic         read_enable;
@@ -127,9 +124,9 @@ module tile_append #(
     // ------------------------------------------------------------------------
     // Clock gates
     // ------------------------------------------------------------------------
-    // The stage registers take no enable. Their clock stops while the
-    // pipeline stalls, which holds every stage and the read data register.
-    assign stage_active = advance & (queue_busy | a1_valid | a2_valid | a3_valid | h1_valid | read_pending);
+    // The stage registers take no enable. Their clock runs only while an
+    // append or a port A read is in flight.
+    assign stage_active = queue_busy | a1_valid | a2_valid | a3_valid | h1_valid | read_pending;
 
     clock_gate u_queue_clock_gate (
         .clk       (clk),
@@ -199,11 +196,7 @@ module tile_append #(
     // ------------------------------------------------------------------------
     // A0: issue to port A
     // ------------------------------------------------------------------------
-    // The whole pipeline holds while a link write is refused, so the
-    // bypass sources keep their order relative to the reads.
-    assign stall   = a3_valid & a3_link & ~link_wr_ready;
-    assign advance = ~stall;
-    assign issue   = queue_busy & advance;
+    assign issue = queue_busy;
 
     assign read_enable = issue | ext_rd_enable;
     assign read_addr   = ext_rd_enable ? ext_rd_addr : queue_addr[read_pointer];
@@ -211,7 +204,7 @@ module tile_append #(
     // ------------------------------------------------------------------------
     // Tile table
     // ------------------------------------------------------------------------
-    assign write_enable = (a3_valid & advance) | ext_wr_enable;
+    assign write_enable = a3_valid | ext_wr_enable;
     assign write_addr   = ext_wr_enable ? ext_wr_addr : a3_addr;
     assign write_data   = ext_wr_enable ? ext_wr_data : a3_word;
 
@@ -312,7 +305,7 @@ module tile_append #(
             block_count <= 9'd0;
         end else if (frame_start) begin
             block_count <= 9'd0;
-        end else if (a2_valid && allocate && advance) begin
+        end else if (a2_valid && allocate) begin
             block_count <= block_count + 9'd1;
         end
     end
@@ -331,14 +324,12 @@ module tile_append #(
             h2_valid        <= 1'b0;
             append_overflow <= 1'b0;
         end else begin
-            if (advance) begin
-                a1_valid <= issue;
-                a2_valid <= a1_valid;
-                a3_valid <= a2_valid;
-                h1_valid <= a3_valid;
-                h2_valid <= h1_valid;
-            end
-            append_overflow <= a2_valid & advance & (drop | backdrop_saturated);
+            a1_valid        <= issue;
+            a2_valid        <= a1_valid;
+            a3_valid        <= a2_valid;
+            h1_valid        <= a3_valid;
+            h2_valid        <= h1_valid;
+            append_overflow <= a2_valid & (drop | backdrop_saturated);
         end
     end
 
@@ -372,7 +363,7 @@ module tile_append #(
     // ------------------------------------------------------------------------
     // A3: entry and link writes
     // ------------------------------------------------------------------------
-    assign edge_wr_enable = a3_valid & a3_store & advance;
+    assign edge_wr_enable = a3_valid & a3_store;
     assign edge_wr_block  = a3_block;
     assign edge_wr_slot   = a3_slot;
     assign edge_wr_data   = a3_entry;

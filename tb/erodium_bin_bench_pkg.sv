@@ -458,4 +458,65 @@ package erodium_bin_bench_pkg;
         return fc;
     endfunction
 
+    // ========================================================================
+    // Link burst frame (own reference)
+    // ========================================================================
+    // Line k of every round runs from (1024 (2k + 1) - 5, 3067) to
+    // (1024 (2k + 1) + 5, 3077) through the corner of columns 2k and 2k + 1
+    // between rows 2 and 3. Its crossing lies exactly on the column boundary
+    // and counts to column 2k + 1. Each of the 40 tiles takes nine entries in
+    // two blocks, so in the last round both pipelines need a link in 20
+    // appends in a row.
+    localparam int BURST_ROUNDS = 9;
+    localparam int BURST_LINES  = 10;
+
+    function automatic frame_case link_burst_case();
+        frame_case   fc;
+        logic [63:0] line;
+        int          x[4];
+        int          y[4];
+        int          column;
+        int          row;
+        int          count;
+        int          total;
+        logic [11:0] backdrop;
+        fc           = new;
+        fc.name      = "link_burst";
+        fc.tolerance = TOLERANCE_RESET;
+        fc.viewport  = VIEWPORT_RESET;
+        fc.overflow  = 1'b0;
+
+        for (int round = 0; round < BURST_ROUNDS; round++) begin
+            for (int k = 0; k < BURST_LINES; k++) begin
+                x = '{1024 * (2 * k + 1) - 5, 1024 * (2 * k + 1) + 5, 0, 0};
+                y = '{3067, 3077, 0, 0};
+                fc.beats.push_back(segment_beat(OP_LINE, x, y));
+            end
+        end
+        fc.beats.push_back({OP_END_FRAME, 140'd0});
+
+        // Row 3 carries nine crossings in every odd column below 20.
+        total = 0;
+        for (int t = 0; t < TILES; t++) begin
+            column = t % 30;
+            row    = t / 30;
+            count  = 0;
+            if ((row == 2 || row == 3) && column < 2 * BURST_LINES) begin
+                line = {16'(3077), 16'(1024 * (column | 1) + 5), 16'(3067), 16'(1024 * (column | 1) - 5)};
+                repeat (BURST_ROUNDS)
+                    fc.entries.push_back(tile_entry(line, column, row));
+                count = BURST_ROUNDS;
+            end
+            backdrop = 12'd0;
+            if (row == 3)
+                backdrop = 12'(BURST_ROUNDS * ((column < 2 * BURST_LINES) ? column / 2 : BURST_LINES));
+            fc.first[t]  = total;
+            fc.header[t] = {31'd0, 1'b0, 16'(count), 3'd0, count == 0, backdrop};
+            total += count;
+        end
+        fc.first[TILES] = total;
+        mark_exhausted(fc);
+        return fc;
+    endfunction
+
 endpackage

@@ -231,6 +231,9 @@ module erodium_bin_tb;
     int          done_rise_cycle    = 0;
     bit          binning_seen       = 1'b0;
     int          fabric_reset_age   = 0;
+    int          mark_accept        = 0;
+    int          mark_accept_cycle  = 0;
+    int          end_frame_cycle    = 0;
 
     always @(posedge gclk) begin
         gcycle++;
@@ -285,8 +288,12 @@ module erodium_bin_tb;
         end
         if (seg_valid && seg_ready) begin
             seg_accepts++;
-            if (seg_data[143:140] == OP_END_FRAME)
+            if (seg_accepts == mark_accept)
+                mark_accept_cycle = gcycle;
+            if (seg_data[143:140] == OP_END_FRAME) begin
                 end_of_frame_taken = 1'b1;
+                end_frame_cycle    = gcycle;
+            end
         end
     endfunction
 
@@ -1513,6 +1520,30 @@ module erodium_bin_tb;
                 run_frame(fc, 1'b1);
             end
             ahb_check(REG_FRAME_COUNT, '1, 3, "FRAME_COUNT after three frames");
+            transform_rate();
+        endtask
+
+        // 300 pairs of a one-step LINE and an identity TRANSFORM, offered in
+        // every cycle: 2 cycles for each LINE, 1 for each TRANSFORM and 1 for
+        // END_FRAME, counted from the first beat to the END_FRAME beat taken.
+        task automatic transform_rate();
+            frame_case fc;
+            int        expected;
+            int        taken;
+            fc = load_case("transform_rate");
+            if (fc == null)
+                return;
+            expected = 0;
+            foreach (fc.beats[i])
+                expected += (fc.beats[i][143:140] == OP_LINE) ? 2 : 1;
+            program_config(fc.tolerance, fc.viewport);
+            stream_gap_pct = 0;
+            mark_accept    = seg_accepts + 1;
+            read_ready_mode = 0;
+            run_frame(fc, 1'b0);
+            taken = end_frame_cycle - mark_accept_cycle + 1;
+            $display("transform_rate: %0d beats taken in %0d cycles, expected %0d", fc.beats.size(), taken, expected);
+            expect_equal("transform_rate: cycles from the first beat to END_FRAME", 64'(expected), 64'(taken));
         endtask
 
         // ====================================================================
@@ -1520,8 +1551,8 @@ module erodium_bin_tb;
         // ====================================================================
         // Cases from the append protocol models, the stale-link pair as two
         // frames in a row, the binner stall case, then the two saturation
-        // frames and a frame that must start from cleared row counters and a
-        // cleared OVERFLOW.
+        // frames, a frame that must start from cleared row counters and a
+        // cleared OVERFLOW, and last the link burst.
         task automatic test_append_protocol();
             frame_case fc;
             string     names [5] = '{"bypass_distance", "link_stall", "stale_link_a", "stale_link_b", "binner_stall"};
@@ -1549,6 +1580,8 @@ module erodium_bin_tb;
                 return;
             ahb_write(REG_IRQ_CLEAR, 32'h3);
             run_frame(fc, 1'b1);
+
+            test_link_burst();
         endtask
 
         // ====================================================================
@@ -2251,6 +2284,81 @@ module erodium_bin_tb;
             status_through_graphics_resets(target, 28);
             for (int clears = 1; clears <= 3; clears++)
                 pending_done_through_fabric_reset(single_line, clears);
+
+            status_after_fabric_reset(traffic, load_case("curve_load"));
+        endtask
+
+        // A frame is released and the next one enters BINNING. A fabric reset
+        // of 1.17 us falls 12 ns after seg_ready rises while the lanes keep
+        // stepping, then LANE_STEPS and STATUS are read in turn, one transfer
+        // per fclk cycle from the first edge after frst_n rises. Each read must
+        // be 0 or no older than 12 fclk cycles, so a nonzero STATUS shows
+        // BINNING and the nonzero LANE_STEPS values lie within two steps per
+        // gclk cycle of the window and the lag.
+        task automatic status_after_fabric_reset(frame_case first, frame_case running);
+            logic [11:0] address[$];
+            bit          write[$];
+            logic [31:0] write_data[$];
+            logic [31:0] read_data[$];
+            logic [31:0] first_steps;
+            logic [31:0] lowest;
+            logic [31:0] highest;
+            int          window_start;
+            int          spread_limit;
+            if (running == null)
+                return;
+            run_frame(first, 1'b1, 1'b0);
+            settle_status();
+            ahb_read(REG_LANE_STEPS, first_steps);
+            release_frame();
+
+            program_config(running.tolerance, running.viewport);
+            stream_gap_pct = 0;
+            fork
+                stream_frame(running);
+                begin
+                    while (!seg_ready)
+                        @(negedge gclk);
+                    #(12.0);
+                    fabric_reset(1170.0);
+                    @(negedge fclk);
+                    for (int i = 0; i < 20; i++) begin
+                        address.push_back((i % 2 == 0) ? REG_LANE_STEPS : REG_STATUS);
+                        write.push_back(1'b0);
+                        write_data.push_back(32'd0);
+                    end
+                    window_start = gcycle;
+                    ahb_pipeline(address, write, write_data, read_data);
+                    spread_limit = 2 * (gcycle - window_start + 18);
+                    lowest  = '1;
+                    highest = '0;
+                    foreach (read_data[i]) begin
+                        $display("status after a fabric reset: transfer %0d, %s 0x%08h", i,
+                                 (i % 2 == 0) ? "LANE_STEPS" : "STATUS", read_data[i]);
+                        if (i % 2 == 1 && read_data[i] != 32'd0 && read_data[i][2:0] != 3'(PHASE_BINNING))
+                            fail($sformatf("STATUS 0x%08h in transfer %0d after a fabric reset, expected 0 or phase BINNING",
+                                           read_data[i], i));
+                        if (i % 2 == 0 && read_data[i] != 32'd0) begin
+                            if (read_data[i] < lowest)
+                                lowest = read_data[i];
+                            if (read_data[i] > highest)
+                                highest = read_data[i];
+                        end
+                    end
+                    if (highest != 32'd0 && highest - lowest > 32'(spread_limit))
+                        fail($sformatf("LANE_STEPS after a fabric reset spread from %0d to %0d, more than %0d steps: a stale snapshot (the frame before ended at %0d)",
+                                       lowest, highest, spread_limit, first_steps));
+                    else
+                        pass_check();
+                end
+            join
+            wait_done(400000, running.name);
+            if (!done)
+                return;
+            read_all_tiles();
+            void'(compare_frame(running, 1'b1));
+            check_blocks(running);
+            release_frame();
         endtask
 
         // ====================================================================
@@ -2508,6 +2616,39 @@ module erodium_bin_tb;
             end
         endtask
 
+        // ====================================================================
+        // Test: link_burst
+        // ====================================================================
+        // Both pipelines write a link in 20 appends in a row, and the entry
+        // rate must still reach two in every cycle with both queues busy.
+        task automatic test_link_burst();
+            frame_case   fc;
+            logic [31:0] entry_count;
+            logic [31:0] entry_cycles;
+            fc = link_burst_case();
+            stream_gap_pct  = 0;
+            read_ready_mode = 0;
+            run_frame(fc, 1'b1, 1'b0);
+            if (!done)
+                return;
+            ahb_check(REG_BLOCKS, '1, 32'h0028_0028, "link_burst: BLOCKS");
+
+            ahb_read(REG_ENTRY_COUNT, entry_count);
+            ahb_read(REG_ENTRY_CYCLES, entry_cycles);
+            $display("link_burst: ENTRY_COUNT %0d ENTRY_CYCLES %0d, entries_per_cycle %s",
+                     entry_count, entry_cycles, ratio(entry_count, (entry_cycles == 0) ? 1 : entry_cycles));
+            if (entry_cycles == 0 || entry_count < 2 * entry_cycles)
+                fail($sformatf("link_burst: ENTRY_COUNT %0d over ENTRY_CYCLES %0d, below two entries per cycle",
+                               entry_count, entry_cycles));
+            else
+                pass_check();
+
+            // Each line brings two appends to each queue in one cycle, so the
+            // queues run in step and all 360 appends fall in the window.
+            expect_equal("link_burst: ENTRY_COUNT", 360, entry_count);
+            release_frame();
+        endtask
+
     endclass
 
     // ========================================================================
@@ -2535,6 +2676,7 @@ module erodium_bin_tb;
             "resets":                sequences.test_resets();
             "reset_sweep":           sequences.test_reset_sweep();
             "reset_first_cycles":    sequences.test_reset_first_cycles();
+            "link_burst":            sequences.test_link_burst();
             default:                 fail($sformatf("unknown test %s", test_name));
         endcase
         sequences.gcycles(20);

@@ -547,8 +547,8 @@ def case_bypass_distance():
 def case_link_stall():
     # Sixty groups of 2 x 2 tiles filled to exactly one full block each, then
     # one line through the middle corner of every group in a burst: four
-    # appends per line that each need a new block, two link writes per cycle
-    # against one taken, so the link queue fills and both pipelines stall.
+    # appends per line that each need a new block, so both pipelines write a
+    # link in the same cycles.
     rng = random.Random(5150)
     frame = Frame(tolerance=4)
     groups = [(2 * i, 2 * j) for j in range(4) for i in range(15)]
@@ -637,10 +637,9 @@ def case_binner_stall():
     # then alternates two lines per group: one through the group corner that
     # crosses in the right column, and one from right to left and upward
     # across the row boundary inside a single column. Every append of the
-    # burst needs a new block, so the link queue fills and the binner stalls
-    # while these two kinds of line sit one behind the other in its input
-    # stages. Last come lines that cross a row boundary within a fraction of
-    # a unit of a column boundary.
+    # burst needs a new block and a link while these two kinds of line follow
+    # one another through the binner. Last come lines that cross a row
+    # boundary within a fraction of a unit of a column boundary.
     rng = random.Random(9091)
     frame = Frame(tolerance=4)
     groups = [(column, row) for row in (0, 3, 6, 9) for column in range(0, 30, 3)]
@@ -685,6 +684,24 @@ def case_binner_stall():
     write_case("binner_stall", frame, checks)
 
 
+# ----------------------------------------------------------------------------
+# transform_rate
+# ----------------------------------------------------------------------------
+def case_transform_rate():
+    # Each LINE inside tile (3, 3) is emitted in one step, and the identity
+    # TRANSFORM after it must take one cycle at the port.
+    frame = Frame(tolerance=4095)
+    for _ in range(300):
+        frame.line((3172, 3172), (3572, 3772))
+        frame.transform(0x1000, 0, 0, 0x1000, 0, 0)
+    frame.end()
+
+    def checks(result):
+        assert [t for t in range(360) if result.entries[t]] == [93]
+        assert len(result.entries[93]) == 300
+    write_case("transform_rate", frame, checks)
+
+
 CASES = {
     "single_line":        case_single_line,
     "workload":           case_workload,
@@ -699,6 +716,7 @@ CASES = {
     "link_stall":         case_link_stall,
     "stale_link":         case_stale_link,
     "binner_stall":       case_binner_stall,
+    "transform_rate":     case_transform_rate,
 }
 
 

@@ -10,7 +10,6 @@ const
   BLOCKS       : 3;    -- blocks of the parity
   ENTRIES      : 2;    -- entries per block
   QUEUE_DEPTH  : 4;
-  LINK_DEPTH   : 1;
   APPENDS      : 7;    -- appends offered per frame
   BYPASS_DEPTH : 3;    -- words bypassed into A2: A3, then the last writes
 
@@ -55,11 +54,6 @@ type
     word  : word_t;
   end;
 
-  link_t : record
-    source : block_t;
-    target : block_t;
-  end;
-
   entry_t : record
     tile : tile_t;
     seq  : seq_t;
@@ -80,8 +74,6 @@ var
   history     : array[1..BYPASS_DEPTH-1] of written_t;
   allocated   : count_t;
   overflow    : boolean;
-  links       : array[0..LINK_DEPTH-1] of link_t;
-  link_count  : 0..LINK_DEPTH;
   link_table  : array[block_t] of block_t;
   link_valid  : array[block_t] of boolean;
   store       : array[block_t] of array[slot_t] of entry_t;
@@ -133,8 +125,6 @@ begin
   end;
   allocated := 0;
   overflow := false;
-  undefine links;
-  link_count := 0;
   undefine link_table;
   for b : block_t do
     link_valid[b] := false;
@@ -148,7 +138,7 @@ end;
 
 function PipelineIdle() : boolean;
 begin
-  return queue_count = 0 & !stage1.valid & !stage2.valid & !stage3.valid & link_count = 0;
+  return queue_count = 0 & !stage1.valid & !stage2.valid & !stage3.valid;
 end;
 
 -- Word for A2 after the bypass: A3 first, then the newer writes
@@ -245,108 +235,89 @@ end;
 -- ----------------------------------------------------------------------------
 -- One clock cycle
 -- ----------------------------------------------------------------------------
-procedure Cycle(pushes : 0..2; first : append_t; second : append_t; link_take : boolean);
+procedure Cycle(pushes : 0..2; first : append_t; second : append_t);
 var
-  stall          : boolean;
   next_allocated : count_t;
   next_stage3    : stage_t;
   next_stage2    : stage_t;
   head           : append_t;
 begin
-  stall := stage3.valid & stage3.link & link_count = LINK_DEPTH;
-
-  -- Link table takes one write, when its turn comes
-  if link_take & link_count > 0 then
-    if link_valid[links[0].source] then
-      error "block linked twice";
+  -- A2 -> A3 and A1 -> A2, from the state before the edge
+  next_allocated := allocated;
+  ClearStage(next_stage3);
+  if stage2.valid then
+    Modify(stage2, next_stage3, next_allocated);
+    if !next_stage3.store then
+      assert allocated = BLOCKS "append dropped with blocks left";
+      dropped[stage2.job.tile] := dropped[stage2.job.tile] + 1;
+      overflow := true;
     end;
-    link_valid[links[0].source] := true;
-    link_table[links[0].source] := links[0].target;
-    for i : 0..LINK_DEPTH-1 do
-      if i + 1 < link_count then
-        links[i] := links[i + 1];
-      end;
-    end;
-    undefine links[link_count - 1];
-    link_count := link_count - 1;
+  end;
+  ClearStage(next_stage2);
+  if stage1.valid then
+    next_stage2 := stage1;
+    next_stage2.word := read_data;
   end;
 
-  if !stall then
-    -- A2 -> A3 and A1 -> A2, from the state before the edge
-    next_allocated := allocated;
-    ClearStage(next_stage3);
-    if stage2.valid then
-      Modify(stage2, next_stage3, next_allocated);
-      if !next_stage3.store then
-        assert allocated = BLOCKS "append dropped with blocks left";
-        dropped[stage2.job.tile] := dropped[stage2.job.tile] + 1;
-        overflow := true;
-      end;
-    end;
-    ClearStage(next_stage2);
-    if stage1.valid then
-      next_stage2 := stage1;
-      next_stage2.word := read_data;
-    end;
+  -- A0 read at the edge sees the array before the A3 write of the same edge
+  if queue_count > 0 then
+    head := queue[0];
+    read_data := table[head.tile];
+  end;
 
-    -- A0 read at the edge sees the array before the A3 write of the same edge
-    if queue_count > 0 then
-      head := queue[0];
-      read_data := table[head.tile];
+  -- A3: tile word, entry and link write, the link on the pipeline's own port
+  for i : 1..BYPASS_DEPTH-1 do
+    if BYPASS_DEPTH - i >= 2 then
+      history[BYPASS_DEPTH - i] := history[BYPASS_DEPTH - i - 1];
     end;
-
-    -- A3: tile word, entry and link write
-    for i : 1..BYPASS_DEPTH-1 do
-      if BYPASS_DEPTH - i >= 2 then
-        history[BYPASS_DEPTH - i] := history[BYPASS_DEPTH - i - 1];
-      end;
-    end;
-    if BYPASS_DEPTH > 1 then
-      history[1].valid := stage3.valid;
-      if stage3.valid then
-        history[1].tile := stage3.job.tile;
-        history[1].word := stage3.word;
-      else
-        undefine history[1].tile;
-        undefine history[1].word;
-      end;
-    end;
+  end;
+  if BYPASS_DEPTH > 1 then
+    history[1].valid := stage3.valid;
     if stage3.valid then
-      table[stage3.job.tile] := stage3.word;
-      if stage3.store then
-        if store_valid[stage3.block][stage3.slot] then
-          error "entry overwritten";
-        end;
-        store_valid[stage3.block][stage3.slot] := true;
-        store[stage3.block][stage3.slot].tile := stage3.job.tile;
-        store[stage3.block][stage3.slot].seq := stage3.job.seq;
-      end;
-      if stage3.link then
-        links[link_count].source := stage3.origin;
-        links[link_count].target := stage3.block;
-        link_count := link_count + 1;
-      end;
-    end;
-
-    stage3 := next_stage3;
-    stage2 := next_stage2;
-    allocated := next_allocated;
-
-    -- A0 -> A1, queue pop
-    if queue_count > 0 then
-      stage1.valid := true;
-      stage1.job := head;
-      undefine stage1.word;
-      for i : 0..QUEUE_DEPTH-1 do
-        if i + 1 < queue_count then
-          queue[i] := queue[i + 1];
-        end;
-      end;
-      undefine queue[queue_count - 1];
-      queue_count := queue_count - 1;
+      history[1].tile := stage3.job.tile;
+      history[1].word := stage3.word;
     else
-      ClearStage(stage1);
+      undefine history[1].tile;
+      undefine history[1].word;
     end;
+  end;
+  if stage3.valid then
+    table[stage3.job.tile] := stage3.word;
+    if stage3.store then
+      if store_valid[stage3.block][stage3.slot] then
+        error "entry overwritten";
+      end;
+      store_valid[stage3.block][stage3.slot] := true;
+      store[stage3.block][stage3.slot].tile := stage3.job.tile;
+      store[stage3.block][stage3.slot].seq := stage3.job.seq;
+    end;
+    if stage3.link then
+      if link_valid[stage3.origin] then
+        error "block linked twice";
+      end;
+      link_valid[stage3.origin] := true;
+      link_table[stage3.origin] := stage3.block;
+    end;
+  end;
+
+  stage3 := next_stage3;
+  stage2 := next_stage2;
+  allocated := next_allocated;
+
+  -- A0 -> A1, queue pop
+  if queue_count > 0 then
+    stage1.valid := true;
+    stage1.job := head;
+    undefine stage1.word;
+    for i : 0..QUEUE_DEPTH-1 do
+      if i + 1 < queue_count then
+        queue[i] := queue[i + 1];
+      end;
+    end;
+    undefine queue[queue_count - 1];
+    queue_count := queue_count - 1;
+  else
+    ClearStage(stage1);
   end;
 
   -- Binner pushes, allowed by the registered space flag
@@ -370,7 +341,7 @@ begin
   ResetFrame();
 end;
 
-ruleset pushes : 0..2; t0 : tile_t; d0 : delta_t; t1 : tile_t; d1 : delta_t; take : boolean do
+ruleset pushes : 0..2; t0 : tile_t; d0 : delta_t; t1 : tile_t; d1 : delta_t do
   rule "cycle"
     (pushes >= 1 | (t0 = 0 & d0 = 0)) &
     (pushes = 2 | (t1 = 0 & d1 = 0)) &
@@ -399,7 +370,7 @@ ruleset pushes : 0..2; t0 : tile_t; d0 : delta_t; t1 : tile_t; d1 : delta_t; tak
       tile_delta[t1] := tile_delta[t1] + d1;
       sent := sent + 1;
     end;
-    Cycle(pushes, first, second, take);
+    Cycle(pushes, first, second);
   end;
 end;
 

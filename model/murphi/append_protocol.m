@@ -10,7 +10,6 @@ const
   BLOCKS      : 3;    -- blocks per parity
   ENTRIES     : 2;    -- entries per block
   QUEUE_DEPTH : 2;    -- append queue per pipeline
-  LINK_DEPTH  : 1;    -- link queue per pipeline
   APPENDS     : 6;    -- appends per parity and frame
 
 type
@@ -31,11 +30,6 @@ type
     fill : fill_t;
   end;
 
-  link_t : record
-    source : block_t;
-    target : block_t;
-  end;
-
   entry_t : record
     tile : tile_t;
     seq  : seq_t;
@@ -49,8 +43,6 @@ type
     job         : tile_t;
     allocated   : count_t;
     overflow    : boolean;
-    links       : array[0..LINK_DEPTH-1] of link_t;
-    link_count  : 0..LINK_DEPTH;
     -- edge store and link table contents written in this frame
     store       : array[block_t] of array[slot_t] of entry_t;
     fresh       : array[block_t] of array[slot_t] of boolean;
@@ -70,7 +62,6 @@ type
 var
   phase        : phase_t;
   pipe         : array[parity_t] of pipe_t;
-  link_turn    : parity_t;
   reader       : reader_t;
   read_parity  : parity_t;
   read_tile    : tile_t;
@@ -118,7 +109,32 @@ end;
 
 function Idle(p : parity_t) : boolean;
 begin
-  return pipe[p].queue_count = 0 & !pipe[p].busy & pipe[p].link_count = 0;
+  return pipe[p].queue_count = 0 & !pipe[p].busy;
+end;
+
+-- Link write on the pipeline's own port. The reader shares port A with the
+-- even pipeline and holds it for the whole walk.
+procedure LinkWrite(p : parity_t; source : block_t; target : block_t);
+begin
+  alias pp : pipe[p] do
+    if p = 0 & reader != IDLE then
+      error "link write on port A while the reader walks";
+    end;
+    if phase != BINNING & phase != DRAIN then
+      error "link write outside binning and drain";
+    end;
+    if !pp.owned[source] | !pp.owned[target] | pp.owner[source] != pp.owner[target] then
+      error "link between blocks of different lists";
+    end;
+    if pp.linked[source] then
+      error "block linked twice";
+    end;
+    if target <= source then
+      error "link to an older block";
+    end;
+    pp.linked[source] := true;
+    pp.link_table[source] := target;
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -127,7 +143,6 @@ end;
 startstate "reset"
 begin
   phase := WAIT;
-  link_turn := 0;
   ReaderIdle();
   for p : parity_t do
     for t : tile_t do
@@ -139,8 +154,6 @@ begin
     pipe[p].queue_count := 0;
     pipe[p].busy := false;
     undefine pipe[p].job;
-    undefine pipe[p].links;
-    pipe[p].link_count := 0;
   end;
   FrameStart();
 end;
@@ -211,12 +224,9 @@ ruleset p : parity_t do
     pipe[p].queue_count := pipe[p].queue_count - 1;
   end;
 
-  -- Tile word, entry write and link push in one step; stalls only on a full link queue
+  -- Tile word, entry write and link write in one step, never held
   rule "pipeline completes append"
-    pipe[p].busy &
-    !(pipe[p].table[pipe[p].job].fill = ENTRIES &
-      pipe[p].allocated < BLOCKS &
-      pipe[p].link_count = LINK_DEPTH)
+    pipe[p].busy
   ==>
   var
     t     : tile_t;
@@ -238,9 +248,7 @@ ruleset p : parity_t do
           pp.owner[block] := t;
           pp.allocated := pp.allocated + 1;
           if word.fill = ENTRIES then
-            pp.links[pp.link_count].source := word.tail;
-            pp.links[pp.link_count].target := block;
-            pp.link_count := pp.link_count + 1;
+            LinkWrite(p, word.tail, block);
           else
             word.head := block;
           end;
@@ -275,43 +283,6 @@ ruleset p : parity_t do
       undefine pp.job;
     end;
     end;
-  end;
-end;
-
--- ----------------------------------------------------------------------------
--- Link table: one write per cycle, pipelines in turn
--- ----------------------------------------------------------------------------
-ruleset p : parity_t do
-  rule "link table takes write"
-    pipe[p].link_count > 0 & (link_turn = p | pipe[1 - p].link_count = 0)
-  ==>
-  begin
-    alias pp : pipe[p] do
-    alias l : pp.links[0] do
-      if phase != BINNING & phase != DRAIN then
-        error "link write outside binning and drain";
-      end;
-      if !pp.owned[l.source] | !pp.owned[l.target] | pp.owner[l.source] != pp.owner[l.target] then
-        error "link between blocks of different lists";
-      end;
-      if pp.linked[l.source] then
-        error "block linked twice";
-      end;
-      if l.target <= l.source then
-        error "link to an older block";
-      end;
-      pp.linked[l.source] := true;
-      pp.link_table[l.source] := l.target;
-    end;
-    for i : 0..LINK_DEPTH-1 do
-      if i + 1 < pp.link_count then
-        pp.links[i] := pp.links[i + 1];
-      end;
-    end;
-    undefine pp.links[pp.link_count - 1];
-    pp.link_count := pp.link_count - 1;
-    end;
-    link_turn := 1 - p;
   end;
 end;
 

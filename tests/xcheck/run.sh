@@ -25,9 +25,9 @@ models="$cells/sg13g2_udp.v $cells/sg13g2_stdcell.v
         $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v
         $srams/RM_IHPSG13_1P_64x64_c2_bm_bist.v
         $srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v
-        $srams/RM_IHPSG13_1P_512x16_c2_bm_bist.v
         $srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-        $srams/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+        $srams/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+        $srams/RM_IHPSG13_2P_512x16_c2_bm_bist.v"
 
 for file in tests/xcheck/erodium_bin_xcheck_tb.sv $files $models; do
     if [ ! -f "$file" ]; then

@@ -37,10 +37,6 @@ module append_unit_tb;
     logic         link_wr_valid [2];
     logic [8:0]   link_wr_addr  [2];
     logic [8:0]   link_wr_next  [2];
-    logic         link_wr_ready [2];
-    logic [1:0]   link_gate;
-    logic         link_hold;
-    logic [1:0]   link_ready_table;
 
     logic         ext_rd_enable [2];
     logic [31:0]  ext_rd_data   [2];
@@ -57,7 +53,6 @@ module append_unit_tb;
     logic         link_rd_enable;
     logic [8:0]   link_rd_addr;
     logic [8:0]   link_rd_data;
-    logic         link_idle;
 
     logic         edge_rd_enable;
     logic [8:0]   edge_rd_block;
@@ -82,7 +77,6 @@ module append_unit_tb;
     for (genvar p = 0; p < 2; p++) begin : gen_append
         assign ext_rd_enable[p] = readout & tt_rd_enable & (tt_rd_parity == 1'(p));
         assign ext_wr_enable[p] = clearing;
-        assign link_wr_ready[p] = link_ready_table[p] & link_gate[p];
 
         tile_append #(.PARITY(1'(p))) u_append (
             .clk             (clk),
@@ -101,7 +95,6 @@ module append_unit_tb;
             .link_wr_valid   (link_wr_valid[p]),
             .link_wr_addr    (link_wr_addr[p]),
             .link_wr_next    (link_wr_next[p]),
-            .link_wr_ready   (link_wr_ready[p]),
             .ext_rd_enable   (ext_rd_enable[p]),
             .ext_rd_addr     (tt_rd_addr),
             .ext_rd_data     (ext_rd_data[p]),
@@ -119,14 +112,12 @@ module append_unit_tb;
     link_table u_link_table (
         .clk       (clk),
         .rst_n     (rst_n),
-        .wr_valid  ({link_wr_valid[1] & link_gate[1], link_wr_valid[0] & link_gate[0]}),
+        .wr_valid  ({link_wr_valid[1], link_wr_valid[0]}),
         .wr_addr   ({link_wr_addr[1], link_wr_addr[0]}),
         .wr_next   ({link_wr_next[1], link_wr_next[0]}),
-        .wr_ready  (link_ready_table),
-        .rd_enable (link_rd_enable | link_hold),
+        .rd_enable (link_rd_enable),
         .rd_addr   (link_rd_addr),
-        .rd_data   (link_rd_data),
-        .link_idle (link_idle)
+        .rd_data   (link_rd_data)
     );
 
     edge_store u_edge_store (
@@ -189,10 +180,9 @@ module append_unit_tb;
     int          blocks   [2];
     int          model_overflow [2];
     int          seen_overflow  [2];
-    int          stall_cycles;
+    int          link_writes;
     int          busy_cycles;
     int          busy_issues;
-    int          full_cycles;
     int          errors = 0;
     longint      serial = 0;
 
@@ -278,11 +268,8 @@ module append_unit_tb;
                 if (append_overflow[p]) begin
                     seen_overflow[p]++;
                 end
-                if (link_wr_valid[p] && !link_wr_ready[p]) begin
-                    stall_cycles++;
-                end
-                if (link_wr_valid[p] && !link_ready_table[p]) begin
-                    full_cycles++;
+                if (link_wr_valid[p]) begin
+                    link_writes++;
                 end
             end
             if (queue_busy[0] && queue_busy[1]) begin
@@ -308,7 +295,7 @@ module append_unit_tb;
         clearing = 1'b0;
     endtask
 
-    task automatic bin_frame(bit stall_links);
+    task automatic bin_frame();
         @(negedge clk);
         frame_start = 1'b1;
         @(negedge clk);
@@ -330,21 +317,15 @@ module append_unit_tb;
                     end
                 end
             end
-            link_gate = stall_links ? 2'($urandom_range(0, 3)) : 2'b11;
-            link_hold = stall_links && (cycle % 50) < 40;
             @(negedge clk);
         end
         push_valid[0] = 2'b00;
         push_valid[1] = 2'b00;
 
         // drain
-        while (!(append_idle[0] && append_idle[1] && link_idle)) begin
-            link_gate = stall_links ? 2'($urandom_range(0, 3)) : 2'b11;
-            link_hold = stall_links && (cycle % 50) < 40;
+        while (!(append_idle[0] && append_idle[1])) begin
             @(negedge clk);
         end
-        link_gate = 2'b11;
-        link_hold = 1'b0;
         frame_overflow = (seen_overflow[0] + seen_overflow[1]) != 0;
         for (int p = 0; p < 2; p++) begin
             if (blocks_used[p] != 9'(blocks[p])) begin
@@ -353,6 +334,12 @@ module append_unit_tb;
             if (seen_overflow[p] != model_overflow[p]) begin
                 fail($sformatf("parity %0d overflow pulses %0d, model %0d", p, seen_overflow[p], model_overflow[p]));
             end
+        end
+
+        // Link writes never hold a pipeline, so both queues issue in every
+        // cycle in which both are busy.
+        if (busy_issues != 2 * busy_cycles) begin
+            fail($sformatf("%0d issues in %0d cycles with both queues busy", busy_issues, busy_cycles));
         end
     endtask
 
@@ -555,8 +542,6 @@ module append_unit_tb;
         push_valid[0]  = 2'b00;
         push_valid[1]  = 2'b00;
         frame_start    = 1'b0;
-        link_gate      = 2'b11;
-        link_hold      = 1'b0;
         clearing       = 1'b0;
         clear_addr     = 8'd0;
         readout        = 1'b0;
@@ -564,8 +549,7 @@ module append_unit_tb;
         rd_req_tile    = 9'd0;
         rd_data_ready  = 1'b1;
         frame_overflow = 1'b0;
-        stall_cycles   = 0;
-        full_cycles    = 0;
+        link_writes    = 0;
         words_read     = 0;
         longest_list   = 0;
 
@@ -576,47 +560,46 @@ module append_unit_tb;
         // frame 1: mixed appends, ready held high
         model_reset();
         scenario_mixed(3000);
-        bin_frame(1'b0);
+        bin_frame();
         read_frame(1'b0);
         $display("frame 1 mixed: blocks %0d/%0d, overflow %0d, entries per busy cycle %0d/%0d, errors %0d",
                  blocks[0], blocks[1], frame_overflow, busy_issues, busy_cycles, errors);
-        if (busy_issues != 2 * busy_cycles) begin
-            fail("an append queue idled while busy");
-        end
         clear_table();
 
-        // frame 2: mixed appends, links refused at random, ready toggling
+        // frame 2: mixed appends, ready toggling
         model_reset();
         scenario_mixed(3000);
-        bin_frame(1'b1);
+        bin_frame();
         read_frame(1'b1);
-        $display("frame 2 mixed with link stalls: blocks %0d/%0d, stalls %0d, errors %0d", blocks[0], blocks[1], stall_cycles, errors);
+        $display("frame 2 mixed, ready toggling: blocks %0d/%0d, entries per busy cycle %0d/%0d, errors %0d",
+                 blocks[0], blocks[1], busy_issues, busy_cycles, errors);
         clear_table();
 
         // frame 3: even blocks exhausted, backdrop saturated
         model_reset();
         scenario_exhaust();
-        bin_frame(1'b0);
+        bin_frame();
         read_frame(1'b1);
         $display("frame 3 exhaustion: blocks %0d/%0d, overflow pulses %0d/%0d, errors %0d",
                  blocks[0], blocks[1], seen_overflow[0], seen_overflow[1], errors);
         clear_table();
 
-        // frame 4: long lists over many blocks, links refused at random
+        // frame 4: long lists over many blocks, links in long runs
         model_reset();
         scenario_long_lists();
-        bin_frame(1'b1);
+        bin_frame();
         read_frame(1'b0);
-        $display("frame 4 long lists: blocks %0d/%0d, longest list %0d, errors %0d", blocks[0], blocks[1], longest_list, errors);
+        $display("frame 4 long lists: blocks %0d/%0d, longest list %0d, entries per busy cycle %0d/%0d, errors %0d",
+                 blocks[0], blocks[1], longest_list, busy_issues, busy_cycles, errors);
         clear_table();
 
         // frame 5: empty frame
         model_reset();
-        bin_frame(1'b0);
+        bin_frame();
         read_frame(1'b1);
         $display("frame 5 empty: errors %0d", errors);
 
-        $display("words read %0d, link stall cycles %0d, of them link queue refusing %0d", words_read, stall_cycles, full_cycles);
+        $display("words read %0d, link writes %0d", words_read, link_writes);
         if (errors == 0) begin
             $display("PASS");
         end else begin

@@ -233,7 +233,7 @@ module front_tb;
                 errors++;
             end
         end
-        if (rst_n && transform_load && point_valid) begin
+        if (rst_n && transform_load && point_valid && !point_ready) begin
             $display("ERROR: transform_load with a point waiting");
             errors++;
         end
