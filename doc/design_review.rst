@@ -318,12 +318,14 @@ compares every frame with the reference model. The twelve runs are given in the 
      - Pops and splits alternating at many depths, depth 16 reached
      - 9
    * - cases
-     - Register map, reset values and clamping, done and irq, tile codes 360 to 510 and the
-       single_line, small_viewport and saturate_transform cases
+     - Register map, reset values and clamping, done and irq, tile codes 360 to 510, the
+       single_line, small_viewport and saturate_transform cases, and the transform_rate case
+       with its beat timing
      -
    * - append_protocol
      - The cases bypass_distance, link_stall, and stale_link_a and stale_link_b in consecutive
-       frames, then saturation and a frame after it
+       frames, then saturation and a frame after it, then the link burst frame with its entry
+       rate
      -
    * - release_during_answer
      - A second request or the release offered while a long answer streams
@@ -336,7 +338,8 @@ compares every frame with the reference model. The twelve runs are given in the 
      - Resets of either domain and both in mid-stream, during answers and during AHB traffic,
        at the minimum length from a random state, an access in the first cycle after each
        reset, and test mode. Status reads during a graphics reset with the status toggle in
-       either state, and a fabric reset after an odd number of IRQ_CLEAR writes
+       either state, a fabric reset after an odd number of IRQ_CLEAR writes, and status reads
+       from the first fclk cycle after a fabric reset in BINNING
      - 6, E to H, J, K
    * - reset_sweep
      - Each kind of reset started in each gclk cycle of the configuration copy, and resets over

@@ -32,7 +32,7 @@ The main properties of the block are given in the following table.
    * - Clocks
      - gclk 8.695 ns, fclk 12.5 ns, both 25 MHz in scan shift
    * - Macros
-     - 13 SRAMs: 8 of 512x64, 2 of 64x64 and 1 of 512x16 single-port, 2 of 256x32 two-port
+     - 13 SRAMs: 8 of 512x64 and 2 of 64x64 single-port, 2 of 256x32 and 1 of 512x16 two-port
    * - Metal
      - Signals on Metal2 to Metal5, supply pins on TopMetal1, TopMetal2 free for the top level
    * - Signal pins

@@ -412,8 +412,8 @@ resource, or states that their order is free.
        only)
      - The line of lane 1 waits one cycle. The set of entries is unchanged and the order free
    * - Link writes from both append pipelines in one cycle
-     - Served in turn by the single link table port. The order is free, and every link is
-       written before READOUT
+     - Both written in that cycle, each pipeline through its own port of the link table. Every
+       link is written before READOUT
    * - Entry writes from both append pipelines in one cycle
      - Never meet, because each pipeline writes only its own four edge banks
    * - Appends after a parity's 256 blocks are used

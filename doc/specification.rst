@@ -160,7 +160,9 @@ points and sent on as one point per cycle, P0 first, with the curve kind and a l
 TRANSFORM beat becomes a transform load in stream order, an END_FRAME beat a pulse to
 frame_control, and a beat with any other opcode is consumed and ignored (section 3.2). A
 TRANSFORM or END_FRAME beat at the head of the buffer is passed on at the edge that takes the
-last point ahead of it into affine_transform, so it takes one cycle.
+last point ahead of it into affine_transform, so it takes one cycle. The opcode of a beat is
+decoded as it enters the buffer, and seg_ready falls in the cycle after an END_FRAME beat is
+taken and stays low until the phase has left BINNING.
 
 affine_transform
 ----------------
@@ -280,8 +282,8 @@ following table.
      - Toggle handshake, refreshed continuously (section 8.4)
    * - Interrupt enables
      - fabric to graphics
-     - Two-flop synchronizer per bit. The pair is taken when two consecutive samples agree
-       (section 8.3)
+     - Two-flop synchronizer per bit, fed by a copy of CONTROL's enables that changes one bit
+       per fclk cycle (section 8.3)
    * - Interrupt clears
      - fabric to graphics
      - Toggle per pending bit, edges ignored while the fabric domain is in reset
@@ -417,8 +419,9 @@ The transform maps every point (x, y) of a segment as follows.
    y' = sat16((c*x + d*y + (ty <<< 12) + 2048) >>> 12)
 
 The products are full 32-bit signed values and the sum is exact, which needs at least 35 bits.
-Adding 2^11 before the floor rounds to the nearest unit with halves upward. Stage 1 registers
-the four products, stage 2 registers the rounded and saturated results.
+Adding 2^11 before the floor rounds to the nearest unit with halves upward. Stage 1 sums the two
+products, the shifted offset and the rounding constant of each axis in a carry-save tree and
+registers its two rows, and stage 2 adds them and registers the rounded and saturated result.
 
 Flatness test
 -------------
@@ -534,7 +537,7 @@ A lane-cycle qualifies when all four contexts of the lane are busy and the queue
 reserved slots is below 8. A step counts when the cycle qualifies and the context in S0 takes a
 SPLIT or an EMIT. The figure steps_per_lane_cycle is the sum of the counted steps of all lanes
 divided by the sum of their qualifying cycles (LANE_STEPS / LANE_CYCLES), and it must be at
-least 1.0 in every frame.
+least 1.0 in every frame. A frame without a qualifying cycle has LANE_CYCLES 0 and no figure.
 
 Clock gate
 ----------
@@ -723,8 +726,9 @@ An append is counted when it is issued into A0, including an append that A2 late
 lack of a block. The figure entries_per_cycle is the number of appends issued by both pipelines
 in cycles in which both queues are busy, divided by the number of such cycles (ENTRY_COUNT /
 ENTRY_CYCLES), so it counts the append slots used per cycle with both queues busy. A pipeline
-with a busy queue issues in every cycle, so the figure is 2.0 in every frame. It must be at
-least 2.0.
+with a busy queue issues in every cycle, so the figure is 2.0 in every frame that has such a
+cycle. It must be at least 2.0. A frame whose appends all fall in one column parity has no such
+cycle, and its ENTRY_CYCLES is 0.
 
 Overflow
 --------
@@ -838,13 +842,17 @@ the pulse flips a clear toggle at the next fclk edge. The graphics side sees the
 two synchronizer flops, registers the clear pulse at the third gclk edge, clears the pending bit
 at the fourth and updates irq at the fifth. irq therefore falls at most 12.5 ns plus five gclk
 cycles after the data phase, 56.0 ns, or 64.7 ns when the first sample resolves late. A CONTROL
-write changes the fabric enables at the end of its data phase. The two bits can reach their
-synchronizers in different gclk cycles, so the graphics side takes a new pair only when two
-consecutive synchronized samples agree. Each CONTROL value lasts at least one fclk cycle and the
-crossing bound of one gclk period keeps the two bits less than one gclk cycle apart, so a pair
-mixed from two values never lasts two samples and irq never follows a pair that software did
-not write. The pair is taken at the fourth gclk edge after the data phase and irq follows at the
-fifth, within 43.5 ns, or 52.2 ns when a first sample resolves late.
+write changes the fabric enables at the end of its data phase. The two bits reach the graphics
+side through separate synchronizers and can be sampled in different gclk cycles, so the fabric
+side sends a copy of the enables that changes one bit per fclk cycle. At each fclk edge the copy
+takes the enables when they differ from it in one bit. When they differ in both, a rising bit
+moves first (bit 0 if both rise), and from 11 to 00 bit 0 falls first, so the copy passes
+through 11 between 01 and 10, through 01 from 00 to 11 and through 10 from 11 to 00. The two
+bits arrive less than one gclk cycle apart and each step lasts at least one fclk cycle, so
+every sample is a value the copy held, and irq moves only between the levels that the old and
+the new CONTROL value give. It never falls while both raise it. A write that changes one bit
+reaches irq within 12.5 ns plus three gclk cycles, 38.6 ns, and one that changes both within
+25 ns plus three gclk cycles, 51.1 ns, or 59.8 ns when a first sample resolves late.
 
 Status snapshot
 ---------------
@@ -854,6 +862,10 @@ FRAME_COUNT, the four status counters and the block counts, and toggles a reques
 side loads its copy when it sees the toggle and toggles its acknowledge back, and the graphics
 side then loads the next snapshot. While graphics_running is low the fabric copy is held at the
 graphics reset values, which are all 0 (section 10.2).
+
+A graphics reset clears the request while the fabric side may still be about to copy the
+snapshot, before graphics_running falls. The holding register therefore keeps its value from
+the moment the graphics reset is asserted until the first gclk edge after it ends.
 
 A fabric reset clears the fabric copy and returns the acknowledge to 0. While fabric_running is
 low, the graphics side holds the request at 0 and reloads the holding register in every cycle.
@@ -1128,9 +1140,9 @@ Instance group           Macro                             Count  Size (um)     
 =======================  ================================  =====  =================  =============
 u_edge_store/u_bank*     RM_IHPSG13_1P_512x64_c2_bm_bist   8      784.48 x 191.34    1.2008
 u_lane*/u_stack_*        RM_IHPSG13_1P_64x64_c2_bm_bist    2      784.48 x 64.36     0.1010
-u_link_table             RM_IHPSG13_1P_512x16_c2_bm_bist   1      236.80 x 191.34    0.0453
+u_link_table             RM_IHPSG13_2P_512x16_c2_bm_bist   1      402.61 x 219.77    0.0885
 u_tile_table (x2)        RM_IHPSG13_2P_256x32_c2_bm_bist   2      702.83 x 136.97    0.1925
-Total                                                      13                        1.540
+Total                                                      13                        1.583
 =======================  ================================  =====  =================  =============
 
 A second lane would add two more stack SRAMs, 0.101 mm2. All SRAM pins lie on the bottom edge in
@@ -1142,34 +1154,35 @@ Outlines
 
 The base core is computed from the synthesized area, not from the plan's estimate. The floorplan
 script takes the area of the synthesized cells with scan flops (C) and of the macros
-(M = 1.540 mm2), sets the core area to (C + M) / 0.50 for a 50% starting utilization, and makes
-the core 1.6 times as wide as it is high, rounded to whole sites of 0.48 um and rows of 3.78 um.
+(M = 1.583 mm2), sets the core area to (C + M) / 0.5015, and makes the core 1.6 times as wide
+as it is high, rounded to whole sites of 0.48 um and rows of 3.78 um. With C = 0.847 mm2 this
+gives a starting utilization of 50.2%. At 0.50 the die would be 4,957,697 um2, over the bar of
+4,950,000 um2 in the sign-off limits, and 0.5015 is the lowest setting in steps of 0.05% whose
+rounded outline fits.
 The core margin of 10 um is rounded the same way, to 10.08 um (21 sites) at the sides and
 11.34 um (3 rows) at the top and bottom. The origin is the south-west corner of the die. The
-base width follows the synthesized area, so it moves by a few sites with each synthesis. It was
-2,768.64 um at commit 9998272 and 2,769.12 um in the first clean build, and it is 2,772.48 um in
-the final layout of commit 7df51d5.
+base width follows the synthesized area, so it moves by a few sites with each synthesis. It is
+2,784.00 um for the netlist of commit b283087.
 
 Rev B is built with the final core size of the base, so that its width and south edge equal the
 base's exactly. The rasterizer takes 4% of the height along the north edge. The Rev B core
 height is therefore 96% of the base core height rounded down to whole rows, so that at least 4%
-is given. For the base core of 458 rows this is 0.96 x 458 = 439.68, so 439 rows are kept and
-19 rows (71.82 um) are removed, 4.15% of the core height and 4.09% of the die height. Rounding to
-the nearest row would keep 440 rows and remove only 3.93%. The Rev B flow passes the base core
-size of 2,772.48 x 1,731.24 um and a height factor of 0.96 to the floorplan script, which rounds
+is given. For the base core of 460 rows this is 0.96 x 460 = 441.6, so 441 rows are kept and
+19 rows (71.82 um) are removed, 4.13% of the core height and 4.08% of the die height. Rounding to
+the nearest row would keep 442 rows and remove only 3.91%. The Rev B flow passes the base core
+size of 2,784.00 x 1,738.80 um and a height factor of 0.96 to the floorplan script, which rounds
 down. The Rev B pin check requires this rounding and fails a core that is one row higher.
 
-The outlines are given in the following table. The base figures were read from the final
-database of commit 7df51d5 in the stage-split run (run record Stage-split sign-off with the
-post-route repair as a stage of its own), which the clean make signoff of that commit built
-again exactly. The Rev B figures were read from the floorplan database of ``make signoff-revb``
-at commit 1b350f0. A full row holds 5,776 sites of 0.48 um in both outlines.
+The outlines are given in the following table. The base figures were read from the floorplan of
+the build of commit b283087 (run record Four RTL faults after release 1.1), and the Rev B
+figures follow from them by the rule above. A full row holds 5,800 sites of 0.48 um in both
+outlines.
 
 =========  ===================  ===================  ================  ===================
 Outline    Die (um)             Core (um)            Core origin (um)  Rows x sites
 =========  ===================  ===================  ================  ===================
-Base       2792.64 x 1753.92    2772.48 x 1731.24    (10.08, 11.34)    458 x 5776
-Rev B      2792.64 x 1682.10    2772.48 x 1659.42    (10.08, 11.34)    439 x 5776
+Base       2804.16 x 1761.48    2784.00 x 1738.80    (10.08, 11.34)    460 x 5800
+Rev B      2804.16 x 1689.66    2784.00 x 1666.98    (10.08, 11.34)    441 x 5800
 =========  ===================  ===================  ================  ===================
 
 Clock tree, hold, SRAM pin and repair buffers add 15 to 20% to the cell area on this kit, so the

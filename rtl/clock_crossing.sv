@@ -241,6 +241,7 @@ module clock_crossing (
     logic                    status_req;
     logic                    status_ack;
     logic                    status_ack_sync;
+    logic                    status_live;
     logic [STATUS_WIDTH-1:0] status_hold;
 
     synchronizer #(
@@ -265,8 +266,19 @@ module clock_crossing (
         end
     end
 
+    // A graphics reset clears the request while the fabric may still be
+    // about to copy the snapshot, so the holding register keeps its value
+    // until the first edge after the release.
+    always_ff @(posedge gclk or negedge grst_n_sync) begin
+        if (!grst_n_sync) begin
+            status_live <= 1'b0;
+        end else begin
+            status_live <= 1'b1;
+        end
+    end
+
     always_ff @(posedge gclk) begin
-        if (!fabric_running || status_ack_sync == status_req) begin
+        if (status_live && (!fabric_running || status_ack_sync == status_req)) begin
             status_hold <= {phase, done, overflow, pend_done, pend_ovf, frame_count,
                             lane_steps, lane_cycles, entry_count, entry_cycles,
                             blocks_even, blocks_odd};
@@ -352,33 +364,34 @@ module clock_crossing (
     // ========================================================================
     // Interrupt enables
     // ========================================================================
-    // The two bits can reach their synchronizers in different cycles, which
-    // gives a pair that was never written for one sample. A pair is taken only
-    // when two consecutive samples agree. Each CONTROL value lasts at least one
-    // fclk cycle and the bits arrive less than one gclk cycle apart, so a
-    // mixed pair never lasts two samples.
-    logic [1:0] irq_enable_sync;
-    logic [1:0] irq_enable_sample;
+    // The two bits reach the graphics side through separate synchronizers,
+    // so the copy sent across changes one bit per fclk cycle and every
+    // sample is a value that it held. When both bits of CONTROL change, a
+    // rising bit moves first (bit 0 if both rise), and from 11 bit 0 falls
+    // first, so irq moves only between the levels of the old and new value.
+    logic [1:0] enable_step;
+
+    always_ff @(posedge fclk or negedge frst_n) begin
+        if (!frst_n) begin
+            enable_step <= 2'b00;
+        end else if ((enable_step ^ fabric_irq_enable) != 2'b11) begin
+            enable_step <= fabric_irq_enable;
+        end else if (fabric_irq_enable[0]) begin
+            enable_step[0] <= 1'b1;
+        end else if (fabric_irq_enable[1]) begin
+            enable_step[1] <= 1'b1;
+        end else begin
+            enable_step[0] <= 1'b0;
+        end
+    end
 
     synchronizer #(
         .WIDTH (2)
     ) u_irq_enable_sync (
         .clk   (gclk),
         .rst_n (grst_n_sync),
-        .d     (fabric_irq_enable),
-        .q     (irq_enable_sync)
+        .d     (enable_step),
+        .q     (irq_enable)
     );
-
-    always_ff @(posedge gclk or negedge grst_n_sync) begin
-        if (!grst_n_sync) begin
-            irq_enable_sample <= 2'b00;
-            irq_enable        <= 2'b00;
-        end else begin
-            irq_enable_sample <= irq_enable_sync;
-            if (irq_enable_sync == irq_enable_sample) begin
-                irq_enable <= irq_enable_sample;
-            end
-        end
-    end
 
 endmodule

@@ -96,8 +96,8 @@ reason = "frst_n is timed on fclk and resets the fabric flops directly, and in t
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb_registers.irq_enable", "u_clock_crossing.clear_toggle", "u_clock_crossing.copy_ack", "u_clock_crossing.copy_req", "u_clock_crossing.status_ack", "u_clock_crossing.status_req"]
-reason = "the two interrupt enables are taken as a pair only when two consecutive synchronized samples agree, and a pair mixed from two CONTROL values never lasts two samples; the rest are handshake levels and toggles"
+from   = ["u_clock_crossing.enable_step", "u_clock_crossing.clear_toggle", "u_clock_crossing.copy_ack", "u_clock_crossing.copy_req", "u_clock_crossing.status_ack", "u_clock_crossing.status_req"]
+reason = "the copy of the two interrupt enables changes one bit per fclk cycle, so each synchronized sample is a pair that it held; the rest are handshake levels and toggles"
 
 [[crossing]]
 scheme = "qualified"
@@ -107,7 +107,7 @@ reason = "the snapshot is held while copy_ack is high and loaded into the stagin
 [[crossing]]
 scheme = "qualified"
 from   = ["u_clock_crossing.status_hold"]
-reason = "the hold register is stable while status_req differs from the acknowledge and is copied after the synchronized request; while the graphics copy of the fabric reset is low, the request is held at 0 and the register reloads, and the fabric, in reset or with request and acknowledge both 0, copies nothing"
+reason = "the hold register is stable while status_req differs from the acknowledge and is copied after the synchronized request; it does not load while the graphics domain is in reset, and while the graphics copy of the fabric reset is low the request is held at 0 and the register reloads, when the fabric, in reset or with request and acknowledge both 0, copies nothing"
 
 # ----------------------------------------------------------------------------
 # Structure

@@ -30,9 +30,9 @@ tail -n 2 "$build/lane.log"
 BUILD_DIR=$PWD/$build/append tests/unit/append/run.sh 1 >"$build/append.log" 2>&1 || { echo "FAIL append"; status=1; }
 tail -n 2 "$build/append.log"
 
-# Interrupt enables with a late synchronizer sample
-BUILD_DIR=$PWD/$build/irq tests/unit/irq/run.sh >"$build/irq.log" 2>&1 || { echo "FAIL irq"; status=1; }
-grep -E "^(PASS|FAIL)" "$build/irq.log" | tail -n 1
+# Clock crossings at awkward phases
+BUILD_DIR=$PWD/$build/crossing tests/unit/crossing/run.sh >"$build/crossing.log" 2>&1 || { echo "FAIL crossing"; status=1; }
+grep -E "^(PASS|FAIL)" "$build/crossing.log" | tail -n 1
 
 [ $status -eq 0 ] && echo "unit benches: PASS" || echo "unit benches: FAIL"
 exit $status

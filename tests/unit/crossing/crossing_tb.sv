@@ -1,9 +1,9 @@
 // ============================================================================
-// irq_enable_tb.sv : interrupt enables with a late synchronizer sample
+// crossing_tb.sv : enable and status crossings at awkward clock phases
 // ============================================================================
 `timescale 1ns/1ps
 
-module irq_enable_tb;
+module crossing_tb;
 
     localparam real         GCLK_HALF_NS = 4.3475;
     localparam real         FCLK_HALF_NS = 6.25;
@@ -72,6 +72,46 @@ module irq_enable_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Status snapshot held while announced
+    // ------------------------------------------------------------------------
+    // The fabric side copies the holding register at an fclk edge where its
+    // synchronized request differs from its acknowledge. The register must
+    // then still hold the value it had when the request toggled.
+    logic [184:0] announced;
+    int           copies       = 0;
+    int           copy_changes = 0;
+
+    always @(dut.u_clock_crossing.status_req) begin
+        if (dut.u_clock_crossing.grst_n_sync === 1'b1) begin
+            #(0.01);
+            announced = dut.u_clock_crossing.status_hold;
+        end
+    end
+
+    always @(posedge fclk) begin
+        if (frst_n && dut.u_clock_crossing.graphics_running === 1'b1
+                && dut.u_clock_crossing.status_req_sync !== dut.u_clock_crossing.status_ack) begin
+            copies++;
+            if (dut.u_clock_crossing.status_hold !== announced) begin
+                copy_changes++;
+                failures++;
+                $display("FAIL: status copied at %0t while the holding register differs from the value announced",
+                         $realtime);
+            end
+        end
+    end
+
+    // A graphics reset that starts a given time after a request toggle
+    task automatic reset_after_toggle(input real delay_ns);
+        @(dut.u_clock_crossing.status_req);
+        #(delay_ns);
+        grst_n = 1'b0;
+        #(60.0);
+        grst_n = 1'b1;
+        repeat (40) @(posedge gclk);
+    endtask
+
+    // ------------------------------------------------------------------------
     // AHB-Lite writes, driven at the falling fclk edge
     // ------------------------------------------------------------------------
     // Returns at the rising edge that ends the last data phase.
@@ -94,14 +134,17 @@ module irq_enable_tb;
     endtask
 
     // The first stage of one enable bit keeps its old value for one gclk
-    // cycle after the register changes, as a late-resolving sample would.
-    task automatic late_bit(input int bit_index, input logic [1:0] old_value);
+    // cycle after the synchronizer input changes, as a late-resolving sample
+    // would.
+    task automatic late_bit(input int bit_index);
+        logic [1:0] previous;
         logic [1:0] mixed;
-        @(dut.u_ahb_registers.irq_enable);
+        previous = dut.u_clock_crossing.u_irq_enable_sync.d;
+        @(dut.u_clock_crossing.u_irq_enable_sync.d);
         @(posedge gclk);
         #(0.1);
         mixed            = dut.u_clock_crossing.u_irq_enable_sync.sync_stage1;
-        mixed[bit_index] = old_value[bit_index];
+        mixed[bit_index] = previous[bit_index];
         force dut.u_clock_crossing.u_irq_enable_sync.sync_stage1 = mixed;
         @(negedge gclk);
         release dut.u_clock_crossing.u_irq_enable_sync.sync_stage1;
@@ -109,15 +152,14 @@ module irq_enable_tb;
 
     // A swap between two enables that both give irq = 1, with the named bit
     // late, then the irq rule of 8 gclk cycles for the final value.
-    task automatic swap(input logic [1:0] old_value, input logic [1:0] values[$], input int bit_index,
-                        input real offset_ns);
+    task automatic swap(input logic [1:0] values[$], input int bit_index, input real offset_ns);
         realtime written;
         @(posedge gclk);
         #(offset_ns);
         irq_held = 1'b1;
         fork
             control_writes(values);
-            late_bit(bit_index, old_value);
+            late_bit(bit_index);
         join
         written = $realtime;
         repeat (IRQ_CYCLES + 4) @(posedge gclk);
@@ -148,6 +190,38 @@ module irq_enable_tb;
         end
     endtask
 
+    // From CONTROL = 0, a train of writes that alternate between 0x1 and 0x2,
+    // one per fclk cycle. Every value raises irq, so irq must rise within 8
+    // gclk cycles of the end of the first data phase.
+    task automatic train_from_zero(input real offset_ns);
+        logic [1:0] values[$];
+        realtime    first_end;
+        realtime    risen;
+        values = '{2'b00};
+        control_writes(values);
+        repeat (IRQ_CYCLES + 2) @(posedge gclk);
+        @(posedge gclk);
+        #(offset_ns);
+        values = '{2'b01, 2'b10, 2'b01, 2'b10, 2'b01, 2'b10, 2'b01, 2'b10, 2'b01};
+        fork
+            control_writes(values);
+            begin
+                @(dut.u_ahb_registers.irq_enable);
+                first_end = $realtime;
+                while (irq !== 1'b1 && $realtime - first_end < 400.0)
+                    @(posedge gclk);
+                risen = $realtime;
+            end
+        join
+        repeat (IRQ_CYCLES + 2) @(posedge gclk);
+        checks++;
+        if (risen - first_end > IRQ_CYCLES * 2.0 * GCLK_HALF_NS + 0.01) begin
+            failures++;
+            $display("FAIL: irq rose %0.2f ns after the first write of a train, the rule allows %0.2f ns",
+                     risen - first_end, IRQ_CYCLES * 2.0 * GCLK_HALF_NS);
+        end
+    endtask
+
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
@@ -175,15 +249,17 @@ module irq_enable_tb;
 
         for (int step = 0; step < 8; step++) begin
             values = '{2'b10};
-            swap(2'b01, values, 1, step * 1.1);
+            swap(values, 1, step * 1.1);
             values = '{2'b01};
-            swap(2'b10, values, 0, step * 1.1);
+            swap(values, 0, step * 1.1);
             values = '{2'b10, 2'b01};
-            swap(2'b01, values, 1, step * 1.1);
+            swap(values, 1, step * 1.1);
             values = '{2'b10};
-            swap(2'b01, values, 0, step * 1.1);
+            swap(values, 0, step * 1.1);
             values = '{2'b01};
-            swap(2'b10, values, 1, step * 1.1);
+            swap(values, 1, step * 1.1);
+            values = '{2'b10, 2'b01, 2'b10, 2'b01, 2'b10, 2'b01, 2'b10, 2'b01};
+            swap(values, step % 2, step * 1.1);
         end
 
         for (int step = 0; step < 8; step++) begin
@@ -191,6 +267,20 @@ module irq_enable_tb;
             values = '{2'b01};
             control_writes(values);
             repeat (IRQ_CYCLES + 2) @(posedge gclk);
+        end
+
+        for (int step = 0; step < 8; step++)
+            train_from_zero(step * 1.1);
+
+        release dut.u_frame_control.pend_done;
+        release dut.u_frame_control.pend_ovf;
+        for (int step = 0; step < 48; step++)
+            reset_after_toggle(step * 0.9);
+        checks++;
+        $display("status copies checked: %0d, copied while changed: %0d", copies, copy_changes);
+        if (copies == 0) begin
+            failures++;
+            $display("FAIL: no status copy seen");
         end
 
         if (failures == 0 && checks > 0)

@@ -1,11 +1,11 @@
 #!/bin/sh
 # ============================================================================
-# run.sh : build and run the interrupt enable bench with Verilator
+# run.sh : build and run the clock crossing bench with Verilator
 # ============================================================================
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${BUILD_DIR:-$root/build/irq}
+build=${BUILD_DIR:-$root/build/crossing}
 rtl=${RTL_DIR:-$root/rtl}
 sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 
@@ -29,14 +29,14 @@ print(' '.join('$sram/' + m + '.v' for m in design['macros']))
 ")
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-    +define+FUNCTIONAL --top-module irq_enable_tb \
-    -Mdir "$build/obj" -o irq_enable_tb \
+    +define+FUNCTIONAL --top-module crossing_tb \
+    -Mdir "$build/obj" -o crossing_tb \
     "$build/sg13g2_slgcp_1.v" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     $files \
-    "$root/tests/unit/irq/irq_enable_tb.sv" \
+    "$root/tests/unit/crossing/crossing_tb.sv" \
     > "$build/verilator.log" 2>&1 || { tail -40 "$build/verilator.log"; exit 1; }
 
-"$build/obj/irq_enable_tb" | tee "$build/run.log"
+"$build/obj/crossing_tb" | tee "$build/run.log"
 grep -q '^PASS$' "$build/run.log"
