@@ -22,7 +22,9 @@ asynchronous resets of control flops. The RTL uses them as running flags that ga
 crossings, and it already behaves as the corrected text describes, so none of them changed the
 design. Findings L to P came from the review of the plan for release 1.1, which adds spare cells
 and hand-off constraints that stand alone. They concern the flow, the project's checks and the
-release order, not the RTL.
+release order, not the RTL. Findings Q to V came from the review of four RTL changes after
+release 1.1 (the two-port link table, the status snapshot after a fabric reset, the interrupt
+enables and the TRANSFORM timing), given the requirements and the changed plan only.
 
 .. list-table::
    :header-rows: 1
@@ -286,6 +288,59 @@ release order, not the RTL.
      - Release runs of both revisions at the release commit of 1.1, on the release build, after
        its views and rows were committed (run record Release 1.1): ``rebuilt`` 10 of 10 and
        ``record`` 18 of 18 in each
+   * - Q
+     - The plan still gave the single-port link table and its place in row N3. The two-port
+       macro is 219.77 um high, 28.43 um more than a bank, and at the row's y it overlaps bank 5
+       above it by 14.11 um.
+     - medium
+     - The macro table, the outline and M = 1.583 mm2 follow the two-port macro. The link table
+       is placed with its top at the top of row N3 and extends downward, with its pin edge on the
+       route grid.
+     - Floorplan check of make signoff and make signoff-revb
+   * - R
+     - A frame whose appends all fall in one column parity has no cycle with both queues busy, so
+       entries_per_cycle is 0/0 while the text said it is 2.0 in every frame.
+     - low
+     - The figure is stated for frames that have such a cycle, and ENTRY_CYCLES is 0 otherwise.
+       The step rate is stated the same way.
+     - None needed (text)
+   * - S
+     - During a graphics reset the holding register of the status snapshot reloaded in every
+       cycle, while the fabric side, not yet seeing graphics_running fall, could still copy it
+       after a request toggle, and a read could return a mix of two values.
+     - low
+     - status_live keeps the holding register still from the assertion of the graphics reset to
+       the first gclk edge after it.
+     - Clock crossing unit bench (48 graphics resets after a request toggle, every fabric copy
+       compared with the value announced)
+   * - T
+     - A pair of interrupt enables taken only when two consecutive samples agree can skip every
+       value of a train of CONTROL writes one fclk cycle apart. From CONTROL = 0, writes of 0x1,
+       0x2 and 0x1 with bit paths 5 ns apart raised irq 73.975 ns after the first data phase,
+       over the 8-cycle rule, and a longer train delays it further.
+     - medium
+     - The fabric side sends a copy of the enables that changes one bit per fclk cycle, rising
+       bit first, and the graphics side synchronizes it without a filter. Every sample is a value
+       the copy held, and a write reaches irq within 51.1 ns (59.8 ns late).
+     - Clock crossing unit bench (late samples on either bit, a train of nine writes from
+       CONTROL = 0 against the 8-cycle rule)
+   * - U
+     - The plan said that stage 1 registers only the products and stage 2 adds the offsets, so a
+       transform loaded with the last point of a segment would move that point by the new tx and
+       ty.
+     - high
+     - Text corrected to the RTL. Stage 1 sums the products, the shifted offsets and the rounding
+       constant in its carry-save tree, so the point keeps the coefficients and offsets of the
+       cycle in which stage 1 takes it.
+     - Unit bench front_tb (6,338 curves with transforms, no error), cases (transform_rate,
+       saturate_transform)
+   * - V
+     - Nothing in the plan lowered seg_ready after an END_FRAME beat was taken, so with TRANSFORM
+       and END_FRAME taking one cycle a beat of the next frame could be taken behind END_FRAME.
+     - high
+     - Text corrected to the RTL. segment_input decodes the opcode as a beat enters its buffer,
+       and seg_ready falls in the next cycle and stays low until the phase has left BINNING.
+     - The bench's port monitor in every run (seg_ready high after END_FRAME fails the run)
 
 Coverage status
 ===============

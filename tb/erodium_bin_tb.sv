@@ -1550,18 +1550,18 @@ module erodium_bin_tb;
         // Test: append_protocol
         // ====================================================================
         // Cases from the append protocol models, the stale-link pair as two
-        // frames in a row, the binner stall case, then the two saturation
-        // frames, a frame that must start from cleared row counters and a
-        // cleared OVERFLOW, and last the link burst.
+        // frames in a row, the binner_stall and binner_backpressure cases,
+        // then the two saturation frames, a frame that must start from cleared
+        // row counters and a cleared OVERFLOW, and last the link burst.
         task automatic test_append_protocol();
             frame_case fc;
-            string     names [5] = '{"bypass_distance", "link_stall", "stale_link_a", "stale_link_b", "binner_stall"};
+            string     names [6] = '{"bypass_distance", "link_stall", "stale_link_a", "stale_link_b", "binner_stall", "binner_backpressure"};
             foreach (names[i]) begin
                 fc = load_case(names[i]);
                 if (fc == null)
                     return;
                 read_ready_mode = i % 3;
-                stream_gap_pct  = (names[i] == "link_stall" || names[i] == "binner_stall") ? 0 : 20;
+                stream_gap_pct  = (names[i] inside {"link_stall", "binner_stall", "binner_backpressure"}) ? 0 : 20;
                 run_frame(fc, 1'b1);
             end
 

@@ -702,21 +702,89 @@ def case_transform_rate():
     write_case("transform_rate", frame, checks)
 
 
+# ----------------------------------------------------------------------------
+# binner_backpressure
+# ----------------------------------------------------------------------------
+def x_on_line(top, bottom, y):
+    return round(top[0] + (y - top[1]) * (bottom[0] - top[0]) / (bottom[1] - top[1]))
+
+
+def corner_pair_line(rng, cx, cy, step):
+    # Crosses row cy just right of corner (cx, cy) and row cy + TILE just
+    # right of corner (cx + step, cy + TILE), so each half crosses in its
+    # right column.
+    top = (cx + rng.randint(20, 90), cy)
+    bottom = (cx + step + rng.randint(20, 90), cy + TILE)
+    y0 = cy - rng.randint(100, 350)
+    y1 = cy + TILE + rng.randint(100, 350)
+    p0, p1 = (x_on_line(top, bottom, y0), y0), (x_on_line(top, bottom, y1), y1)
+    return (p1, p0) if rng.random() < 0.5 else (p0, p1)
+
+
+def column_pair_line(rng, cx, cy):
+    x0 = cx + rng.randint(300, 900)
+    x1 = x0 - rng.randint(20, 250)
+    top = cy - rng.randint(100, 400)
+    bottom = cy + TILE + rng.randint(100, 400)
+    return ((x0, top), (x1, bottom)) if rng.random() < 0.5 else ((x0, bottom), (x1, top))
+
+
+def case_binner_backpressure():
+    # Every LINE is split once, so the four contexts of the lane can emit two
+    # lines in three cycles. Three in four LINEs pass two diagonal tile
+    # corners, and each of their halves brings two appends to each parity,
+    # while a queue issues one append per cycle. The binner then waits for
+    # push space in almost half of its cycles. The other LINEs cross two row
+    # boundaries inside one column, so one-column and corner lines sit in
+    # decode and input during the stalls. They run from right to left, for
+    # which the cross product of a one-column line points at the column to
+    # its right, so a line that lost its column count drops its delta.
+    rng = random.Random(7777)
+    frame = Frame(tolerance=4)
+    corners = [(column, row) for row in (1, 4, 7) for column in (2, 9, 16, 23)]
+    for _ in range(200):
+        column, row = rng.choice(corners)
+        if rng.random() < 0.75:
+            p0, p1 = corner_pair_line(rng, column * TILE, row * TILE, rng.choice((TILE, -TILE)))
+        else:
+            p0, p1 = column_pair_line(rng, column * TILE, row * TILE)
+        frame.line(p0, p1)
+    frame.end()
+
+    def checks(result):
+        assert not result.overflow
+        assert result.steps == 3 * result.curves and result.lines == 2 * result.curves
+        corner_lines = 0
+        for line in result.emitted:
+            x0, y0, x1, y1 = line
+            first, second = min(x0, x1) // TILE, max(x0, x1) // TILE
+            cross = model.crossing(line)
+            assert cross is not None and 0 <= cross[0] < 12
+            if first == second:
+                assert x0 > x1
+            else:
+                assert cross[1] == second and len(model.bin_line(line, 30, 12)[0]) == 4
+                corner_lines += 1
+        assert 250 <= corner_lines <= 350
+    write_case("binner_backpressure", frame, checks)
+
+
 CASES = {
-    "single_line":        case_single_line,
-    "workload":           case_workload,
-    "curve_load":         case_curve_load,
-    "shapes_edges":       case_shapes_edges,
-    "multi_block":        case_multi_block,
-    "exhaust":            case_exhaust,
-    "deep_pops":          case_deep_pops,
-    "small_viewport":     case_small_viewport,
-    "saturate_transform": case_saturate_transform,
-    "bypass_distance":    case_bypass_distance,
-    "link_stall":         case_link_stall,
-    "stale_link":         case_stale_link,
-    "binner_stall":       case_binner_stall,
-    "transform_rate":     case_transform_rate,
+    "single_line":         case_single_line,
+    "workload":            case_workload,
+    "curve_load":          case_curve_load,
+    "shapes_edges":        case_shapes_edges,
+    "multi_block":         case_multi_block,
+    "exhaust":             case_exhaust,
+    "deep_pops":           case_deep_pops,
+    "small_viewport":      case_small_viewport,
+    "saturate_transform":  case_saturate_transform,
+    "bypass_distance":     case_bypass_distance,
+    "link_stall":          case_link_stall,
+    "stale_link":          case_stale_link,
+    "binner_stall":        case_binner_stall,
+    "transform_rate":      case_transform_rate,
+    "binner_backpressure": case_binner_backpressure,
 }
 
 

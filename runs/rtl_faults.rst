@@ -1,0 +1,131 @@
+Four RTL faults after release 1.1
+=================================
+
+Four faults of the RTL of release 1.1 were mended at their causes in commit b283087. A review of
+those changes, given the requirements and the changed plan only, then found that the enable
+crossing of b283087 could skip CONTROL values and that the status snapshot could change while the
+fabric side copied it during a graphics reset (design review findings S and T). Commit a26b530
+mends both, and the RTL freeze was declared again at a26b530. Each fault has a test that fails on
+the RTL of release 1.1 and passes on the RTL of a26b530. The runs below were made with private
+builds of the bench (Verilator 5.046, the same sources as sign-off's bench) and of the unit
+benches.
+
+Stale status after a fabric reset
+---------------------------------
+
+A fabric reset returned the acknowledge of the status snapshot to 0, while the graphics side
+stopped toggling with its request at 1 and kept the snapshot of the moment the reset began. The
+first refresh after the release brought that snapshot. The graphics side now holds the request
+at 0 and reloads the holding register while fabric_running is low. The resets run ends with a
+frame released, the next one in BINNING, a fabric reset of 1.17 us 12 ns after seg_ready rises,
+and LANE_STEPS and STATUS read in turn from the first fclk edge after frst_n rises.
+
+.. code-block:: text
+
+   release 1.1 RTL: STATUS 0x00000103 in transfer 3 after a fabric reset, expected 0 or phase BINNING
+                    STATUS 0x00000103 in transfer 5 after a fabric reset, expected 0 or phase BINNING
+                    LANE_STEPS after a fabric reset spread from 111 to 776, more than 94 steps:
+                    a stale snapshot (the frame before ended at 776)
+   mended RTL:      transfers 0 to 4 read 0, then STATUS 0x104 and LANE_STEPS 0x6c to 0x79
+
+Interrupt enables
+-----------------
+
+The two enables crossed bit by bit, so a CONTROL write from 0x1 to 0x2 could give frame_control
+the pair 00 for one gclk cycle and drop irq. Commit b283087 took a pair only when two consecutive
+synchronized samples agreed. The review showed that this skips every value of a train of writes
+one fclk cycle apart when the two bit paths differ by more than about 3.8 ns, and that irq then
+misses the 8-cycle rule. In a26b530 the fabric side sends a copy of the enables that changes one
+bit per fclk cycle, rising bit first, and the graphics side synchronizes it without a filter, so
+every sample is a value the copy held. A write reaches irq within 51.1 ns, or 59.8 ns when a
+first sample resolves late.
+
+The unit bench tests/unit/crossing runs the whole design with both events pending, forces one
+first-stage flop to keep its old value for one cycle after the synchronizer input changes, and
+swaps the enables both ways, in back-to-back writes and in a train of nine writes from
+CONTROL = 0, at eight gclk phases. It is a unit bench because the sign-off bench may not reach
+inside the design. A zero-delay simulation gives both bits the same path delay, so the train
+passes on b283087 too; the review's case needs the two paths 5 ns apart.
+
+.. code-block:: text
+
+   release 1.1 RTL: FAIL: irq low in gclk cycle 41 while both CONTROL values give irq = 1
+                    ... 28 such cycles
+   a26b530:         PASS (irq never low, final enables as written, irq falls within 69.6 ns
+                    after CONTROL = 0 and rises within it after the first write of a train)
+
+Status snapshot through a graphics reset
+----------------------------------------
+
+During a graphics reset the request and its synchronized acknowledge are both 0, so the holding
+register reloaded in every cycle, while the fabric side, not yet seeing graphics_running fall,
+could still copy it after a request toggle. This was so in release 1.1 as well. In a26b530 the
+flop status_live keeps the register still from the assertion of the graphics reset to the first
+edge after it. The crossing bench starts 48 graphics resets 0 to 42.3 ns after a request toggle
+and compares the holding register at every fabric copy with the value announced.
+
+.. code-block:: text
+
+   release 1.1 RTL: status copies checked: 594, copied while changed: 12
+   b283087:         status copies checked: 586, copied while changed: 10
+   a26b530:         status copies checked: 593, copied while changed: 0
+   release 1.1 RTL: FAIL: 40 of 66 checks   b283087: FAIL: 10 of 66 checks   a26b530: PASS
+
+TRANSFORM rate
+--------------
+
+transform_load waited until the point register was empty, one cycle after the last point had
+been taken, so a TRANSFORM right after a segment beat took two cycles. It now loads at the edge
+that takes the last point, whose products still use the old coefficients. END_FRAME had the same
+condition and got the same change. The cases run streams the frame case transform_rate, 300 pairs
+of a one-step LINE and an identity TRANSFORM, with seg_valid high throughout.
+
+.. code-block:: text
+
+   release 1.1 RTL: transform_rate: 601 beats taken in 1200 cycles, expected 901
+   mended RTL:      transform_rate: 601 beats taken in 901 cycles, expected 901
+
+The unit bench front_tb flagged any transform load while a point was in the point register and
+now flags one only while that point is not taken. With the mended RTL it checks 6,338 curves
+without error.
+
+Entry rate under link bursts
+----------------------------
+
+One link write per cycle from an eight-entry queue could not keep up with two pipelines that each
+need a link write in consecutive appends, and a pipeline stalled while its link write was refused.
+A queue deep enough for the worst burst, 128 link writes per pipeline, would need about 2,000
+flops. The link table is now the two-port RM_IHPSG13_2P_512x16_c2_bm_bist, with a write port for
+each pipeline, and the queue and the stall are gone. The append_protocol run ends with the frame
+link_burst, nine rounds of ten lines through tile corners.
+
+.. code-block:: text
+
+   release 1.1 RTL: link_burst: ENTRY_COUNT 358 over ENTRY_CYCLES 189, below two entries per cycle
+   mended RTL:      link_burst: ENTRY_COUNT 360 ENTRY_CYCLES 180, entries_per_cycle 2.000
+
+The Murphi models follow the protocol without the queue, and both pass (append_protocol 544,625
+states in 9 s, append_pipeline 1,676,573 states in 19 s). The assertion that a link read and an
+even link write never meet on port A is bound in the unit build, where it held through the
+append unit bench and the top bench's append_protocol run, and it fired on a probe that forced
+both together.
+
+No bench run makes line_binner wait for append queue space any more, because that happened only
+behind link stalls. Its back-pressure branches are no longer reached, and mutants 98 and 106 of
+the sign-off mutation check, both on the decode register enable of line_binner, survive.
+
+Outline
+-------
+
+The two-port macro adds 43,200 um2 of macro area. At 50% starting utilization the floorplan of
+the mended netlist came to a die over the specification's bar.
+
+.. code-block:: text
+
+   [INFO FLW-0903] cells 846552 um2, macros 1582812 um2, core 2788.32 x 1742.58 um, starting utilization 50.0%
+   die (2788.32 + 20.16) x (1742.58 + 22.68) = 4,957,697 um2 against at most 4,950,000 um2
+
+BLOCK_UTILIZATION is therefore 0.5015, the lowest setting in steps of 0.05% whose rounded outline
+fits: core 2784.00 x 1738.80 um, 50.2% start, die 4,939,472 um2. The place-check stage of the
+flow at 0.50 passed the floorplan check (north gaps 108.7 um, N1/N2 channel 165.28 um, N2/N3
+halo 14.32 um, lane channel 503.0 um).

@@ -19,6 +19,25 @@ top level in doc/integration.rst.
 
 ## 1. Status
 
+**The RTL of main is not the RTL of release 1.1.** Commits b283087 and a26b530 mend four faults
+of the 1.1 RTL, and the RTL freeze was declared again at a26b530 (runs/rtl_faults.rst): the first
+status refresh after a fabric reset brought the snapshot taken when the reset began; swapping the
+two interrupt enables could drop irq for one gclk cycle; a TRANSFORM right after a segment beat
+took two cycles; and entries_per_cycle fell to 1.89 when many tail blocks filled in consecutive
+appends. A review of those changes (doc/design_review.rst, findings Q to V) led to a26b530, which
+sends the enables as a copy that changes one bit per fclk cycle and keeps the status snapshot
+still through a graphics reset. The link table is now a two-port SRAM with a write port for each
+append pipeline, and the starting utilization is 50.2%, the lowest whose outline stays within
+the specification's die bar. Each fault has a test that fails on the 1.1 RTL and passes on
+a26b530. The layout of this RTL is not yet built and signed off, so no figure of sections 1 and
+2 below describes it: they are release 1.1's, from the 1.1 RTL. No ECO or metal-change script of
+an earlier layout is kept in the tree, because every layout so far was built by the flow alone.
+
+| Open item | State |
+|---|---|
+| Layout of the mended RTL, both revisions | open: one clean `make signoff` and `make signoff-revb` from it, then both sign-off runs |
+| Binner back-pressure | open: no bench run makes line_binner wait for append-queue space since link writes stopped stalling, so its back-pressure branches are not reached and mutants 98 and 106 survive |
+
 **Release 1.1 is commit 4e8156d.** In one fresh clone of the repository with an empty build
 folder, brought to commit 3278e5a before its post-route repair ran, a clean `make signoff` built
 the base and `make signoff-revb` built Rev B from that base. Their views and run-record rows were
@@ -75,8 +94,9 @@ had failed four checks for three causes, each fixed at its cause (runs/revb_sign
 The RTL was first frozen at commit 1d89285. The freeze was **declared again at commit 2e59ae8**
 for two reasons: AHB writes in the first two fclk cycles after frst_n rose were lost (review
 finding D, fixed in commit 5189866), and the sign-off `rtl` check could not pair registers that
-held constants (runs/rtl_proof.rst). No RTL has changed since. The design is one flat level, so
-no flat-timing script across a hierarchy is needed.
+held constants (runs/rtl_proof.rst). It was **declared again at commit a26b530** for the four
+faults named at the top of this section. The design is one flat level, so no flat-timing script
+across a hierarchy is needed.
 
 ## 2. Targets and measured results
 
