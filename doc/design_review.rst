@@ -407,16 +407,20 @@ compares every frame with the reference model. The twelve runs are given in the 
      - D
 
 The twelve runs pass on the RTL as it stands, and the sign-off bench check that runs them reports
-PASS. The sign-off coverage and mutation checks of the same sign-off run also pass, with 28 of
-30 mutants (93.3%) and 19 of 20 control mutants (95.0%) caught. The three survivors are given in
-the following list, each with the reason that no legal test kills it.
+PASS. The sign-off coverage and mutation checks of the same sign-off run (commit 0c951d8) also
+pass, with 99.37% of lines and 98.62% of branches covered, and with 28 of 30 mutants (93.3%) and
+20 of 20 control mutants (100%) caught. The two survivors are given in the following list, each
+with the reason that no legal test kills it.
 
 - Mutant 20 (clock_crossing.sv) holds bit 28 of the fabric copy of FRAME_COUNT at 0, and 2^28
   frames are out of reach.
 - Mutant 27 (list_reader.sv) drops the reset of the read FIFO count, which the minimum reset
   length always clears, so no legal test shows it.
-- Mutant 105 (clock_crossing.sv) inverts the hold condition of the status snapshot, which only a
-  delayed simulation or a crossing check can see.
+
+Findings S and T, and the fault of the interrupt enables that led to T, are covered by the clock
+crossing unit bench (tests/unit/crossing, run by make unit), because the sign-off bench may not
+reach inside the design to make a synchronizer sample resolve late or to compare the holding
+register at each copy.
 
 Findings E and K are also covered by the scan flush, which shifts every chain with test_mode and
 scan_en high and both resets held high. It passed on the routed base layout of the route stage

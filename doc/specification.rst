@@ -34,16 +34,17 @@ Size
 
 The size planned before synthesis, about 32,000 cells with scan, is corrected here from the
 synthesized netlists. With one lane the block comes to about 50,000 cells: 49,461 in the first
-clean build (run record First clean sign-off run) and 49,729 after the latest RTL changes (run
-record Register proof against the RTL, section Constant bits taken out of the RTL). The first
+clean build (run record First clean sign-off run) and 49,064 at commit a26b530, whose link table
+is a two-port SRAM without a link queue (run record Four RTL faults after release 1.1). The first
 synthesis of the full top, with two lanes, gave 69,032 cells, of which 63,724 count against the
 ceiling of 64,000 cells, so two lanes leave no margin (run record First synthesis of the full
 top). A second lane adds its two stack SRAMs and about 10,000 cells (9,584 and 9,765 for the two
 lanes of that synthesis), and line_binner grows by its second cross-product path.
 
-The unit sizes in the following table come from the synthesis of commit 2e59ae8, the run that
-gave 49,729 cells. curve_dispatch and the reset synchronizer are below the size at which
-synthesis keeps a module and are counted in the top level.
+The unit sizes in the following table come from the synthesis of commit a26b530 in its layout
+build (run record Four RTL faults after release 1.1), which gave 49,064 cells and 7,223 flops.
+curve_dispatch, the link table's read register and the reset synchronizer are below the size at
+which synthesis keeps a module and are counted in the top level.
 
 ====================  ======  =====  ==========================================================
 Unit                  Cells   Flops  Main contents
@@ -52,22 +53,23 @@ flattener_lane        10,108  1,401  Carry-save flatness, tile-fit and halving t
                                      curves in stage S0, state of four contexts
 affine_transform      9,948   445    Four 16 x 16 products in 3:2 compressor trees, two
                                      prefix-tree adders
-line_binner           6,431   625    Cross product in carry-save form with a prefix-tree adder,
+line_binner           6,381   625    Cross product in carry-save form with a prefix-tree adder,
                                      tile and row arithmetic, row counters
-tile_append (even)    4,664   996    Eight-entry append queue of 64-bit entries, bypass of three
+tile_append (even)    4,657   996    Eight-entry append queue of 64-bit entries, bypass of three
                                      appends, block counter
-tile_append (odd)     4,699   996    As the even pipeline
+tile_append (odd)     4,623   996    As the even pipeline
 edge_store            4,988   1,120  Input and output registers of eight banks, read address
                                      multiplexer
+clock_crossing        1,898   477    Snapshot and staging registers, synchronizers
 list_reader           1,646   327    Request and output registers, word FIFO, link follow
-segment_input         1,530   308    Skid buffer of two 144-bit beats
-clock_crossing        1,496   474    Snapshot and staging registers, synchronizers
-frame_control         1,342   183    Phases, address sweep, prefix pass
-link_table            970     167    Eight-entry link queue
+segment_input         1,542   308    Skid buffer of two 144-bit beats
+frame_control         1,331   183    Phases, address sweep, prefix pass
 status_counters       669     134    Four 32-bit saturating counters
-ahb_registers         568     68     AHB-Lite slave and registers
-Top level             587     135    curve_dispatch, reset synchronizer, glue
-Total                 49,729  7,379
+ahb_registers         574     68     AHB-Lite slave and registers
+Top level             616     143    curve_dispatch, link table read register, reset
+                                     synchronizer, glue
+SRAM wrappers         83      0      The 13 macros and their tie cells
+Total                 49,064  7,223
 ====================  ======  =====  ==========================================================
 
 The plan gave each lane 6,000 cells, the affine multipliers 5,000 and the flops 7,500. The flop
@@ -83,7 +85,7 @@ larger on this kit for the following reasons.
   maps to a near-ripple chain of about 6 ns. The prefix tree grows with n log2 n for n bits,
   where a ripple adder grows with n.
 * Synthesis maps for area (ABC_AREA), which favours the smallest cells over complex ones. The
-  nand2_1, inv_1, o21ai_1, nor2_1 and a21oi_1 cells alone make 26,843 of the 49,729 cells.
+  nand2_1, inv_1, o21ai_1, nor2_1 and a21oi_1 cells alone make 26,633 of the 49,064 cells.
 * Every flop of the kit has a reset pin, scan flops included. A flop without a reset in the RTL
   has its reset pin tied, and the floorplan gives every tied pin a tie cell of its own. The
   final base netlist holds 9,024 tie cells, the SRAM ties included (run record Rev B flow on a

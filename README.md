@@ -36,7 +36,7 @@ an earlier layout is kept in the tree, because every layout so far was built by 
 | Open item | State |
 |---|---|
 | Layout of the mended RTL, both revisions | open: one clean `make signoff` and `make signoff-revb` from it, then both sign-off runs |
-| Binner back-pressure | open: no bench run makes line_binner wait for append-queue space since link writes stopped stalling, so its back-pressure branches are not reached and mutants 98 and 106 survive |
+| Binner back-pressure | closed: since link writes stopped stalling, only the frame case binner_backpressure (in the append_protocol run) makes line_binner wait for append-queue space; mutants 98 and 106 of that logic are caught; sign-off function checks at commit 0c951d8: coverage 99.37% lines and 98.62% branches, mutants 28 of 30 and 20 of 20 control |
 
 **Release 1.1 is commit 4e8156d.** In one fresh clone of the repository with an empty build
 folder, brought to commit 3278e5a before its post-route repair ran, a clean `make signoff` built
