@@ -283,7 +283,6 @@ sources.VDD = [
   ["TopMetal1", 1346.68, 1100.00],
   ["TopMetal1", 1346.68, 1300.00],
   ["TopMetal1", 1346.68, 1500.00],
-  ["TopMetal1", 1396.82, 100.00],
   ["TopMetal1", 1422.28, 100.00],
   ["TopMetal1", 1422.28, 300.00],
   ["TopMetal1", 1422.28, 500.00],
@@ -428,6 +427,14 @@ sources.VDD = [
   ["TopMetal1", 2707.48, 1100.00],
   ["TopMetal1", 2707.48, 1300.00],
   ["TopMetal1", 2707.48, 1500.00],
+  ["TopMetal1", 2783.08, 100.00],
+  ["TopMetal1", 2783.08, 300.00],
+  ["TopMetal1", 2783.08, 500.00],
+  ["TopMetal1", 2783.08, 700.00],
+  ["TopMetal1", 2783.08, 900.00],
+  ["TopMetal1", 2783.08, 1100.00],
+  ["TopMetal1", 2783.08, 1300.00],
+  ["TopMetal1", 2783.08, 1500.00],
 ]
 sources.VSS = [
   ["TopMetal1", 23.68, 100.00],
