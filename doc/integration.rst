@@ -45,12 +45,12 @@ The origin is the south-west corner of the die in both revisions. The core margi
 rounded to whole sites (21 x 0.48 um) and whole rows (3 x 3.78 um). Rev B keeps the base's
 width and its south edge and removes at least 4% of the core height along the north edge. Its
 height is rounded down to whole rows, as the Erodium-BIN Specification requires in section 12.2,
-so the 458 rows of the base give 0.96 x 458 = 439.68 and thus 439 rows of 3.78 um. Rev B must
+so the 460 rows of the base give 0.96 x 460 = 441.6 and thus 441 rows of 3.78 um. Rev B must
 be built with the base's final core size, so that its width equals the base's exactly.
 
 The outlines are given in the following table, read by flow/pin_table.tcl from the databases
-named in section 1.2. The Rev B floorplan holds 439 rows, and its core of 2772.48 x 1659.42 um is
-as wide as the base's and 71.82 um (4.15%) lower. Its die measures 2792.64 x 1682.10 um.
+named in section 1.2. The Rev B floorplan holds 441 rows, and its core of 2784.00 x 1666.98 um is
+as wide as the base's and 71.82 um (4.13%) lower. Its die measures 2804.16 x 1689.66 um.
 
 .. list-table::
    :header-rows: 1
@@ -62,15 +62,15 @@ as wide as the base's and 71.82 um (4.15%) lower. Its die measures 2792.64 x 168
      - Core lower left (um)
      - Core upper right (um)
    * - Base
-     - 2792.64 x 1753.92
-     - 2772.48 x 1731.24
+     - 2804.16 x 1761.48
+     - 2784.00 x 1738.80
      - (10.08, 11.34)
-     - (2782.56, 1742.58)
+     - (2794.08, 1750.14)
    * - Rev B
-     - 2792.64 x 1682.10
-     - 2772.48 x 1659.42
+     - 2804.16 x 1689.66
+     - 2784.00 x 1666.98
      - (10.08, 11.34)
-     - (2782.56, 1670.76)
+     - (2794.08, 1678.32)
 
 Pins
 ----
@@ -83,17 +83,15 @@ bit order along its edge, from bit 0 at the lowest position. The read port lies 
 inner gaps of the north bank row, so rd_data is split between them.
 
 In Rev B the west, south and east pins keep their layer and position. The north pins keep their
-layer, order and x position and move down with the north edge. Their shapes span y = 1681.10 to
-1682.10 um in Rev B, with the centre at y = 1681.60 um, against 1752.92 to 1753.92 um in the
+layer, order and x position and move down with the north edge. Their shapes span y = 1688.66 to
+1689.66 um in Rev B, with the centre at y = 1689.16 um, against 1760.48 to 1761.48 um in the
 base.
 
 The pin map of both revisions is given in the following table. It was written by flow/pin_table.tcl
-from two databases. The base figures come from the final database of commit 7df51d5 in the
-stage-split run (run record Stage-split sign-off with the post-route repair as a stage of its own).
-The clean make signoff of that commit (run record Clean make signoff of commit 7df51d5) repeated
-this build, and the LEF of its views matches every pin shape and the die size of that database. The
-Rev B figures come from the floorplan database of ``make signoff-revb`` at commit 1b350f0, made
-from the netlist of that base with BLOCK_HEIGHT_SCALE = 0.96 and BLOCK_CORE_SIZE = 2772.48 1731.24.
+from two databases of the layout build of commit a26b530 (run record Four RTL faults after release
+1.1): the base figures come from its final base database, and the Rev B figures from the floorplan
+database of its Rev B, made from the netlist of that base with BLOCK_HEIGHT_SCALE = 0.96 and
+BLOCK_CORE_SIZE = 2784.00 1738.80.
 The outline and the pins are fixed at the floorplan and do not change in the later stages. The
 script compares every pin of Rev B with the base and lists any pin that breaks the rule above in
 the Rev B column. No pin does.
@@ -139,15 +137,15 @@ the Rev B column. No pin does.
      - out
      - north
      - Metal4
-     - 910.56 to 993.12 (bits 0 to 38), 1799.52 to 1851.84 (bits 39 to 63)
-     - 2.17, 2.18
+     - 913.44 to 998.88 (bits 0 to 38), 1805.28 to 1859.52 (bits 39 to 63)
+     - 2.25, 2.26
      - same x, on the new edge
    * -
      - rd_data_last
      - out
      - north
      - Metal4
-     - 1853.76
+     - 1861.44
      -
      - same x, on the new edge
    * -
@@ -155,7 +153,7 @@ the Rev B column. No pin does.
      - in
      - north
      - Metal4
-     - 1856.16
+     - 1863.84
      -
      - same x, on the new edge
    * -
@@ -163,7 +161,7 @@ the Rev B column. No pin does.
      - out
      - north
      - Metal4
-     - 1858.56
+     - 1866.24
      -
      - same x, on the new edge
    * -
@@ -171,7 +169,7 @@ the Rev B column. No pin does.
      - out
      - north
      - Metal4
-     - 1860.48
+     - 1868.16
      -
      - same x, on the new edge
    * -
@@ -179,15 +177,15 @@ the Rev B column. No pin does.
      - in
      - north
      - Metal4
-     - 1862.88 to 1880.16
-     - 2.16
+     - 1870.56 to 1888.80
+     - 2.28
      - same x, on the new edge
    * -
      - rd_req_valid
      - in
      - north
      - Metal4
-     - 1882.08
+     - 1890.72
      -
      - same x, on the new edge
    * - AHB-Lite
@@ -195,7 +193,7 @@ the Rev B column. No pin does.
      - in
      - south
      - Metal4
-     - 2181.12 to 2247.36
+     - 2186.88 to 2253.12
      - 6.02
      - same
    * -
@@ -203,7 +201,7 @@ the Rev B column. No pin does.
      - out
      - south
      - Metal4
-     - 2253.12 to 2439.36
+     - 2258.88 to 2445.12
      - 6.01
      - same
    * -
@@ -211,7 +209,7 @@ the Rev B column. No pin does.
      - in
      - south
      - Metal4
-     - 2445.12
+     - 2450.88
      -
      - same
    * -
@@ -219,7 +217,7 @@ the Rev B column. No pin does.
      - out
      - south
      - Metal4
-     - 2451.36
+     - 2457.12
      -
      - same
    * -
@@ -227,7 +225,7 @@ the Rev B column. No pin does.
      - out
      - south
      - Metal4
-     - 2457.12
+     - 2462.88
      -
      - same
    * -
@@ -235,7 +233,7 @@ the Rev B column. No pin does.
      - in
      - south
      - Metal4
-     - 2463.36
+     - 2469.12
      -
      - same
    * -
@@ -243,7 +241,7 @@ the Rev B column. No pin does.
      - in
      - south
      - Metal4
-     - 2469.12 to 2481.12
+     - 2474.88 to 2486.88
      - 6.00
      - same
    * -
@@ -251,7 +249,7 @@ the Rev B column. No pin does.
      - in
      - south
      - Metal4
-     - 2487.36 to 2493.12
+     - 2493.12 to 2498.88
      - 5.76
      - same
    * -
@@ -259,7 +257,7 @@ the Rev B column. No pin does.
      - in
      - south
      - Metal4
-     - 2499.36 to 2685.12
+     - 2505.12 to 2690.88
      - 5.99
      - same
    * -
@@ -267,7 +265,7 @@ the Rev B column. No pin does.
      - in
      - south
      - Metal4
-     - 2691.36
+     - 2697.12
      -
      - same
    * - Done and interrupt
@@ -291,7 +289,7 @@ the Rev B column. No pin does.
      - in
      - south
      - Metal4
-     - 1396.32
+     - 1402.08
      -
      - same
    * -
@@ -299,7 +297,7 @@ the Rev B column. No pin does.
      - in
      - south
      - Metal4
-     - 1408.32
+     - 1414.08
      -
      - same
    * -
@@ -307,7 +305,7 @@ the Rev B column. No pin does.
      - in
      - south
      - Metal4
-     - 2169.12
+     - 2174.88
      -
      - same
    * -
@@ -315,7 +313,7 @@ the Rev B column. No pin does.
      - in
      - south
      - Metal4
-     - 2175.36
+     - 2181.12
      -
      - same
    * - Test
@@ -368,8 +366,7 @@ Supply pins
 The block's grid has Metal1 rails along the cell rows, Metal5 straps over the SRAMs and vertical
 TopMetal1 straps over the whole core. The TopMetal1 straps are the supply pins VDD and VSS, and
 TopMetal2 is left to the top level. The supply pins are given in the following table, from the
-same script and databases as the pin map. The short VDD piece lies above the gclk pin, between
-the two tile-table SRAMs.
+same script and databases as the pin map.
 
 .. list-table::
    :header-rows: 1
@@ -387,21 +384,21 @@ the two tile-table SRAMs.
    * - VDD
      - Base
      - TopMetal1
-     - 36
+     - 37
      - 2.20
-     - 61.48 to 2707.48
+     - 61.48 to 2783.08
      - 75.60
-     - 11.12 to 1742.80
-     - x 1396.82, y 11.12 to 159.39
+     - 11.12 to 1750.36
+     - none
    * - VDD
      - Rev B
      - TopMetal1
-     - 36
+     - 37
      - 2.20
-     - 61.48 to 2707.48
+     - 61.48 to 2783.08
      - 75.60
-     - 11.12 to 1671.39
-     - x 1396.82, y 11.12 to 159.39
+     - 11.12 to 1678.95
+     - none
    * - VSS
      - Base
      - TopMetal1
@@ -409,7 +406,7 @@ the two tile-table SRAMs.
      - 2.20
      - 23.68 to 2745.28
      - 75.60
-     - 10.71 to 1743.21
+     - 10.71 to 1750.77
      - none
    * - VSS
      - Rev B
@@ -418,7 +415,7 @@ the two tile-table SRAMs.
      - 2.20
      - 23.68 to 2745.28
      - 75.60
-     - 10.71 to 1670.98
+     - 10.71 to 1678.54
      - none
 
 The straps of the net whose Metal1 rail runs along the north core edge end 0.63 um above that
@@ -1108,7 +1105,6 @@ Layout figures
 
 The outline and the pins of both revisions come from the databases named in section 1.2. The
 other figures of this document that depend on the layout (clock table, reference arrival, IR
-drop, chain lengths) come from the runs named with them, which for release 1.1 are the runs of
-its release build (run record Release 1.1). The clock table view of each revision
+drop, chain lengths) come from the runs named with them. The clock table view of each revision
 (erodium_bin_clocks.csv, written by make views) gives the figures of section 3.2 for the build
 that wrote it.
