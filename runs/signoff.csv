@@ -2,19 +2,19 @@ name,figure,value
 erodium_bin,bench_cycles,8508
 erodium_bin,bench_entries_per_cycle,2
 erodium_bin,bench_steps_per_lane_cycle,1
-erodium_bin,cell_area_um2,1.06681e+06
-erodium_bin,core_area_um2,4.79983e+06
-erodium_bin,die_area_um2,4.89807e+06
+erodium_bin,cell_area_um2,1.05002e+06
+erodium_bin,core_area_um2,4.84082e+06
+erodium_bin,die_area_um2,4.93947e+06
 erodium_bin,excepted_endpoints,874
 erodium_bin,exceptions,13
-erodium_bin,hold_slack_ns,0.079011
+erodium_bin,hold_slack_ns,0.06682
 erodium_bin,max_delays_ns,8.695
 erodium_bin,period_ns,8.695
-erodium_bin,power_mw,44.0171
-erodium_bin,setup_slack_ns,0.077802
-erodium_bin,synth_cells,49684
-erodium_bin,timed_endpoints,32529
-erodium_bin,wire_length_um,3.59052e+06
+erodium_bin,power_mw,42.8348
+erodium_bin,setup_slack_ns,0.095945
+erodium_bin,synth_cells,49051
+erodium_bin,timed_endpoints,31933
+erodium_bin,wire_length_um,3.61483e+06
 erodium_bin_revb,bench_cycles,8508
 erodium_bin_revb,bench_entries_per_cycle,2
 erodium_bin_revb,bench_steps_per_lane_cycle,1

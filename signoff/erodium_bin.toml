@@ -799,11 +799,10 @@ sources.VSS = [
 # Hand-off views
 # ----------------------------------------------------------------------------
 # The LEF, Liberty and hand-off SDC under views/base come from make views
-# (flow/views.tcl, flow/timing_model.tcl, flow/handoff_sdc.tcl) in the clean
-# make signoff of the release build of release 1.1, in a clone brought to
-# commit 3278e5a before its post-route repair ran; they equal those of the
-# first release build (commit 5e16209). make signoff builds them again before
-# each sign-off run; sign-off compares the two.
+# (flow/views.tcl, flow/timing_model.tcl, flow/handoff_sdc.tcl) in the layout
+# build of commit a26b530, a fresh clone whose base was built by the steps of
+# make signoff with the views installed before its sign-off run. make signoff
+# builds them again before each sign-off run; sign-off compares the two.
 [[rebuilt]]
 committed = "views/base/erodium_bin.lef"
 built     = "build/views/base/erodium_bin.lef"

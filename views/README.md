@@ -8,7 +8,7 @@ them here.
 
 | Folder | Source |
 |---|---|
-| base/ | clean `make signoff` of the release build of release 1.1 (commit 3278e5a), with spare cells (runs/release-1.1.rst); equal to the first release build's of commit 5e16209 |
+| base/ | the steps of `make signoff` in the layout build of commit a26b530, a fresh clone with an empty build folder, with spare cells (runs/rtl_faults.rst) |
 | revb/ | `make signoff-revb` of the release build of release 1.1 (commit 3278e5a), built from that base, with spare cells (runs/release-1.1.rst) |
 
 Sign-off's rebuilt check compares these files with the ones that `make signoff` and
