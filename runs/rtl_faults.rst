@@ -118,7 +118,7 @@ Outline
 -------
 
 The two-port macro adds 43,200 um2 of macro area. At 50% starting utilization the floorplan of
-the mended netlist came to a die over the specification's bar.
+the netlist of b283087 came to a die over the specification's bar.
 
 .. code-block:: text
 
@@ -126,6 +126,82 @@ the mended netlist came to a die over the specification's bar.
    die (2788.32 + 20.16) x (1742.58 + 22.68) = 4,957,697 um2 against at most 4,950,000 um2
 
 BLOCK_UTILIZATION is therefore 0.5015, the lowest setting in steps of 0.05% whose rounded outline
-fits: core 2784.00 x 1738.80 um, 50.2% start, die 4,939,472 um2. The place-check stage of the
-flow at 0.50 passed the floorplan check (north gaps 108.7 um, N1/N2 channel 165.28 um, N2/N3
-halo 14.32 um, lane channel 503.0 um).
+fits. The place-check stage of the flow at 0.50 passed the floorplan check (north gaps 108.7 um,
+N1/N2 channel 165.28 um, N2/N3 halo 14.32 um, lane channel 503.0 um).
+
+Layout build
+------------
+
+The layout of the RTL of a26b530 was built once, in a fresh clone (/work/rel13) with an empty
+build folder, on the machine's 15 cores with four threads a flow run. A first build from b283087
+was stopped during placement, 12 minutes in, when the review's two faults were mended, and the
+clone was made again at a26b530. ``make signoff`` was started at 18:11 UTC. To let the sign-off
+run judge this build's views in its rebuilt check, the make processes were stopped during the
+tree stage, which ran on, and its steps were then run one by one: finish, views, views-install,
+the sign-off run with ``--record``, scan flush, four-state check, clock report, floorplan check
+and spare cover. The clone was brought to commit efc2a55 before the sign-off run, for the feed
+points of the new outline in both sign-off configurations; no flow file changed.
+
+.. code-block:: text
+
+   [INFO FLW-0903] cells 846231 um2, macros 1582812 um2, core 2784.00 x 1738.80 um, starting utilization 50.2%
+   [INFO FLW-0917] north gaps 107.6 um, N1/N2 channel 161.50 um, N2/N3 halo 14.32 um, lane channel 503.0 um
+   worst slack max 0.190, worst slack min 0.045                  (after the tree stage)
+   ECO round1  setup -1.229 ns, hold slow 0.012 ns, hold fast -0.075 ns, slew 22, capacitance 24, ...
+   ECO round2  setup 0.096 ns, hold slow 0.201 ns, hold fast 0.066 ns, slew 0, capacitance 0,
+               gclk 1.871 to 2.311 ns, skew 0.440 ns
+   SIGNOFF PASS erodium_bin: 30 passed; not applicable: frozen, levels, faults, record
+
+The base reached its GDS at 20:15 UTC, 2 h 4 min after the start. Its sign-off run passed every
+check (DRC with the kit's 862 rules in 4,292 s, LVS, rebuilt 10 of 10), and the views check
+(VIEWS PASS), scan flush (SCAN PASS), four-state check (XCHECK PASS), clock report (CLOCK PASS),
+floorplan check and spare cover (CHECK PASS) passed. The figures against release 1.1's base are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base of release 1.1
+     - Base of a26b530
+   * - Worst setup slack, slow (ns)
+     - +0.078
+     - +0.096
+   * - Worst hold slack, fast (ns)
+     - +0.079
+     - +0.067
+   * - Synthesized cells (sign-off's count)
+     - 49,684
+     - 49,051
+   * - Placed cells
+     - 70,021
+     - 69,086
+   * - Die (um2)
+     - 4,898,067
+     - 4,939,472
+   * - Utilization, final, with and without spares
+     - 54.3%, 53.6%
+     - 54.4%, 53.7%
+   * - gclk insertion and skew at slow (ns)
+     - 2.101 to 2.525, 0.424
+     - 1.871 to 2.311, 0.440
+   * - fclk skew at slow (ns)
+     - 0.038
+     - 0.162
+   * - Static IR drop, worst rail
+     - 0.16% (1.96 mV) at 44.02 mW
+     - 0.18% (2.13 mV) at 42.83 mW
+   * - Wire length (m)
+     - 3.591
+     - 3.615
+   * - Timed endpoints
+     - 32,529
+     - 31,933
+   * - Spare cover (um)
+     - 172.5
+     - 174.3
+
+The worst setup path runs from u_list_reader/table_odd to the write enable of edge bank 6, as in
+release 1.1's base it ran to the memory enable of bank 2. 596 fewer endpoints are timed; the
+link queue alone held 167 flops, and the rest of the difference was not traced.

@@ -50,3 +50,5 @@ route,0.198,0.000,0.042,0,,,,3278e5a,"Rev B of the second release build of 1.1 (
 route,0.198,0.000,0.042,0,0,1064632,69743,3278e5a,Rev B of the release build of 1.1 (second release build; make signoff-revb from that base in the same clone): --record run 30 passed and rebuilt failed only against release 1.0's Rev B views; DRC 3189 s and LVS pass; frozen 0 changes and equiv 104 of 104; IR 0.11% at 43.73 mW; gclk skew 0.461 ns slow; fclk skew 0.165 ns (one register on a level-3 buffer); 56.6% final (55.9% without spares); pin check floorplan check spare cover (173.8 um) clock report and views check pass; views and Rev B rows committed as 4e8156d
 release,0.078,0.000,0.079,0,0,1066806,70021,4e8156d,release 1.1 base: signoff --release SIGNOFF PASS 31 passed (rebuilt 10 of 10; record 18 of 18; pending empty) on the release build; figures equal to its --record run
 release,0.198,0.000,0.042,0,0,1064632,69743,4e8156d,release 1.1 Rev B: signoff --release SIGNOFF PASS 32 passed (rebuilt 10 of 10; record 18 of 18; frozen; pending empty) on the release build; figures equal to its --record run
+place,,,,,,,,b283087,place-check of the working tree with the two-port link table at BLOCK_UTILIZATION 0.50: floorplan check passes; die would be 4957697 um2 (over the 4950000 bar) so the utilization became 0.5015
+route,0.096,0.000,0.067,0,0,1050020,69086,a26b530,base of the layout build of a26b530 (fresh clone; make signoff steps run one by one with views installed before the sign-off run; clone at efc2a55 for feed points): SIGNOFF PASS 30 passed (rebuilt 10 of 10); DRC 4292 s and LVS pass; IR 0.18% at 42.83 mW; gclk skew 0.440 ns slow; fclk skew 0.162 ns; 54.4% final (53.7% without spares); 50.2% start; die 4939472 um2; scan flush four-state check clock report floorplan check spare cover (174.3 um) and views check pass; post-route repair one round

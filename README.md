@@ -8,37 +8,54 @@ and the rasterizer reads the lists one tile at a time. The block is one flat lev
 clocked at 115 MHz, with an AHB-Lite port on an asynchronous 80 MHz fabric clock. Two outlines
 ship: the base and Rev B, 4% lower along the north edge.
 
-<img src="runs/routed_base_1.1.png" width="400" alt="Routed base layout of release 1.1"> <img src="runs/routed_revb_1.1.png" width="400" alt="Routed Rev B layout of release 1.1">
+<img src="runs/routed_base.png" width="400" alt="Routed base layout of commit a26b530"> <img src="runs/routed_revb_1.1.png" width="400" alt="Routed Rev B layout of release 1.1">
 
-The pictures show the final GDS of both revisions of release 1.1, from the clean `make signoff`
-and the `make signoff-revb` built from that base in one clone at commit 3278e5a
-(runs/release-1.1.rst): the edge-store banks and the link table in the north band, the lane's
-two stack SRAMs west of the middle and the two tile-table banks south. The design is documented in doc/specification.rst, its ports
-and registers in doc/interface.rst, its review in doc/design_review.rst and the hand-off to the
-top level in doc/integration.rst.
+The pictures show the final GDS of the base of commit a26b530 (runs/rtl_faults.rst) and, until
+its Rev B is drawn, the Rev B of release 1.1 (runs/release-1.1.rst): the edge-store banks and the
+link table in the north band (the two-port link table of a26b530 is taller than a bank and hangs
+below row N3), the lane's two stack SRAMs west of the middle and the two tile-table banks south.
+The design is documented in doc/specification.rst, its ports and registers in doc/interface.rst,
+its review in doc/design_review.rst and the hand-off to the top level in doc/integration.rst.
 
 ## 1. Status
 
-**The RTL of main is not the RTL of release 1.1.** Commits b283087 and a26b530 mend four faults
-of the 1.1 RTL, and the RTL freeze was declared again at a26b530 (runs/rtl_faults.rst): the first
-status refresh after a fabric reset brought the snapshot taken when the reset began; swapping the
-two interrupt enables could drop irq for one gclk cycle; a TRANSFORM right after a segment beat
-took two cycles; and entries_per_cycle fell to 1.89 when many tail blocks filled in consecutive
-appends. A review of those changes (doc/design_review.rst, findings Q to V) led to a26b530, which
-sends the enables as a copy that changes one bit per fclk cycle and keeps the status snapshot
-still through a graphics reset. The link table is now a two-port SRAM with a write port for each
-append pipeline, and the starting utilization is 50.2%, the lowest whose outline stays within
-the specification's die bar. Each fault has a test that fails on the 1.1 RTL and passes on
-a26b530. The layout of this RTL is not yet built and signed off, so no figure of sections 1 and
-2 below describes it: they are release 1.1's, from the 1.1 RTL. No ECO or metal-change script of
-an earlier layout is kept in the tree, because every layout so far was built by the flow alone.
+**The base of the RTL of commit a26b530 is signed off. Its Rev B is being built.** Commits
+b283087 and a26b530 mend four faults of the RTL of release 1.1, and the RTL freeze was declared
+again at a26b530 (runs/rtl_faults.rst): the first status refresh after a fabric reset brought the
+snapshot taken when the reset began; swapping the two interrupt enables could drop irq for one
+gclk cycle; a TRANSFORM right after a segment beat took two cycles; and entries_per_cycle fell to
+1.89 when many tail blocks filled in consecutive appends. A review of those changes
+(doc/design_review.rst, findings Q to V) led to a26b530, which sends the enables as a copy that
+changes one bit per fclk cycle and keeps the status snapshot still through a graphics reset. The
+link table is now a two-port SRAM with a write port for each append pipeline, and the starting
+utilization is 50.2%, the lowest whose outline stays within the specification's die bar. Each
+fault has a test that fails on the 1.1 RTL and passes on a26b530.
 
-| Open item | State |
+The layout was built once, in a fresh clone of a26b530 with an empty build folder. The clone was
+brought to commit efc2a55 for the feed points of the new outline before any sign-off run read
+them; no flow file changed. The steps of `make signoff` built the base and installed its views
+before the sign-off run, which ended in `SIGNOFF PASS erodium_bin: 30 passed; not applicable:
+frozen, levels, faults, record` in the func and shift modes at every corner (DRC with the kit's
+862 rules in 4,292 s). In the same clone the project's scripts passed on the base: views check
+with the hand-off SDC comparison, scan flush, four-state check, clock report, floorplan check and
+spare cover. The base figures of sections 1 and 2 come from these runs. Rev B is built from that
+base in the same clone by the steps of `make signoff-revb`; until its sign-off run ends, the Rev B
+figures below are release 1.1's, of the earlier RTL. No ECO or metal-change script of an earlier
+layout is kept in the tree, because every layout so far was built by the flow alone.
+
+| Item | State |
 |---|---|
-| Layout of the mended RTL, both revisions | open: one clean `make signoff` and `make signoff-revb` from it, then both sign-off runs |
+| Four RTL faults | closed at their causes (commits b283087, a26b530), each with a test that fails on the 1.1 RTL: bench runs resets (status after a fabric reset), cases (transform_rate) and append_protocol (link_burst), and the clock crossing unit bench (interrupt enables, status snapshot through a graphics reset) |
+| Review of the changes | closed: findings Q to V (doc/design_review.rst), two RTL faults mended in a26b530 and four text faults corrected |
+| Base layout of a26b530 | closed: SIGNOFF PASS, project scripts pass |
+| Rev B layout of a26b530 | open: built from that base; its sign-off run has not ended |
 | Binner back-pressure | closed: since link writes stopped stalling, only the frame case binner_backpressure (in the append_protocol run) makes line_binner wait for append-queue space; mutants 98 and 106 of that logic are caught; sign-off function checks at commit 0c951d8: coverage 99.37% lines and 98.62% branches, mutants 28 of 30 and 20 of 20 control |
+| Open | Rev B sign-off; the weaknesses of section 3 |
 
-**Release 1.1 is commit 4e8156d.** In one fresh clone of the repository with an empty build
+### Release 1.1
+
+**Release 1.1 is commit 4e8156d**, the last release, built from the RTL before the four faults
+were mended. In one fresh clone of the repository with an empty build
 folder, brought to commit 3278e5a before its post-route repair ran, a clean `make signoff` built
 the base and `make signoff-revb` built Rev B from that base. Their views and run-record rows were
 committed in the clone, and at commit 4e8156d `signoff run signoff/erodium_bin.toml --release`
@@ -46,8 +63,8 @@ ended in `SIGNOFF PASS erodium_bin: 31 passed; not applicable: frozen, levels, f
 `SIGNOFF PASS erodium_bin_revb: 32 passed; not applicable: levels, faults`, in the func and shift modes at every corner, with signoff/pending empty
 (runs/release-1.1.rst). In the same clone the project's scripts passed: on both revisions the
 clock report, floorplan check, spare cover and views check with the hand-off SDC comparison, on
-the base the scan flush and the four-state check, and on Rev B the pin check. All figures of sections 1 and 2 come from these
-runs unless named otherwise. Release 1.0, commit 1ae5a39, is the previous release
+the base the scan flush and the four-state check, and on Rev B the pin check. Their figures are
+given in runs/release-1.1.rst. Release 1.0, commit 1ae5a39, is the previous release
 (runs/release-1.0.rst); its layouts hold no spare cells.
 
 | Release 1.1 item | State |
@@ -101,31 +118,32 @@ across a hierarchy is needed.
 ## 2. Targets and measured results
 
 The following table sets the specification's targets against the measured figures of the base
-revision of release 1.1. Unless named otherwise, the figures come from the clean `make signoff`
-of the release build (runs/release-1.1.rst).
+of commit a26b530. Unless named otherwise, the figures come from its sign-off run in the layout
+build (runs/rtl_faults.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Graphics clock (gclk) | 8.695 ns | setup met at every corner in both modes, worst slack +0.078 ns | sign-off `slack` |
+| Graphics clock (gclk) | 8.695 ns | setup met at every corner in both modes, worst slack +0.096 ns | sign-off `slack` |
 | Fabric clock (fclk) | 12.5 ns | met (included in the figure above) | same |
-| Hold | no negative slack, slow and fast | met, worst +0.079 ns | same |
+| Hold | no negative slack, slow and fast | met, worst +0.067 ns | same |
 | Setup uncertainty | 0.26 ns gclk, 0.38 ns fclk | in constraints/func.sdc; `sdc` passes | same |
 | Port budgets | 3.5, 3.9, 6.25, 4.3 ns; frst_n 6.25 ns | in constraints/func.sdc through `at_mean_arrival`, and written out per corner in the hand-off SDC; `sdc` and `clocks` pass, views check passes | same, views check |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | no miss | sign-off `electrical` |
-| Cells | about 32,000 planned | 49,684 synthesized (about 50,000, doc/specification.rst, section 1.1); 70,021 placed with tree, repair, scan and 2,100 spare cells | same run |
-| Outline | about 1.6:1, 50% starting utilization, die at most 4,950,000 um2 | core 2772.48 x 1731.24 um, 50.0% start, 54.3% routed with macros and spares (53.6% without spares), die 4,898,067 um2 | sign-off `size`, `goals`, floorplan check |
-| Clock insertion, skew | 3.0 ns, 0.6 ns | gclk 2.101 to 2.525 ns, skew 0.424 ns at slow (0.279 typical, 0.212 fast), SRAM pins included, both modes; fclk skew 0.038 ns at slow | clock report |
-| IR drop | 3% per rail | 0.16% (1.96 mV, VDD and VSS) at 44.02 mW, feed points from an assumed 200 um top-level strap pitch | sign-off `ir` |
-| Spare cells | every design cell within 200 um of a complete group | 105 groups, 2,100 cells, largest distance 172.5 um | spare cover |
+| Cells | about 32,000 planned | 49,051 synthesized (about 50,000, doc/specification.rst, section 1.1); 69,086 placed with tree, repair, scan and 2,100 spare cells | same run |
+| Outline | about 1.6:1, 50% starting utilization, die at most 4,950,000 um2 | core 2784.00 x 1738.80 um, 50.2% start (at 50.0% the die would be 4,957,697 um2), 54.4% routed with macros and spares (53.7% without spares), die 4,939,472 um2 | sign-off `size`, `goals`, floorplan check |
+| Clock insertion, skew | 3.0 ns, 0.6 ns | gclk 1.871 to 2.311 ns, skew 0.440 ns at slow (0.306 typical, 0.212 fast), SRAM pins included, both modes; fclk skew 0.162 ns at slow | clock report |
+| IR drop | 3% per rail | 0.18% (2.13 mV, VDD; VSS 0.14%) at 42.83 mW, 667 feed points from an assumed 200 um top-level strap pitch | sign-off `ir` |
+| Spare cells | every design cell within 200 um of a complete group | 105 groups, 2,100 cells, largest distance 174.3 um | spare cover |
 | Steps per lane cycle | at least 1.0 | 1.000 over 5,800 qualifying lane cycles | bench run workload |
-| Entries per cycle | at least 2.0 | 2.000 over 2,048 cycles with both append queues busy | bench run workload |
-| Mutants | 85% of 30, 70% of 20 control | 93.3%, 95.0% | sign-off `mutants` |
-| Coverage | 90% lines and branches | 99.38% lines, 98.65% branches | sign-off `coverage` |
+| Entries per cycle | at least 2.0 | 2.000 over 2,048 cycles with both append queues busy; 2.000 in the link burst frame (360 over 180) | bench runs workload, append_protocol |
+| Mutants | 85% of 30, 70% of 20 control | 93.3%, 100% | sign-off `mutants` |
+| Coverage | 90% lines and branches | 99.37% lines, 98.62% branches | sign-off `coverage` |
 | DRC, LVS | clean | pass (SRAMs are black boxes; density not checked) | sign-off decks |
 
 The following table sets the targets against the measured figures of Rev B of release 1.1, from
-the `make signoff-revb` built from that base in the same clone. The function figures are the
-base's, since the RTL is the same.
+the `make signoff-revb` built from the base of 1.1 in its release build (runs/release-1.1.rst),
+until the sign-off run of Rev B of a26b530 ends. The function figures are the base's, since the
+RTL of a revision is that of its base.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -148,88 +166,56 @@ correction is given in doc/specification.rst, section 1.1.
 
 ## 3. Known weaknesses
 
-- The release clone was made at commit ab68638 and brought to commit 3278e5a while the base's
-  detailed route ran, before the post-route repair stage started and read flow/route_eco.tcl,
-  the one flow file that the pull changed; the file's date was set back to the clone's so that
-  make would not route the base again. Both revisions therefore ran the flow of 3278e5a, but the
-  base's stages before the repair ran from the files of ab68638, which equal those of 3278e5a.
+- The setup margin of the base of a26b530 is +0.096 ns at slow (+0.078 ns in the base of release
+  1.1). The worst path again runs from u_list_reader/table_odd to a memory control pin of an edge
+  bank, now the write enable of bank 6, through 19 cells with about 3.1 ns in weak drivers on
+  long wires (1.6 ns in four sg13g2_buf_1 placement buffers, 1.5 ns in two nand2_2 gates driving
+  0.12 and 0.25 pF) and a clock skew of -0.31 ns between the list reader's gated clock and the
+  bank's. The post-route repair stopped after one round of changes with this margin (sign-off
+  report setup.rpt at slow; the path was read, its drivers were not resized by hand).
+- The base of a26b530 has an fclk skew of 0.162 ns at slow (earliest sink 0.627 ns against a mean
+  of 0.767 ns), under the 0.6 ns limit; which register arrives early was not read. In the Rev B
+  layout of 1.1 the same kind of skew (0.165 ns) came from u_ahb_registers/tolerance[3] hanging on
+  the net of a level-3 fclk buffer instead of a leaf buffer. Nothing in the flow prevents such a
+  placement of fclk sinks; the clock report shows it.
 - The extraction split the routed Rev B tie net spare_g046_lo2 of the first release build of 1.1
   into a driver stub and its loads, although its wire landed a via on all nine pins and LVS of
   the same GDS passed. Why the extractor reads this wire as split was not traced. The repair
-  now moves one load of such a spare tie net to another tie cell of its group, which changes
-  the wire, and stops the flow if a net stays split; a split net that is not a spare tie net is
-  only routed again, which did not help in this case, so such a net would stop the flow.
-- The setup margin of the base with spares is +0.078 ns, against +0.185 ns in release 1.0, after
-  all four rounds of the post-route repair. The worst path runs from u_list_reader/table_odd to
-  the memory enable of edge-store bank 2 through 14 cells, with about 3.4 ns in four weak
-  drivers on long wires and a skew of -0.49 ns; the repair left those drivers as they were. The
-  port path to the enable of u_list_reader's clock gate, release 1.0's worst, keeps +0.201 ns,
-  because the gate hangs at the root of its branch, 1.486 ns before the budget's reference
-  register (runs/worst_paths_base.rst). Rev B's worst setup path, +0.198 ns against +0.270 ns in
-  release 1.0, runs from u_link_table/wr_ready[1] to the input registers of edge-store bank 4
-  through 14 cells with a clock skew of -0.254 ns; its cells were not read one by one
-  (runs/worst_paths_revb.rst).
-- The Rev B layout of 1.1 has an fclk skew of 0.165 ns at slow (0.045 ns in release 1.0's Rev B,
-  0.038 ns in the base of 1.1), under the 0.6 ns limit. One register,
-  u_ahb_registers/tolerance[3], hangs on the net of the level-3 fclk buffer
-  clkbuf_3_0__f_fclk_root_net instead of a leaf buffer; in a timing session at slow on the
-  sign-off SPEF its clock arrives 0.113 ns before that of the next fclk register, and the other
-  284 lie within 0.054 ns. Nothing in the flow prevents such a placement of fclk sinks; the
-  clock report shows it. The first spare trial's fclk skew of 0.168 ns was not read.
-- In the Rev B build of commit 376bc1a (not a release layout), five u_list_reader registers on
-  local leaf buffers below gclk_tap_ne arrived 0.4 ns after every other register on the first
-  extraction; the repair's chain correction absorbed it, and the cause of the detour was not
-  traced. The same earlier build had an fclk skew of 0.162 ns at slow, caused by three fclk
-  registers that the tree stage hung directly on the level-3 buffer clkbuf_3_3_0_fclk_root_net
-  instead of on a leaf buffer (read in a timing session on its final layout).
-- In release 1.0, Rev B timed 32,527 endpoints against the base's 32,529 (sign-off's
-  `timed_endpoints`): the timing listings of the two release runs at slow differed in one pin in
-  each mode, the enable of the clock-gate clone u_append_even/u_queue_clock_gate.u_cell_nw, which
-  the base has and Rev B does not. The tree stage clones a gate once for each quadrant that holds
-  its registers, so in Rev B none of that gate's registers should lie in the north-west quadrant;
-  the placement was not read to confirm it. Frozen logic allows cloned gates, and it passed.
-  Release 1.1 gives the same counts (32,529 and 32,527).
-- The Rev B `--record` run of the release build ran twice on the same build: the machine's
-  session stopped the first during DRC, after 28 checks had passed and none had failed. The flow
-  stages of both revisions ran once. runs/worst_paths_revb.rst was written from the extraction of
-  the views step before the `--record` run ended; the `--record` run then gave the same worst setup
-  and hold slack (+0.198 and +0.042 ns).
-- `make route-image` and `make route-image-revb` write runs/routed_base.png and
-  runs/routed_revb.png, the pictures of release 1.0's layouts. The pictures of release 1.1
-  (runs/routed_base_1.1.png, runs/routed_revb_1.1.png) were drawn by the same script,
-  flow/layout_gds_image.py, with IMAGE_PNG set to those names.
+  moves one load of such a spare tie net to another tie cell of its group, which changes the
+  wire, and stops the flow if a net stays split; a split net that is not a spare tie net is only
+  routed again, so such a net would stop the flow.
 - Router fault: the repair's detailed route inside the route stage's session stopped twice
   with signal 11 in pin access; the cause inside the router was not traced, only avoided.
-- The chain correction adds delay cells after routing (247 in the base of 1.1,
-  62 in Rev B) and rounds to whole cells, so it can overshoot a branch by about half a
-  cell (0.06 ns). On the first extraction of the base of 1.1 the latest gclk sink arrived at
-  2.492 ns (2.308 ns in a rebuild of release 1.0); which branch was late was not traced.
-- The slowest tree pin is the input of an SRAM feed buffer at the end of a long wire: 0.342 ns at
-  typical at gclk_sram_feed_1 in the base of 1.1 and 0.328 ns at the same buffer in Rev B (clock
-  report of the release build; 0.459 ns at gclk_sram_feed_7 in release 1.0's base), against the
-  0.150 ns clock-pin limit; it is not a clock pin and is not judged.
-- Three mutation survivors stay: FRAME_COUNT bit 28 (2^28 frames are out of reach), the reset
-  of the read FIFO count (the minimum reset length always clears it, so no legal test shows it),
-  and the status snapshot hold condition (only a delayed simulation or a crossing check can see
-  it). The mutation bars are met.
+- The chain correction adds delay cells after routing (32 added and 2 removed on 29 branches in
+  the base of a26b530) and rounds to whole cells, so it can overshoot a branch by about half a
+  cell (0.06 ns).
+- The slowest tree pin is the input of an SRAM feed buffer at the end of a long wire: 0.289 ns at
+  typical at gclk_sram_feed_1 in the base of a26b530, against the 0.150 ns clock-pin limit; it is
+  not a clock pin and is not judged.
+- Two mutation survivors stay: FRAME_COUNT bit 28 (2^28 frames are out of reach) and the reset
+  of the read FIFO count (the minimum reset length always clears it, so no legal test shows it).
+  The mutation bars are met.
+- The fault tests of the interrupt enables and of the status snapshot through a graphics reset
+  are in the clock crossing unit bench (make unit, in CI), not in the sign-off bench, which may not
+  reach inside the design. A zero-delay simulation gives both enable bits the same path delay, so
+  the review's case of a write train with bit paths 5 ns apart is argued in the specification
+  (section 8.3) and not simulated.
 - The throughput figures rest on 5,800 qualifying lane cycles and 2,048 cycles with both append
-  queues busy. The entries window has almost no room to grow, because one frame without
-  overflow holds 4,096 entries.
+  queues busy in the workload frame, and on the link burst frame for the entry rate under link
+  writes. The entries window has almost no room to grow, because one frame without overflow
+  holds 4,096 entries.
 - The trunk runs at minimum width in both revisions. The GRT-0183 handler is kept for the
   branch rule, which it takes off if the router stops on a branch net.
-- The views check notes 2,104 drivers without parasitics in each corner of the base of
-  1.1 and 2,070 in Rev B (526 in release 1.0's base and 556 in its Rev B). Read with
-  OpenSTA's annotation report at typical on the base views of the first release build of 1.1,
-  whose base equals the release's, they are the 1,575 open outputs of the spare cells (15 in
-  each of the 105 groups), the clock tree's dummy load cells (clkload*, 419) whose outputs drive
-  nothing, 72 SRAM read-data outputs that the design leaves unused (64 B_DOUT, 8 A_DOUT) and 38
-  input ports that the logic does not read (ahb_haddr[1:0], ahb_hsize[2:0], ahb_htrans[0],
-  ahb_hwdata[31:12] and the reserved seg_data[139:128]). Each is a driver without a load, so it
-  has no wire to extract. Rev B's were not read one by one.
+- The views check notes 2,112 drivers without parasitics in each corner of the base of a26b530
+  (2,104 in the base of 1.1). In the base of 1.1 they were read one by one: the open outputs of
+  the spare cells, the clock tree's dummy load cells, unused SRAM read-data outputs and input
+  ports that the logic does not read, each a driver without a load. The new set was not read one
+  by one; the two-port link table adds unused read-data outputs on its port B.
 - The IR-drop feed points come from flow/feed_points.tcl with an assumed 200 um pitch of the top
   level's TopMetal2 straps, which the top-level owner must confirm. The kit's stricter antenna
-  deck and DRC density were not run, and the release runs leave out the kit's extra DRC rules
-  for a design of over 10,000 cells (the `--record` runs of the same layouts ran them and passed).
+  deck and DRC density were not run, and the release runs of 1.1 left out the kit's extra DRC
+  rules for a design of over 10,000 cells (the `--record` runs, including that of the base of
+  a26b530, ran them and passed).
 - The spare cover script requires every input of every spare to be tied. After a metal-only
   change the spares in use are no longer tied, so the script must then be given the changed
   cells, which it cannot take yet. A group's centre is the mean of its cells' centres.
@@ -238,6 +224,11 @@ correction is given in doc/specification.rst, section 1.1.
   `u_append_odd/queue_entry[1][19]$_DFFE_PP_/CLK`), which another timing tool may want escaped.
   The views check's port groups are written into flow/check_views.py from constraints/*.sdc, so
   a new port group must be added there as well.
+- The base of a26b530 was built by the steps of `make signoff` run one by one, with the views
+  installed before the sign-off run: the `make signoff` started first was stopped during the tree
+  stage and its steps were continued from there, so the flow stages ran once. `make route-image-revb`
+  writes runs/routed_revb.png, which still shows release 1.0's Rev B until the Rev B of a26b530
+  is drawn.
 
 ## 4. Tools
 
