@@ -435,9 +435,10 @@ eight rows of feed points, from y = 100 to 1500 um.
 
 The 3% limit of the specification is the block's share of the static drop, from the feed points
 to the cells. The drop of the top-level grid up to the feed points is outside it. The figures are
-given in the following table. The figures come from the sign-off runs of the release build of
-release 1.1 (run record Release 1.1): the clean make signoff (base) and the make signoff-revb
-built from that base (Rev B), whose layouts hold the spare cells.
+given in the following table. The base figures come from the sign-off run of the layout build of
+commit a26b530 (run record Four RTL faults after release 1.1). The Rev B figures are those of
+release 1.1 (run record Release 1.1) until the Rev B of that build is signed off. Both layouts hold
+the spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -448,19 +449,19 @@ built from that base (Rev B), whose layouts hold the spare cells.
      - Rev B
      - Limit
    * - Power on the workload, func, typical
-     - 44.0 mW
+     - 42.8 mW
      - 43.7 mW
      -
    * - Static IR drop, VDD
-     - 0.16% (1.96 mV)
+     - 0.18% (2.13 mV)
      - 0.10% (1.24 mV)
      - 3%
    * - Static IR drop, VSS
-     - 0.16% (1.96 mV)
+     - 0.14% (1.62 mV)
      - 0.11% (1.33 mV)
      - 3%
    * - Feed points, VDD and VSS
-     - 325 and 333
+     - 333 and 333
      - 289 and 296
      -
 
@@ -489,25 +490,26 @@ Clock table
 
 The insertion delay is the late arrival of the rising edge at every clock sink, counted from the
 clock pin, and the skew is the maximum less the minimum. The sinks are the register clock pins
-and the 15 SRAM clock pins (the two tile-table SRAMs have two each). The following table comes
-from flow/clock_report.tcl with sign-off's parasitics on the final databases of the release
-build of release 1.1: the clean make signoff (base) and the make signoff-revb built from that
-base (Rev B), in one clone at commit 3278e5a (run record Release 1.1). The
-same figures are in the clock table of each revision's views (section 8). The func and shift
-modes give the same figures.
+and the 16 SRAM clock pins (the two tile-table SRAMs and the two-port link table have two each;
+the Rev B layout of release 1.1, with a single-port link table, has 15). The following table
+comes from flow/clock_report.tcl with sign-off's parasitics on the final databases: for the base,
+of the layout build of commit a26b530 (run record Four RTL faults after release 1.1), and for
+Rev B, of the release build of release 1.1 (run record Release 1.1) until the Rev B of that build
+is signed off. The same figures are in the clock table of each revision's views (section 8). The
+func and shift modes give the same figures.
 
 ========  =====  =======  =========  =====  ============  =========  ============  =========
 Revision  Clock  Corner   Sinks      Count  Minimum (ns)  Mean (ns)  Maximum (ns)  Skew (ns)
 ========  =====  =======  =========  =====  ============  =========  ============  =========
-Base      gclk   slow     all        7106   2.101         2.288      2.525         0.424
-Base      gclk   slow     SRAM pins  15     2.101         2.178      2.271         0.171
-Base      gclk   typical  all        7106   1.336         1.451      1.615         0.279
-Base      gclk   typical  SRAM pins  15     1.336         1.386      1.443         0.107
-Base      gclk   fast     all        7106   0.898         0.978      1.110         0.212
-Base      gclk   fast     SRAM pins  15     0.911         0.948      1.008         0.096
-Base      fclk   slow     all        285    0.748         0.771      0.786         0.038
-Base      fclk   typical  all        285    0.465         0.481      0.491         0.026
-Base      fclk   fast     all        285    0.309         0.321      0.329         0.020
+Base      gclk   slow     all        6951   1.871         2.100      2.311         0.440
+Base      gclk   slow     SRAM pins  16     1.871         1.960      2.077         0.206
+Base      gclk   typical  all        6951   1.170         1.331      1.477         0.306
+Base      gclk   typical  SRAM pins  16     1.170         1.245      1.357         0.186
+Base      gclk   fast     all        6951   0.790         0.895      1.002         0.212
+Base      gclk   fast     SRAM pins  16     0.790         0.847      0.940         0.150
+Base      fclk   slow     all        287    0.627         0.767      0.789         0.162
+Base      fclk   typical  all        287    0.389         0.477      0.491         0.102
+Base      fclk   fast     all        287    0.259         0.318      0.327         0.068
 Rev B     gclk   slow     all        7106   1.988         2.215      2.449         0.461
 Rev B     gclk   slow     SRAM pins  15     1.988         2.128      2.340         0.351
 Rev B     gclk   typical  all        7106   1.273         1.405      1.544         0.271
@@ -522,14 +524,15 @@ Rev B     fclk   fast     all        285    0.261         0.319      0.329      
 The specification limits the gclk tree at the slow corner to 3.0 ns of insertion and 0.6 ns of
 skew; both are met, and the project's clock report passes in both modes. The tree's delay
 chains are corrected once more on the extracted parasitics after routing (Erodium-BIN
-Specification, section 13.1). The worst clock-pin slew at the typical corner is 0.118 ns on
-gclk and 0.037 ns on fclk in the base, and 0.066 ns and 0.057 ns in Rev B. The fclk skew of Rev B,
-0.165 ns at slow against 0.038 ns in the base, comes from one register,
-u_ahb_registers/tolerance[3], whose clock pin hangs on the net of a level-3 buffer of the fclk
-tree (clknet_3_0__leaf_fclk_root_net) instead of a leaf buffer. Read in a timing session at the
-slow corner on sign-off's extraction, its clock arrives 0.113 ns before that of the next fclk
-register, and the other 284 registers lie within 0.054 ns of each other. The flow does not
-prevent such a placement, and the 0.6 ns limit holds.
+Specification, section 13.1). The worst clock-pin slew at the typical corner is 0.065 ns on
+gclk and 0.058 ns on fclk in the base, and 0.066 ns and 0.057 ns in the Rev B of release 1.1. The
+fclk skew of 0.162 ns at slow in the base comes from its earliest sink, 0.627 ns against a mean
+of 0.767 ns; which register it is was not read. The fclk skew of 0.165 ns in the Rev B of release
+1.1 comes from one register, u_ahb_registers/tolerance[3], whose clock pin hangs on the net of a
+level-3 buffer of the fclk tree (clknet_3_0__leaf_fclk_root_net) instead of a leaf buffer. Read
+in a timing session at the slow corner on sign-off's extraction, its clock arrives 0.113 ns
+before that of the next fclk register, and the other 284 registers lie within 0.054 ns of each
+other. The flow does not prevent such a placement, and the 0.6 ns limit holds.
 
 Port budgets
 ============
@@ -627,16 +630,18 @@ the fabric's interface registers must therefore be clocked with the same inserti
 common source as the block's mean, which is the arrival at the block's clock pin plus the figure
 in the following table. Any difference between the two adds to or takes from the budget, and the
 top level must time it. The spread is the largest distance of a register at a port from the mean,
-which sign-off holds within 0.5 ns. The figures are sign-off's clocks check in the func mode on
-the layouts of release 1.1 (run record Release 1.1). The mean at each corner is the one that the
-hand-off SDC of that corner gives in its header (section 8.4).
+which sign-off holds within 0.5 ns. The figures are sign-off's clocks check in the func mode, on
+the base of the layout build of commit a26b530 (run record Four RTL faults after release 1.1) and,
+until the Rev B of that build is signed off, on the Rev B of release 1.1 (run record Release 1.1).
+The mean at each corner is the one that the hand-off SDC of that corner gives in its header
+(section 8.4).
 
 ========  =======  ==============  ================  ==============  ================
 Revision  Corner   gclk mean (ns)  gclk spread (ns)  fclk mean (ns)  fclk spread (ns)
 ========  =======  ==============  ================  ==============  ================
-Base      slow     2.179           0.170             0.734           0.022
-Base      typical  1.382           0.139             0.458           0.015
-Base      fast     0.932           0.126             0.306           0.012
+Base      slow     2.000           0.201             0.730           0.133
+Base      typical  1.267           0.139             0.454           0.084
+Base      fast     0.853           0.101             0.303           0.056
 Rev B     slow     2.110           0.148             0.733           0.131
 Rev B     typical  1.338           0.097             0.456           0.083
 Rev B     fast     0.903           0.080             0.304           0.056
@@ -744,19 +749,18 @@ scan_out[7:0]  out        Chain outputs, bit n from chain n
 =============  =========  ===================================================================
 
 Shift runs at 25 MHz on both clocks with grst_n and frst_n held at 1. The chain lengths of the
-layouts of release 1.1, read by the floorplan check of both and the scan flush of the base, are given in the following
-table; release 1.0 had the same (the first clean build had 287 fclk flops, before the fabric reset
-synchronizer left the RTL), and they change with the netlist.
-The longest chain sets the shift to 1,013 cycles, 40.5 us at 25 MHz. The flow writes the order of
-every chain to scan_chains.txt in its reports. The spare flops lie on no chain and are not counted
-in the table.
+base of the layout build of commit a26b530, read by its floorplan check and its scan flush, are
+given in the following table. They change with the netlist (the layouts of release 1.1 had 1,013
+gclk flops in each of chains 0 to 6 and 285 fclk flops). The longest chain sets the shift to 991
+cycles, 39.6 us at 25 MHz. The flow writes the order of every chain to scan_chains.txt in its
+reports. The spare flops lie on no chain and are not counted in the table.
 
-=======  =====  ==========
+=======  =====  ====================================
 Chain    Clock  Flops
-=======  =====  ==========
-0 to 6   gclk   1,013 each
-7        fclk   285
-=======  =====  ==========
+=======  =====  ====================================
+0 to 6   gclk   990 in chains 0 and 3, 991 in the rest
+7        fclk   287
+=======  =====  ====================================
 
 SRAM test pins
 --------------
@@ -772,8 +776,8 @@ BIST_EN, BIST_CLK, BIST_MEN, BIST_WEN, BIST_REN                0
 BIST_ADDR, BIST_DIN, BIST_BM                                   All zeros
 DLY                                                            1
 BM of a write port                                             All ones
-BM, DIN and WEN of the two-port SRAM's read port               0
-REN of the two-port SRAM's write port                          0
+BM, DIN and WEN of a tile-table SRAM's read port               0
+REN of a two-port SRAM's write-only port                       0
 =============================================================  ==========
 
 Spare cells
@@ -971,19 +975,21 @@ about 8 ps. The header of each file lists its reference pins with their early an
 and the mean arrival of the clock's registers at that corner. The pins are named as in
 erodium_bin.v, with which the file must be read.
 
-The reference pins of both layouts of release 1.1 are given in the following table, from the
-headers of the hand-off SDC files under views/base and views/revb, written by make views in the
-release build (run record Release 1.1). Both modes take the same pins.
+The reference pins are given in the following table, from the headers of the hand-off SDC files
+under views/base, written by make views in the layout build of commit a26b530 (run record Four
+RTL faults after release 1.1), and under views/revb, written in the release build of release 1.1
+(run record Release 1.1) until the Rev B of the later build is signed off. Both modes take the
+same pins.
 
 ========  =======  =====  ============================================================  ==========  =========  =========
 Revision  Corner   Clock  Reference pin                                                 Early (ns)  Late (ns)  Mean (ns)
 ========  =======  =====  ============================================================  ==========  =========  =========
-Base      slow     gclk   u_append_odd/queue_entry[1][19]$_DFFE_PP_/CLK                 2.071       2.288      2.179
-Base      slow     fclk   u_clock_crossing/status_lane_cycles[26]$_DFFE_PN0P_/CLK       0.698       0.771      0.734
-Base      typical  gclk   u_edge_store/gen_output[0].data[9]$_DFFE_PP_/CLK              1.312       1.451      1.382
-Base      typical  fclk   u_clock_crossing/status_frame_count[5]$_DFFE_PN0P_/CLK        0.435       0.481      0.458
-Base      fast     gclk   u_edge_store/gen_output[7].data[7]$_DFFE_PP_/CLK              0.885       0.978      0.931
-Base      fast     fclk   u_ahb_registers/write_index[2]$_DFFE_PN0P_/CLK                0.291       0.321      0.306
+Base      slow     gclk   u_affine_transform/stage1_carry[1][26]$_DFFE_PP_/CLK          1.900       2.101      2.001
+Base      slow     fclk   u_clock_crossing/status_lane_cycles[6]$_DFFE_PN0P_/CLK        0.694       0.767      0.730
+Base      typical  gclk   u_lane[0].u_flattener_lane/s1_empty$_DFF_P_/CLK               1.204       1.331      1.268
+Base      typical  fclk   u_clock_crossing/status_entry_count[27]$_DFFE_PN0P_/CLK       0.432       0.477      0.454
+Base      fast     gclk   u_lane[0].u_flattener_lane/s0_curve[12]$_DFF_P_/CLK           0.810       0.895      0.853
+Base      fast     fclk   u_clock_crossing/status_lane_cycles[27]$_DFFE_PN0P_/CLK       0.288       0.318      0.303
 Rev B     slow     gclk   u_edge_store/gen_output[6].data[28]$_DFFE_PP_/CLK             2.005       2.216      2.110
 Rev B     slow     fclk   u_clock_crossing/status_entry_cycles[25]$_DFFE_PN0P_/CLK      0.697       0.770      0.733
 Rev B     typical  gclk   u_edge_store/gen_input[5].data[56]$_DFFE_PP_/CLK              1.271       1.405      1.338

@@ -132,7 +132,7 @@ build (runs/rtl_faults.rst).
 | Cells | about 32,000 planned | 49,051 synthesized (about 50,000, doc/specification.rst, section 1.1); 69,086 placed with tree, repair, scan and 2,100 spare cells | same run |
 | Outline | about 1.6:1, 50% starting utilization, die at most 4,950,000 um2 | core 2784.00 x 1738.80 um, 50.2% start (at 50.0% the die would be 4,957,697 um2), 54.4% routed with macros and spares (53.7% without spares), die 4,939,472 um2 | sign-off `size`, `goals`, floorplan check |
 | Clock insertion, skew | 3.0 ns, 0.6 ns | gclk 1.871 to 2.311 ns, skew 0.440 ns at slow (0.306 typical, 0.212 fast), SRAM pins included, both modes; fclk skew 0.162 ns at slow | clock report |
-| IR drop | 3% per rail | 0.18% (2.13 mV, VDD; VSS 0.14%) at 42.83 mW, 667 feed points from an assumed 200 um top-level strap pitch | sign-off `ir` |
+| IR drop | 3% per rail | 0.18% (2.13 mV, VDD; VSS 0.14%) at 42.83 mW, 666 feed points from an assumed 200 um top-level strap pitch | sign-off `ir` |
 | Spare cells | every design cell within 200 um of a complete group | 105 groups, 2,100 cells, largest distance 174.3 um | spare cover |
 | Steps per lane cycle | at least 1.0 | 1.000 over 5,800 qualifying lane cycles | bench run workload |
 | Entries per cycle | at least 2.0 | 2.000 over 2,048 cycles with both append queues busy; 2.000 in the link burst frame (360 over 180) | bench runs workload, append_protocol |
