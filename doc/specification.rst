@@ -1240,10 +1240,12 @@ middle and the north gaps. The lane channel between the two stack SRAMs thus tak
 loss of height, and no other channel narrows.
 
 The macro positions are given in the following table, as the lower left corner of each macro
-measured from the south-west corner of the core. They were read from the same databases as the
-outlines in section 12.2. Rows N2 and N3 and the upper stack SRAM move down by 72.00 um in
-Rev B, and row N1 by the 71.82 um removed. The difference of 0.18 um is the rounding of the
-pin edges to the route grid (section 12.4).
+measured from the south-west corner of the core. They were read from the final base database and
+the Rev B floorplan database of the layout build of commit a26b530. Rows N2 and N3, the link
+table and the upper stack SRAM move down by 72.00 um in Rev B, and row N1 by the 71.82 um
+removed. The difference of 0.18 um is the rounding of the pin edges to the route grid (section
+12.4). The link table is 28.43 um higher than a bank, so its top is placed at the top of row N3
+and its lower edge, with its pins, lies 28.80 um below the row's, on the route grid.
 
 .. list-table::
    :header-rows: 1
@@ -1256,24 +1258,29 @@ pin edges to the route grid (section 12.4).
      - Rev B y (um)
    * - Row N1, banks 0, 1 and 2
      - R0
-     - 104.64, 994.08, 1883.04
-     - 1539.90
-     - 1468.08
+     - 107.52, 999.84, 1891.68
+     - 1547.46
+     - 1475.64
    * - Row N2, banks 3, 4 and 5
      - MX
-     - 104.64, 994.08, 1883.04
-     - 1187.42
-     - 1115.42
-   * - Row N3, banks 6 and 7, link table
+     - 107.52, 999.84, 1891.68
+     - 1194.62
+     - 1122.62
+   * - Row N3, banks 6 and 7
      - R0
-     - 104.64, 994.08, 1883.04
-     - 981.76
-     - 909.76
+     - 107.52, 999.84
+     - 988.96
+     - 916.96
+   * - Link table
+     - R0
+     - 1891.68
+     - 960.16
+     - 888.16
    * - Upper stack SRAM
      - R0
      - 420.00
-     - 758.56
-     - 686.56
+     - 765.76
+     - 693.76
    * - Lower stack SRAM
      - MX
      - 420.00
@@ -1281,7 +1288,7 @@ pin edges to the route grid (section 12.4).
      - 198.40
    * - Tile tables, even and odd
      - MX
-     - 653.28, 1416.48
+     - 659.04, 1422.24
      - 0.00
      - 0.00
 
@@ -1301,19 +1308,19 @@ and abut with a 14.32 um halo. The band height of the base is derived below.
 ::
 
    N1 + channel + N2 + halo + N3
-   = 191.34 + 161.14 + 191.34 + 14.32 + 191.34 = 749.5 um
+   = 191.34 + 161.50 + 191.34 + 14.32 + 191.34 = 749.84 um
 
 The plan's 100 um channel and 10 um halo gave 343 global-route overflows across the channel at
 the mouths of the inner gaps, since Metal3 keeps only part of its tracks there. The channel is
 therefore at least 160 um and both figures are rounded up to the route grid of 7.2 um (run
 record Route-ready placement). Every macro pin edge ends 0.5 um into a route cell, so that no
 pin's route cell is half macro. Because row N1 follows the north edge, the rounding differs
-between the outlines. The channel is 161.32 um in Rev B, and the halo stays at 14.32 um.
+between the outlines. The channel is 161.68 um in Rev B, and the halo stays at 14.32 um.
 
-Row N1 holds 3 x 784.48 = 2,353.44 um of macros, and the rest of the core width, 419.04 um, is
-left in four gaps of 104.76 um each in the plan. The banks are placed on whole sites, so the gaps
-measure 104.64, 104.96, 104.48 and 104.96 um from west to east, the same in both outlines. The
-78 rd_* pins lie over the two inner gaps. Row N3 holds 2 x 784.48 + 236.8 = 1,805.8 um.
+Row N1 holds 3 x 784.48 = 2,353.44 um of macros, and the rest of the core width, 430.56 um, is
+left in four gaps of 107.64 um each in the plan. The banks are placed on whole sites, so the gaps
+measure 107.52, 107.84, 107.36 and 107.84 um from west to east, the same in both outlines. The
+78 rd_* pins lie over the two inner gaps. Row N3 holds 2 x 784.48 + 402.61 = 1,971.57 um.
 
 Channels
 --------
@@ -1497,7 +1504,7 @@ buffer, the wire and setup after the slow-corner clock-to-output, with the setup
 Macro             Clock to DOUT (ns)    Derated (ns)       Left of 8.695 ns (ns)
 ================  ====================  =================  ================================
 1P 512x64         6.42                  6.74               1.69
-1P 512x16         6.25                  6.56               1.87
+2P 512x16         6.36                  6.68               1.76
 2P 256x32         5.25                  5.51               2.92
 1P 64x64          5.15                  5.41               3.03
 ================  ====================  =================  ================================
@@ -1514,8 +1521,9 @@ SRAM input hold
 The data input hold of the SRAMs is about 1.05 ns, against about 0.39 ns clock-to-output of a
 flop, so every timed SRAM input needs delay cells. An SRAM clocked early widens this window by
 its offset. There are about 900 such inputs (8 x 76 on the edge banks, 2 x 73 on the stacks,
-2 x 54 on the tile tables and 28 on the link table, 890 in all), and the area plan counts their
-delay cells in the landed utilization.
+2 x 54 on the tile tables and those of both ports of the link table; the layout build of commit
+a26b530 buffers 891 of them), and the area plan counts their delay cells in the landed
+utilization.
 
 Every SRAM input net has one sg13g2_buf_2 for each SRAM that it feeds, placed at the pin row and
 driving only that SRAM's pins. Other loads of the net, scan inputs among them, stay on the
@@ -1537,15 +1545,14 @@ Layout figures
 --------------
 
 The figures of the layouts are given in the following table, each with the run that made it.
-The figures after routing come from the release build of release 1.1, the clean make signoff
-and the make signoff-revb built from its base in one clone at commit 3278e5a, whose layouts hold
-the spare cells of section 14 (run record Release 1.1). The base utilization before routing, the
-lane channel density before routing and the SRAM pin buffers were read from the databases of the
-stage-split run of commit 7df51d5, whose stages before routing the clean make signoff of that
-commit built again; they hold no spare cells. Utilization is the area of all cells and SRAMs over
-the core, by the formula of flow/check_floorplan.tcl, and the lane channel density comes from
-flow/revb_channels.tcl. The Rev B figures up to the tree stage come from ``make signoff-revb`` at
-commit 1b350f0, in the same 439-row outline, also without spare cells.
+The base figures come from the layout build of commit a26b530 (run record Four RTL faults after
+release 1.1): its sign-off run, its project scripts, and queries of its stage databases, where
+the spare cells are placed with the design from placement on. The Rev B figures are those of
+release 1.1 (run record Release 1.1), of the RTL before the two-port link table, until the Rev B
+of that build is signed off; its figures before routing come from ``make signoff-revb`` at commit
+1b350f0, without spare cells. Utilization is the area of all cells and SRAMs over the core, by
+the formula of flow/check_floorplan.tcl, and the lane channel density comes from
+flow/revb_channels.tcl.
 
 .. list-table::
    :header-rows: 1
@@ -1556,60 +1563,62 @@ commit 1b350f0, in the same 439-row outline, also without spare cells.
      - Rev B
      - Run
    * - Utilization at floorplan, at placement, after the tree
-     - 51.4%, 51.8%, 53.2%
+     - 51.5%, 52.6%, 54.1% (without spares 51.9% and 53.4% after placement and the tree)
      - 52.6%, 54.1%, 55.6%
-     - Base: stage-split run of commit 7df51d5. Rev B: make signoff-revb at commit 1b350f0
+     - Base: stage databases of the layout build of a26b530. Rev B: make signoff-revb at commit
+       1b350f0
    * - Utilization, final, with and without the spare cells
-     - 54.3%, 53.6%
+     - 54.4%, 53.7%
      - 56.6%, 55.9%
      - Floorplan check on the final layouts
    * - Lane channel density at placement, after the tree
-     - 47.7%, 50.6%
+     - 48.1%, 50.8%
      - 50.5%, 53.7%
-     - Base: stage-split run of commit 7df51d5. Rev B: make signoff-revb at commit 1b350f0
+     - Base: stage databases of the layout build of a26b530, spare cells included. Rev B: make
+       signoff-revb at commit 1b350f0
    * - Lane channel density, final, spare cells included
-     - 51.8%
+     - 51.2%
      - 55.8%
      - flow/revb_channels.tcl on the final layouts
    * - gclk insertion min / mean / max at slow, SRAM pins included (ns)
-     - 2.101 / 2.288 / 2.525
+     - 1.871 / 2.100 / 2.311
      - 1.988 / 2.215 / 2.449
      - Clock report on sign-off's extraction of the final layouts
    * - gclk skew at slow, typical and fast, SRAM pins included (ns)
-     - 0.424, 0.279, 0.212
+     - 0.440, 0.306, 0.212
      - 0.461, 0.271, 0.177
      - As above
    * - SRAM feeds, nets with a non-default rule
-     - 8, 444
+     - 8, 461
      - 8, 464
      - Final databases, read by query
    * - Hold buffers
-     - 1,971
+     - 2,143
      - 1,946
-     - Final layouts, make worst-paths
+     - Base: cells named holdN in the final database. Rev B: make worst-paths
    * - SRAM pin buffers, outputs and inputs
+     - 712 and 891
      - 712 and 877
-     - 712 and 877
-     - Base: stage-split run of commit 7df51d5. Rev B: make signoff-revb at commit 1b350f0
+     - Base: placement database of the layout build of a26b530 (the two-port link table has more
+       input pins). Rev B: make signoff-revb at commit 1b350f0
    * - Static IR drop, worst net
-     - 0.16% (1.96 mV) on VDD at 44.02 mW
+     - 0.18% (2.13 mV) on VDD at 42.83 mW
      - 0.11% (1.33 mV) on VSS at 43.73 mW
      - Sign-off runs of the final layouts
    * - Spare groups, largest distance from a design cell to a complete group
-     - 105, 172.5 um
+     - 105, 174.3 um
      - 105, 173.8 um
      - Spare cover script on the final layouts
    * - Feed points, VDD and VSS together
-     - 658
+     - 666
      - 585
-     - Base: first clean sign-off run. Rev B: flow/feed_points.tcl on the floorplan of
-       make signoff-revb at commit 1b350f0, as in its sign-off configuration
+     - flow/feed_points.tcl on the floorplans, as in the sign-off configurations (Rev B of
+       release 1.1)
 
-With 4.15% less core height, Rev B stands 2.3 points of utilization above the base at
-placement and 2.4 points after the tree, and its lane channel is about 3 points denser. The
-final layouts of release 1.1 keep the gap: 56.6% against 54.3%, and 55.8% against 51.8% in the
-lane channel, spare cells included (release 1.0, without spares: 55.8% against 53.5%, and 53.6%
-against 51.1%). An
+In release 1.1, with 4.15% less core height, Rev B stood 2.3 points of utilization above the
+base at placement and 2.4 points after the tree, its lane channel about 3 points denser, and the
+final layouts kept the gap: 56.6% against 54.3%, and 55.8% against 51.8% in the lane channel,
+spare cells included. An
 earlier Rev B trial in an outline of 440 rows, built before the SRAM feed groups and the branch
 spacing, is described in the run record Rev B flow on a stand-in base. Its figures belong to
 that outline and are not repeated here.
