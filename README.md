@@ -19,7 +19,7 @@ its review in doc/design_review.rst and the hand-off to the top level in doc/int
 
 ## 1. Status
 
-**The base of the RTL of commit a26b530 is signed off. Its Rev B is being built.** Commits
+**The base of the RTL of commit a26b530 is signed off. Its Rev B is not yet.** Commits
 b283087 and a26b530 mend four faults of the RTL of release 1.1, and the RTL freeze was declared
 again at a26b530 (runs/rtl_faults.rst): the first status refresh after a fabric reset brought the
 snapshot taken when the reset began; swapping the two interrupt enables could drop irq for one
@@ -38,9 +38,12 @@ before the sign-off run, which ended in `SIGNOFF PASS erodium_bin: 30 passed; no
 frozen, levels, faults, record` in the func and shift modes at every corner (DRC with the kit's
 862 rules in 4,292 s). In the same clone the project's scripts passed on the base: views check
 with the hand-off SDC comparison, scan flush, four-state check, clock report, floorplan check and
-spare cover. The base figures of sections 1 and 2 come from these runs. Rev B is built from that
-base in the same clone by the steps of `make signoff-revb`; until its sign-off run ends, the Rev B
-figures below are release 1.1's, of the earlier RTL. No ECO or metal-change script of an earlier
+spare cover. The base figures of sections 1 and 2 come from these runs. The steps of
+`make signoff-revb` started from that base in the same clone at 20:15 UTC. When this work
+landed, Rev B's flow was in its post-route repair (second round: setup -0.109 ns, hold at fast
+-0.088 ns, five slew misses, gclk skew 0.481 ns), so it has no sign-off run yet, and the Rev B
+figures below are release 1.1's, of the earlier RTL. The Rev B feed points of the new outline are
+already in its sign-off configuration. No ECO or metal-change script of an earlier
 layout is kept in the tree, because every layout so far was built by the flow alone.
 
 | Item | State |
@@ -48,7 +51,7 @@ layout is kept in the tree, because every layout so far was built by the flow al
 | Four RTL faults | closed at their causes (commits b283087, a26b530), each with a test that fails on the 1.1 RTL: bench runs resets (status after a fabric reset), cases (transform_rate) and append_protocol (link_burst), and the clock crossing unit bench (interrupt enables, status snapshot through a graphics reset) |
 | Review of the changes | closed: findings Q to V (doc/design_review.rst), two RTL faults mended in a26b530 and four text faults corrected |
 | Base layout of a26b530 | closed: SIGNOFF PASS, project scripts pass |
-| Rev B layout of a26b530 | open: built from that base; its sign-off run has not ended |
+| Rev B layout of a26b530 | open: its flow from the new base had not finished (post-route repair); no Rev B sign-off run, views or run rows of a26b530 yet |
 | Binner back-pressure | closed: since link writes stopped stalling, only the frame case binner_backpressure (in the append_protocol run) makes line_binner wait for append-queue space; mutants 98 and 106 of that logic are caught; sign-off function checks at commit 0c951d8: coverage 99.37% lines and 98.62% branches, mutants 28 of 30 and 20 of 20 control |
 | Open | Rev B sign-off; the weaknesses of section 3 |
 
