@@ -35,6 +35,23 @@ $(FLOW_RESULTS)/route_eco.done: $(FLOW_RESULTS)/route.scripts
 	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/route_eco_stage.tcl) \
 	  RUN_LOG_NAME_STEM=5_2_route_eco NUM_CORES=8
 	tail -n 1 $(FLOW_LOGS)/5_2_route_eco.log | grep -qx 'ECO STAGE DONE'
+	rm -f $(FLOW_RESULTS)/5_2_route_repaired.odb $(FLOW_RESULTS)/route_fix.done
+	touch $@
+
+# The last setup, slew and capacitance misses, repaired on the extraction of
+# the post-route repair's result (route_fix.tcl). That result is kept as
+# 5_2_route_repaired.odb and is the stage's start each time, so a changed
+# route_fix.tcl runs the stage again from the same database and leaves the
+# earlier stages alone. The stage writes 5_2_route.odb again only if it
+# changes something.
+$(FLOW_RESULTS)/route_fix.done: $(FLOW_RESULTS)/route_eco.done $(FLOW_DIR)/route_fix.tcl
+	test -e $(FLOW_RESULTS)/5_2_route_repaired.odb || \
+	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_repaired.odb
+	cp $(FLOW_RESULTS)/5_2_route_repaired.odb $(FLOW_RESULTS)/5_2_route.odb
+	rm -f $(FLOW_LOGS)/5_2_route_fix.log
+	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/route_fix.tcl) \
+	  RUN_LOG_NAME_STEM=5_2_route_fix NUM_CORES=8
+	tail -n 1 $(FLOW_LOGS)/5_2_route_fix.log | grep -qx 'FIX STAGE DONE'
 	touch $@
 
 .PHONY: cts route finish
@@ -42,7 +59,7 @@ $(FLOW_RESULTS)/route_eco.done: $(FLOW_RESULTS)/route.scripts
 cts: $(FLOW_RESULTS)/cts.scripts
 	$(ORFS) cts
 
-route: $(FLOW_RESULTS)/route_eco.done
+route: $(FLOW_RESULTS)/route_fix.done
 	$(ORFS) route
 
 finish: route
