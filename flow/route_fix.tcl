@@ -193,8 +193,9 @@ proc fix_candidates {} {
       if {$iterm eq "NULL"} continue
       set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
       if {![dict exists $drivers $key]} {
+        # PathEnd slack is in seconds
         dict set drivers $key [format "slew %.3f ns on the path to %s (slack %.3f ns)" \
-          $slew $endpoint [$path_end slack]]
+          $slew $endpoint [expr {1e9 * [$path_end slack]}]]
       }
     }
   }

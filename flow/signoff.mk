@@ -54,6 +54,33 @@ $(FLOW_RESULTS)/route_fix.done: $(FLOW_RESULTS)/route_eco.done $(FLOW_DIR)/route
 	tail -n 1 $(FLOW_LOGS)/5_2_route_fix.log | grep -qx 'FIX STAGE DONE'
 	touch $@
 
+# The stage must fail, and write no database, on a start whose misses it may
+# not mend: a post-route repair's result that has misses, with every instance
+# set dont_touch (flow/route_fix_fault.tcl). ROUTE_FIX_FAULT_START names that
+# result; the Rev B start of the layout build of commit a26b530 had misses.
+ROUTE_FIX_FAULT_START  ?= $(abspath build/flow_revb)/results/ihp-sg13g2/erodium_bin/base/5_2_route_repaired.odb
+ROUTE_FIX_FAULT_WORK    = $(abspath build/route_fix_fault)
+ROUTE_FIX_FAULT_RESULTS = $(ROUTE_FIX_FAULT_WORK)/results/ihp-sg13g2/erodium_bin/base
+ROUTE_FIX_FAULT_LOG     = $(ROUTE_FIX_FAULT_WORK)/logs/ihp-sg13g2/erodium_bin/base/5_2_route_fix.log
+
+.PHONY: route-fix-fault
+
+route-fix-fault:
+	rm -rf $(ROUTE_FIX_FAULT_WORK)
+	mkdir -p $(ROUTE_FIX_FAULT_RESULTS)
+	FIX_FAULT_INPUT=$(ROUTE_FIX_FAULT_START) \
+	  FIX_FAULT_ODB=$(ROUTE_FIX_FAULT_RESULTS)/5_2_route_repaired.odb \
+	  openroad -no_init -exit -threads 1 $(FLOW_DIR)/route_fix_fault.tcl
+	cp $(dir $(ROUTE_FIX_FAULT_START))5_1_grt.sdc $(ROUTE_FIX_FAULT_RESULTS)/
+	if timeout 3600 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
+	     WORK_HOME=$(ROUTE_FIX_FAULT_WORK) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/route_fix.tcl) \
+	     RUN_LOG_NAME_STEM=5_2_route_fix NUM_CORES=4 >/dev/null 2>&1; then \
+	  echo "FAULT missed: the stage passed"; exit 1; fi
+	grep '^FIX' $(ROUTE_FIX_FAULT_LOG)
+	grep -q 'route_fix: misses remain' $(ROUTE_FIX_FAULT_LOG) || { echo "FAULT missed: no finding"; exit 1; }
+	test ! -e $(ROUTE_FIX_FAULT_RESULTS)/5_2_route.odb || { echo "FAULT missed: a database was written"; exit 1; }
+	echo "FAULT caught"
+
 .PHONY: cts route finish
 
 cts: $(FLOW_RESULTS)/cts.scripts
