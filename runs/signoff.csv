@@ -18,16 +18,16 @@ erodium_bin,wire_length_um,3.61483e+06
 erodium_bin_revb,bench_cycles,8508
 erodium_bin_revb,bench_entries_per_cycle,2
 erodium_bin_revb,bench_steps_per_lane_cycle,1
-erodium_bin_revb,cell_area_um2,1.06463e+06
-erodium_bin_revb,core_area_um2,4.60071e+06
-erodium_bin_revb,die_area_um2,4.6975e+06
+erodium_bin_revb,cell_area_um2,1.05338e+06
+erodium_bin_revb,core_area_um2,4.64087e+06
+erodium_bin_revb,die_area_um2,4.73808e+06
 erodium_bin_revb,excepted_endpoints,874
 erodium_bin_revb,exceptions,13
-erodium_bin_revb,hold_slack_ns,0.04161
+erodium_bin_revb,hold_slack_ns,0.034436
 erodium_bin_revb,max_delays_ns,8.695
 erodium_bin_revb,period_ns,8.695
-erodium_bin_revb,power_mw,43.7269
-erodium_bin_revb,setup_slack_ns,0.1979
-erodium_bin_revb,synth_cells,49684
-erodium_bin_revb,timed_endpoints,32527
-erodium_bin_revb,wire_length_um,3.63675e+06
+erodium_bin_revb,power_mw,43.6632
+erodium_bin_revb,setup_slack_ns,0.120016
+erodium_bin_revb,synth_cells,49051
+erodium_bin_revb,timed_endpoints,31931
+erodium_bin_revb,wire_length_um,3.70891e+06

@@ -740,9 +740,10 @@ sources.VSS = [
 # ----------------------------------------------------------------------------
 # The LEF, Liberty and hand-off SDC under views/revb come from make views
 # REVISION=revb (flow/views.tcl, flow/timing_model.tcl, flow/handoff_sdc.tcl)
-# in the make signoff-revb of the release build of release 1.1 (commit 3278e5a),
-# built from the base of that build. make signoff-revb builds them again
-# before its sign-off run; sign-off compares the two.
+# in the layout build of commit a26b530, whose Rev B was built by the steps of
+# make signoff-revb from the base of that build, with the route_fix stage, and
+# with the views installed before its sign-off run. make signoff-revb builds
+# them again before its sign-off run; sign-off compares the two.
 [[rebuilt]]
 committed = "views/revb/erodium_bin.lef"
 built     = "build/views/revb/erodium_bin.lef"

@@ -9,7 +9,7 @@ them here.
 | Folder | Source |
 |---|---|
 | base/ | the steps of `make signoff` in the layout build of commit a26b530, a fresh clone with an empty build folder, with spare cells (runs/rtl_faults.rst) |
-| revb/ | `make signoff-revb` of the release build of release 1.1 (commit 3278e5a), built from that base, with spare cells (runs/release-1.1.rst) |
+| revb/ | the steps of `make signoff-revb` in the same layout build, from that base, with the route_fix stage and spare cells (runs/rtl_faults.rst) |
 
 Sign-off's rebuilt check compares these files with the ones that `make signoff` and
 `make signoff-revb` build again ([[rebuilt]] in signoff/erodium_bin.toml and
