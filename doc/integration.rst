@@ -89,9 +89,10 @@ base.
 
 The pin map of both revisions is given in the following table. It was written by flow/pin_table.tcl
 from two databases of the layout build of commit a26b530 (run record Four RTL faults after release
-1.1): the base figures come from its final base database, and the Rev B figures from the floorplan
+1.1): the base figures come from its final base database, and the Rev B figures from the final
 database of its Rev B, made from the netlist of that base with BLOCK_HEIGHT_SCALE = 0.96 and
-BLOCK_CORE_SIZE = 2784.00 1738.80.
+BLOCK_CORE_SIZE = 2784.00 1738.80. Written from the Rev B floorplan database instead, the tables
+are the same.
 The outline and the pins are fixed at the floorplan and do not change in the later stages. The
 script compares every pin of Rev B with the base and lists any pin that breaks the rule above in
 the Rev B column. No pin does.
@@ -427,18 +428,17 @@ Feed points and IR drop
 
 The IR-drop figure assumes that the top level feeds the block from horizontal TopMetal2 straps of
 VDD and VSS every 200 um from y = 100 um, with a via to every TopMetal1 supply pin that they cross.
-Each crossing is one ideal source, 325 for VDD and 333 for VSS in the base. flow/feed_points.tcl
+Each crossing is one ideal source, 333 for each net in the base. flow/feed_points.tcl
 computes these points for the [power] section of the sign-off configuration. The model puts both
 nets on the same lines, so the VDD and VSS straps of each pair must lie close together. The top
 level must meet this pitch and offset or feed the block more densely. In Rev B the same lines give
-eight rows of feed points, from y = 100 to 1500 um.
+eight rows of feed points, from y = 100 to 1500 um, 296 for each net.
 
 The 3% limit of the specification is the block's share of the static drop, from the feed points
 to the cells. The drop of the top-level grid up to the feed points is outside it. The figures are
-given in the following table. The base figures come from the sign-off run of the layout build of
-commit a26b530 (run record Four RTL faults after release 1.1). The Rev B figures are those of
-release 1.1 (run record Release 1.1) until the Rev B of that build is signed off. Both layouts hold
-the spare cells.
+given in the following table, from the sign-off runs of both revisions of the layout build of
+commit a26b530 (run record Four RTL faults after release 1.1). Both layouts hold the spare
+cells.
 
 .. list-table::
    :header-rows: 1
@@ -454,15 +454,15 @@ the spare cells.
      -
    * - Static IR drop, VDD
      - 0.18% (2.13 mV)
-     - 0.10% (1.24 mV)
+     - 0.11% (1.34 mV)
      - 3%
    * - Static IR drop, VSS
      - 0.14% (1.62 mV)
-     - 0.11% (1.33 mV)
+     - 0.12% (1.46 mV)
      - 3%
    * - Feed points, VDD and VSS
      - 333 and 333
-     - 289 and 296
+     - 296 and 296
      -
 
 Clocks
@@ -490,13 +490,11 @@ Clock table
 
 The insertion delay is the late arrival of the rising edge at every clock sink, counted from the
 clock pin, and the skew is the maximum less the minimum. The sinks are the register clock pins
-and the 16 SRAM clock pins (the two tile-table SRAMs and the two-port link table have two each;
-the Rev B layout of release 1.1, with a single-port link table, has 15). The following table
-comes from flow/clock_report.tcl with sign-off's parasitics on the final databases: for the base,
-of the layout build of commit a26b530 (run record Four RTL faults after release 1.1), and for
-Rev B, of the release build of release 1.1 (run record Release 1.1) until the Rev B of that build
-is signed off. The same figures are in the clock table of each revision's views (section 8). The
-func and shift modes give the same figures.
+and the 16 SRAM clock pins (the two tile-table SRAMs and the two-port link table have two each).
+The following table comes from flow/clock_report.tcl with sign-off's parasitics on the final
+databases of both revisions of the layout build of commit a26b530 (run record Four RTL faults
+after release 1.1). The same figures are in the clock table of each revision's views (section
+8). The func and shift modes give the same figures.
 
 ========  =====  =======  =========  =====  ============  =========  ============  =========
 Revision  Clock  Corner   Sinks      Count  Minimum (ns)  Mean (ns)  Maximum (ns)  Skew (ns)
@@ -510,29 +508,31 @@ Base      gclk   fast     SRAM pins  16     0.790         0.847      0.940      
 Base      fclk   slow     all        287    0.627         0.767      0.789         0.162
 Base      fclk   typical  all        287    0.389         0.477      0.491         0.102
 Base      fclk   fast     all        287    0.259         0.318      0.327         0.068
-Rev B     gclk   slow     all        7106   1.988         2.215      2.449         0.461
-Rev B     gclk   slow     SRAM pins  15     1.988         2.128      2.340         0.351
-Rev B     gclk   typical  all        7106   1.273         1.405      1.544         0.271
-Rev B     gclk   typical  SRAM pins  15     1.273         1.362      1.464         0.191
-Rev B     gclk   fast     all        7106   0.850         0.948      1.027         0.177
-Rev B     gclk   fast     SRAM pins  15     0.850         0.930      1.019         0.169
-Rev B     fclk   slow     all        285    0.633         0.770      0.798         0.165
-Rev B     fclk   typical  all        285    0.392         0.479      0.495         0.103
-Rev B     fclk   fast     all        285    0.261         0.319      0.329         0.068
+Rev B     gclk   slow     all        6951   2.222         2.394      2.633         0.411
+Rev B     gclk   slow     SRAM pins  16     2.222         2.296      2.381         0.160
+Rev B     gclk   typical  all        6951   1.404         1.513      1.724         0.320
+Rev B     gclk   typical  SRAM pins  16     1.404         1.457      1.502         0.098
+Rev B     gclk   fast     all        6951   0.935         1.016      1.196         0.261
+Rev B     gclk   fast     SRAM pins  16     0.941         0.990      1.039         0.098
+Rev B     fclk   slow     all        287    0.642         0.663      0.675         0.032
+Rev B     fclk   typical  all        287    0.402         0.416      0.425         0.023
+Rev B     fclk   fast     all        287    0.267         0.277      0.285         0.018
 ========  =====  =======  =========  =====  ============  =========  ============  =========
 
 The specification limits the gclk tree at the slow corner to 3.0 ns of insertion and 0.6 ns of
 skew; both are met, and the project's clock report passes in both modes. The tree's delay
 chains are corrected once more on the extracted parasitics after routing (Erodium-BIN
 Specification, section 13.1). The worst clock-pin slew at the typical corner is 0.065 ns on
-gclk and 0.058 ns on fclk in the base, and 0.066 ns and 0.057 ns in the Rev B of release 1.1. The
-fclk skew of 0.162 ns at slow in the base comes from its earliest sink, 0.627 ns against a mean
-of 0.767 ns; which register it is was not read. The fclk skew of 0.165 ns in the Rev B of release
-1.1 comes from one register, u_ahb_registers/tolerance[3], whose clock pin hangs on the net of a
-level-3 buffer of the fclk tree (clknet_3_0__leaf_fclk_root_net) instead of a leaf buffer. Read
-in a timing session at the slow corner on sign-off's extraction, its clock arrives 0.113 ns
-before that of the next fclk register, and the other 284 registers lie within 0.054 ns of each
-other. The flow does not prevent such a placement, and the 0.6 ns limit holds.
+gclk and 0.058 ns on fclk in the base, and 0.098 ns and 0.037 ns in Rev B. The fclk skew of
+0.162 ns at slow in the base comes from two registers whose clock pins hang on the nets of
+level-3 buffers of the fclk tree instead of leaf buffers: u_ahb_registers/hrdata[7] on
+clknet_3_4__leaf_fclk_root_net (0.627 ns) and u_clock_crossing/status_lane_cycles[2] on
+clknet_3_3__leaf_fclk_root_net (0.634 ns), against 0.748 to 0.789 ns for the other 285 (read in a
+timing session at the slow corner on sign-off's extraction). In the Rev B of release 1.1 one
+register, u_ahb_registers/tolerance[3], hung on such a net (clknet_3_0__leaf_fclk_root_net) and
+was clocked 0.113 ns before the next fclk register. In the Rev B of a26b530 no fclk register
+stands apart, and its fclk skew is 0.032 ns at slow. The flow does not prevent such a placement,
+and the 0.6 ns limit holds.
 
 Port budgets
 ============
@@ -631,8 +631,8 @@ common source as the block's mean, which is the arrival at the block's clock pin
 in the following table. Any difference between the two adds to or takes from the budget, and the
 top level must time it. The spread is the largest distance of a register at a port from the mean,
 which sign-off holds within 0.5 ns. The figures are sign-off's clocks check in the func mode, on
-the base of the layout build of commit a26b530 (run record Four RTL faults after release 1.1) and,
-until the Rev B of that build is signed off, on the Rev B of release 1.1 (run record Release 1.1).
+both revisions of the layout build of commit a26b530 (run record Four RTL faults after release
+1.1).
 The mean at each corner is the one that the hand-off SDC of that corner gives in its header
 (section 8.4).
 
@@ -642,9 +642,9 @@ Revision  Corner   gclk mean (ns)  gclk spread (ns)  fclk mean (ns)  fclk spread
 Base      slow     2.000           0.201             0.730           0.133
 Base      typical  1.267           0.139             0.454           0.084
 Base      fast     0.853           0.101             0.303           0.056
-Rev B     slow     2.110           0.148             0.733           0.131
-Rev B     typical  1.338           0.097             0.456           0.083
-Rev B     fast     0.903           0.080             0.304           0.056
+Rev B     slow     2.280           0.227             0.632           0.011
+Rev B     typical  1.441           0.200             0.396           0.009
+Rev B     fast     0.968           0.171             0.264           0.008
 ========  =======  ==============  ================  ==============  ================
 
 Resets
@@ -750,10 +750,11 @@ scan_out[7:0]  out        Chain outputs, bit n from chain n
 
 Shift runs at 25 MHz on both clocks with grst_n and frst_n held at 1. The chain lengths of the
 base of the layout build of commit a26b530, read by its floorplan check and its scan flush, are
-given in the following table. They change with the netlist (the layouts of release 1.1 had 1,013
-gclk flops in each of chains 0 to 6 and 285 fclk flops). The longest chain sets the shift to 991
-cycles, 39.6 us at 25 MHz. The flow writes the order of every chain to scan_chains.txt in its
-reports. The spare flops lie on no chain and are not counted in the table.
+given in the following table; the floorplan check of its Rev B read the same chains. They change
+with the netlist (the layouts of release 1.1 had 1,013 gclk flops in each of chains 0 to 6 and
+285 fclk flops). The longest chain sets the shift to 991 cycles, 39.6 us at 25 MHz. The flow
+writes the order of every chain to scan_chains.txt in its reports. The spare flops lie on no
+chain and are not counted in the table.
 
 =======  =====  ====================================
 Chain    Clock  Flops
@@ -976,27 +977,25 @@ and the mean arrival of the clock's registers at that corner. The pins are named
 erodium_bin.v, with which the file must be read.
 
 The reference pins are given in the following table, from the headers of the hand-off SDC files
-under views/base, written by make views in the layout build of commit a26b530 (run record Four
-RTL faults after release 1.1), and under views/revb, written in the release build of release 1.1
-(run record Release 1.1) until the Rev B of the later build is signed off. Both modes take the
-same pins.
+under views/base and views/revb, written by make views in the layout build of commit a26b530
+(run record Four RTL faults after release 1.1). Both modes take the same pins.
 
-========  =======  =====  ============================================================  ==========  =========  =========
-Revision  Corner   Clock  Reference pin                                                 Early (ns)  Late (ns)  Mean (ns)
-========  =======  =====  ============================================================  ==========  =========  =========
-Base      slow     gclk   u_affine_transform/stage1_carry[1][26]$_DFFE_PP_/CLK          1.900       2.101      2.001
-Base      slow     fclk   u_clock_crossing/status_lane_cycles[6]$_DFFE_PN0P_/CLK        0.694       0.767      0.730
-Base      typical  gclk   u_lane[0].u_flattener_lane/s1_empty$_DFF_P_/CLK               1.204       1.331      1.268
-Base      typical  fclk   u_clock_crossing/status_entry_count[27]$_DFFE_PN0P_/CLK       0.432       0.477      0.454
-Base      fast     gclk   u_lane[0].u_flattener_lane/s0_curve[12]$_DFF_P_/CLK           0.810       0.895      0.853
-Base      fast     fclk   u_clock_crossing/status_lane_cycles[27]$_DFFE_PN0P_/CLK       0.288       0.318      0.303
-Rev B     slow     gclk   u_edge_store/gen_output[6].data[28]$_DFFE_PP_/CLK             2.005       2.216      2.110
-Rev B     slow     fclk   u_clock_crossing/status_entry_cycles[25]$_DFFE_PN0P_/CLK      0.697       0.770      0.733
-Rev B     typical  gclk   u_edge_store/gen_input[5].data[56]$_DFFE_PP_/CLK              1.271       1.405      1.338
-Rev B     typical  fclk   u_clock_crossing/status_lane_cycles[30]$_DFFE_PN0P_/CLK       0.433       0.479      0.456
-Rev B     fast     gclk   u_edge_store/read_select[3]$_DFF_PN0_/CLK                     0.858       0.948      0.903
-Rev B     fast     fclk   u_clock_crossing/config_snapshot[2]$_DFFE_PP_/CLK             0.289       0.320      0.304
-========  =======  =====  ============================================================  ==========  =========  =========
+========  =======  =====  ==============================================================  ==========  =========  =========
+Revision  Corner   Clock  Reference pin                                                   Early (ns)  Late (ns)  Mean (ns)
+========  =======  =====  ==============================================================  ==========  =========  =========
+Base      slow     gclk   u_affine_transform/stage1_carry[1][26]$_DFFE_PP_/CLK            1.900       2.101      2.001
+Base      slow     fclk   u_clock_crossing/status_lane_cycles[6]$_DFFE_PN0P_/CLK          0.694       0.767      0.730
+Base      typical  gclk   u_lane[0].u_flattener_lane/s1_empty$_DFF_P_/CLK                 1.204       1.331      1.268
+Base      typical  fclk   u_clock_crossing/status_entry_count[27]$_DFFE_PN0P_/CLK         0.432       0.477      0.454
+Base      fast     gclk   u_lane[0].u_flattener_lane/s0_curve[12]$_DFF_P_/CLK             0.810       0.895      0.853
+Base      fast     fclk   u_clock_crossing/status_lane_cycles[27]$_DFFE_PN0P_/CLK         0.288       0.318      0.303
+Rev B     slow     gclk   u_line_binner/g_lane[0].g_used.push_low_bits[33]$_DFFE_PP_/CLK  2.166       2.394      2.280
+Rev B     slow     fclk   u_clock_crossing/status_frame_count[17]$_DFFE_PN0P_/CLK         0.600       0.663      0.632
+Rev B     typical  gclk   u_lane[0].u_flattener_lane/s1_kind[1]$_DFF_P_/CLK               1.369       1.514      1.442
+Rev B     typical  fclk   u_ahb_registers/irq_clear_ovf$_DFF_PN0_/CLK                     0.376       0.416      0.396
+Rev B     fast     gclk   u_lane[0].u_flattener_lane/queue_entry[4][7]$_DFFE_PP_/CLK      0.919       1.016      0.968
+Rev B     fast     fclk   u_clock_crossing/status_entry_count[31]$_DFFE_PN0P_/CLK         0.251       0.277      0.264
+========  =======  =====  ==============================================================  ==========  =========  =========
 
 The view check reads each hand-off SDC with OpenSTA on the netlist view, the libraries of its
 corner and the SPEF of that corner. It then compares the worst setup and hold slack with those

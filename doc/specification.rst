@@ -1189,11 +1189,12 @@ Rev B      2804.16 x 1689.66    2784.00 x 1666.98    (10.08, 11.34)    441 x 580
 
 Clock tree, hold, SRAM pin and repair buffers add 15 to 20% to the cell area on this kit, so the
 base lands at (M + 1.20 C) / (2 (C + M)), which lies between 50% and 60% and rises with the share
-of the cells. The final base layout holds 53.5%. Rev B would start at 50% / 0.958 = 52.2%. It
-starts a little higher, at 52.6% in the floorplan of ``make signoff-revb`` at commit 1b350f0,
-because its start netlist already holds the tie cells. If Rev B adds what the base added, it
-lands at the base figure divided by 0.958, near 56%. The measured utilization of both outlines
-is given in section 13.5.
+of the cells. The final base layout of the layout build of commit a26b530 holds 54.4%, 53.7%
+without the spare cells. Rev B, with 0.9587 of the base's core area, would start at 50.2% /
+0.9587 = 52.4%. It starts higher, at 53.5% in the floorplan of that build's Rev B, because its
+start netlist already holds the tie and spare cells. If Rev B adds what the base added, it lands
+at the base figure divided by 0.9587, 56.7%; that layout holds 56.8%. The measured utilization
+of both outlines is given in section 13.5.
 
 Placement
 ---------
@@ -1347,16 +1348,16 @@ edge, and the fixed parts of that column are given below.
    total                                     1,235.2 um
 
 With a core height H, the lane channel takes the remaining H - 1,235.2 um less the rounding of
-the macro positions to the route grid. This gives 495.8 um in the base and 423.8 um in Rev B.
+the macro positions to the route grid. This gives 503.0 um in the base and 431.0 um in Rev B
+of the layout build of commit a26b530.
 The floorplan check script (flow/check_floorplan.tcl) holds the lane channel to at least
 150 um. flow/revb_channels.tcl measures every channel of the plan and the cell density of the
 lane channel, counted inside the 10 um halo of the stack SRAMs and across their width.
 
 The channel widths are given in the following table, measured by flow/revb_channels.tcl
-between the macro outlines. The base column was measured on the final database of commit
-7df51d5 in the stage-split run, and the Rev B column on the floorplan database of
-``make signoff-revb`` at commit 1b350f0. The macros are fixed at the floorplan, so the later
-stages keep these widths. The lane channel densities are given in section 13.5.
+between the macro outlines on the final databases of both revisions of the layout build of
+commit a26b530 (run record Four RTL faults after release 1.1). The macros are fixed at the
+floorplan, so every stage has these widths. The lane channel densities are given in section 13.5.
 
 .. list-table::
    :header-rows: 1
@@ -1367,12 +1368,12 @@ stages keep these widths. The lane channel densities are given in section 13.5.
      - Rev B (um)
      - Change (um)
    * - North gap between banks 0 and 1
-     - 104.96
-     - 104.96
+     - 107.84
+     - 107.84
      - 0
    * - N1/N2 channel, bank 0 to bank 3
-     - 161.14
-     - 161.32
+     - 161.50
+     - 161.68
      - +0.18
    * - N2/N3 halo, bank 3 to bank 6
      - 14.32
@@ -1383,8 +1384,8 @@ stages keep these widths. The lane channel densities are given in section 13.5.
      - 158.84
      - 0
    * - Lane channel, between the stack SRAMs
-     - 495.80
-     - 423.80
+     - 503.00
+     - 431.00
      - -72.00
    * - Lower stack SRAM to the tile tables
      - 61.43
@@ -1407,7 +1408,8 @@ the base's, and it passed on the floorplan of ``make signoff-revb`` at commit 1b
 334 signal pins compared. The frozen and equivalence checks passed on the final layout of that
 first Rev B build (run record First Rev B build from the signed-off base), and the pin, frozen
 and equivalence checks passed again on the Rev B layouts of release 1.0 and release 1.1 (run
-record Release 1.1).
+record Release 1.1) and on the Rev B of the layout build of commit a26b530 (run record Four RTL
+faults after release 1.1).
 
 Clocking and power
 ==================
@@ -1545,14 +1547,12 @@ Layout figures
 --------------
 
 The figures of the layouts are given in the following table, each with the run that made it.
-The base figures come from the layout build of commit a26b530 (run record Four RTL faults after
-release 1.1): its sign-off run, its project scripts, and queries of its stage databases, where
-the spare cells are placed with the design from placement on. The Rev B figures are those of
-release 1.1 (run record Release 1.1), of the RTL before the two-port link table, until the Rev B
-of that build is signed off; its figures before routing come from ``make signoff-revb`` at commit
-1b350f0, without spare cells. Utilization is the area of all cells and SRAMs over the core, by
-the formula of flow/check_floorplan.tcl, and the lane channel density comes from
-flow/revb_channels.tcl.
+Both columns come from the layout build of commit a26b530 (run record Four RTL faults after
+release 1.1): its sign-off runs, its project scripts, and queries of its stage databases. The
+base places the spare cells with the design from placement on; Rev B starts from the base's
+final netlist and holds them from its floorplan on. Utilization is the area of all cells and
+SRAMs over the core, by the formula of flow/check_floorplan.tcl, and the lane channel density
+comes from flow/revb_channels.tcl.
 
 .. list-table::
    :header-rows: 1
@@ -1564,62 +1564,57 @@ flow/revb_channels.tcl.
      - Run
    * - Utilization at floorplan, at placement, after the tree
      - 51.5%, 52.6%, 54.1% (without spares 51.9% and 53.4% after placement and the tree)
-     - 52.6%, 54.1%, 55.6%
-     - Base: stage databases of the layout build of a26b530. Rev B: make signoff-revb at commit
-       1b350f0
+     - 53.5%, 54.9%, 56.4% (without spares 52.8%, 54.2% and 55.7%)
+     - Stage databases of the layout build of a26b530
    * - Utilization, final, with and without the spare cells
      - 54.4%, 53.7%
-     - 56.6%, 55.9%
+     - 56.8%, 56.1%
      - Floorplan check on the final layouts
    * - Lane channel density at placement, after the tree
      - 48.1%, 50.8%
-     - 50.5%, 53.7%
-     - Base: stage databases of the layout build of a26b530, spare cells included. Rev B: make
-       signoff-revb at commit 1b350f0
+     - 50.9%, 54.0%
+     - Stage databases of the layout build of a26b530, spare cells included
    * - Lane channel density, final, spare cells included
      - 51.2%
-     - 55.8%
+     - 54.4%
      - flow/revb_channels.tcl on the final layouts
    * - gclk insertion min / mean / max at slow, SRAM pins included (ns)
      - 1.871 / 2.100 / 2.311
-     - 1.988 / 2.215 / 2.449
+     - 2.222 / 2.394 / 2.633
      - Clock report on sign-off's extraction of the final layouts
    * - gclk skew at slow, typical and fast, SRAM pins included (ns)
      - 0.440, 0.306, 0.212
-     - 0.461, 0.271, 0.177
+     - 0.411, 0.320, 0.261
      - As above
    * - SRAM feeds, nets with a non-default rule
      - 8, 461
-     - 8, 464
+     - 8, 471
      - Final databases, read by query
    * - Hold buffers
      - 2,143
-     - 1,946
-     - Base: cells named holdN in the final database. Rev B: make worst-paths
+     - 1,885
+     - Cells named holdN in the final databases
    * - SRAM pin buffers, outputs and inputs
      - 712 and 891
-     - 712 and 877
-     - Base: placement database of the layout build of a26b530 (the two-port link table has more
-       input pins). Rev B: make signoff-revb at commit 1b350f0
+     - 712 and 891
+     - Placement databases of the layout build of a26b530
    * - Static IR drop, worst net
      - 0.18% (2.13 mV) on VDD at 42.83 mW
-     - 0.11% (1.33 mV) on VSS at 43.73 mW
+     - 0.12% (1.46 mV) on VSS at 43.66 mW
      - Sign-off runs of the final layouts
    * - Spare groups, largest distance from a design cell to a complete group
      - 105, 174.3 um
-     - 105, 173.8 um
+     - 105, 175.8 um
      - Spare cover script on the final layouts
    * - Feed points, VDD and VSS together
      - 666
-     - 585
-     - flow/feed_points.tcl on the floorplans, as in the sign-off configurations (Rev B of
-       release 1.1)
+     - 592
+     - flow/feed_points.tcl on the floorplans, as in the sign-off configurations
 
-In release 1.1, with 4.15% less core height, Rev B stood 2.3 points of utilization above the
-base at placement and 2.4 points after the tree, its lane channel about 3 points denser, and the
-final layouts kept the gap: 56.6% against 54.3%, and 55.8% against 51.8% in the lane channel,
-spare cells included. An
-earlier Rev B trial in an outline of 440 rows, built before the SRAM feed groups and the branch
+With 4.13% less core height, Rev B stands 2.3 points of utilization above the base at placement
+and after the tree, its lane channel about 3 points denser, and the final layouts keep the gap:
+56.8% against 54.4%, and 54.4% against 51.2% in the lane channel, spare cells included. In
+release 1.1 the gap was the same (56.6% against 54.3%). An earlier Rev B trial in an outline of 440 rows, built before the SRAM feed groups and the branch
 spacing, is described in the run record Rev B flow on a stand-in base. Its figures belong to
 that outline and are not repeated here.
 
