@@ -9,9 +9,10 @@
 #
 # Why the stage exists: once the post-route repair has read extracted
 # parasitics, the resizer has no estimate for a net that it changes and times
-# it by wire-load models (EST-0027), which the kit's Liberty leaves empty, so a
-# changed net counts as having no wire. In the Rev B build of commit a26b530
-# the repair's last two rounds therefore left setup at -0.048 ns on the path
+# it by wire-load models (EST-0027). The kit's Liberty names no default model,
+# and the repair's own figures (below) read as if a changed net had no wire;
+# this was not traced inside the tool. In the Rev B build of commit a26b530
+# the repair's last two rounds left setup at -0.048 ns on the path
 # u_list_reader/table_odd to bank 6's A_WEN, whose drivers were a nand2_2 into
 # 0.282 pF and a buf_2 into 0.404 pF (slews of 1.4 and 1.3 ns): its only move
 # there was a pin swap, which it judged +0.165 ns. It also counted five slew
