@@ -205,3 +205,139 @@ given in the following table.
 The worst setup path runs from u_list_reader/table_odd to the write enable of edge bank 6, as in
 release 1.1's base it ran to the memory enable of bank 2. 596 fewer endpoints are timed; the
 link queue alone held 167 flops, and the rest of the difference was not traced.
+
+Rev B
+-----
+
+The steps of ``make signoff-revb`` started from that base in the same clone at 20:15 UTC. Build,
+pin check (334 pins) and floorplan check passed, but the post-route repair ended its fourth and
+last round with misses, and sign-off's timing checks, run on that layout with
+``--only parasitics,slack,electrical,clocks`` in a folder of their own, failed on the same
+figures.
+
+.. code-block:: text
+
+   worst slack max 0.390, worst slack min 0.048                  (after the tree stage)
+   ECO round1  setup -0.029 ns, hold slow 0.020 ns, hold fast -0.081 ns, slew 15, capacitance 9, ...
+   ECO round2  setup -0.109 ns, hold slow 0.046 ns, hold fast -0.088 ns, slew 5, capacitance 0, ...
+   ECO round3  setup -0.037 ns, hold slow 0.204 ns, hold fast 0.057 ns, slew 5, capacitance 0, ...
+   ECO round4  setup -0.042 ns, hold slow 0.239 ns, hold fast 0.080 ns, slew 5, capacitance 0, ...
+   ECO after   setup -0.048 ns, hold slow 0.239 ns, hold fast 0.034 ns, slew 5, capacitance 0,
+               gclk 2.218 to 2.635 ns, skew 0.417 ns
+   FAIL  electrical   fail slew/func/slow_1p08V_125C: 5 pins over; worst u_edge_store/_6581_/B
+                      2.613 ns (at most 2.507), u_edge_store/_6580_/Y 2.609 ns (at most 2.507)
+   FAIL  slack        fail setup/func/slow_1p08V_125C: -0.047955 ns (at least 0),
+                      u_list_reader/table_odd$_DFF_P_/Q to u_edge_store/u_bank6/u_sram/A_WEN;
+                      2 of 15359 endpoints miss, by 0.04893 ns in all
+
+The failing path was read in a timing session on the flow's extraction, which gave the same
+-0.048 ns. Of its 7.7 ns of data delay, 1.06 ns lay in a nand2_2 driving 0.282 pF, 1.11 ns in a
+nand2_2 driving 0.176 pF and 0.74 ns in a placement buf_2 driving 0.404 pF, with input slews up to
+1.43 ns at the next gates. The five slew pins sit on two nets, each driven by a sg13g2_nand3_1
+of u_edge_store whose loads lie about 490 um further north (0.19 pF). The repair log shows why
+its rounds left them: once the extracted parasitics are read, every net that the resizer
+changes is timed by wire-load models (EST-0027, "no estimated parasitics. Using wire load
+models"), and the header of the kit's Liberty names no default model. Its design repair counted
+the five slew misses as repaired without a change, and its last timing repair made one pin swap
+that it judged to give +0.165 ns, where the next extraction read -0.048 ns. That a changed net is
+then timed without its wire is inferred from these figures; it was not traced inside the tool.
+
+The stage flow/route_fix.tcl (commit af675ce) was written for this: it starts from the post-route
+repair's result, chooses every change from the extracted timing and judges it by a new
+extraction only. Its rule and its reason are given in the script. It was copied with
+flow/signoff.mk into the clone, and ``make revb-route`` then ran the new stage and the fill step
+only, since every earlier stage was up to date. One round of six changes met every limit:
+
+.. code-block:: text
+
+   FIX round 1 u_edge_store\/_6580_/Y 0.192 pF (-max_slew at u_edge_store/_6580_/Y): sg13g2_buf_4 beside it
+   FIX round 1 u_edge_store\/_7551_/Y 0.186 pF (-max_slew at u_edge_store/_7551_/Y): sg13g2_buf_4 beside it
+   FIX round 1 place22785/X 0.404 pF (slew 1.286 ns on the path to ...A_WEN ...): sg13g2_buf_2 to sg13g2_buf_8
+   FIX round 1 u_list_reader\/_1482_/Y 0.176 pF (slew 0.952 ns ...): sg13g2_buf_4 beside it
+   FIX round 1 u_list_reader\/_1468_/Y 0.283 pF (slew 1.397 ns ...): sg13g2_buf_4 beside it
+   FIX round 1 place23934/X 0.100 pF (slew 0.633 ns ...): sg13g2_buf_1 to sg13g2_buf_2
+   FIX round 1 new or resized cells 6
+   FIX round 1 nets routed again 8
+   FIX round2  setup 0.166 ns, hold slow 0.241 ns, hold fast 0.023 ns, slew 0, capacitance 0,
+               gclk 2.222 to 2.633 ns, skew 0.411 ns
+
+The stage's log printed each path slack of this run as "-0.000 ns", a value in seconds; commit
+094a779 converts it, and commit 823c508 corrects a comment; neither changes what the stage does. On a copy of the base's routed database the
+stage's first extraction met every limit (setup +0.096 ns, hold at fast +0.066 ns), and it
+changed nothing. ``make route-fix-fault`` ran the stage on Rev B's start with every instance set
+dont_touch: it chose the same six drivers, could change none, failed with "misses remain" and
+wrote no database (FAULT caught).
+
+The Rev B steps then ran from the build on, in the same clone: GDS at 23:36 UTC, pin check and
+floorplan check, views (VIEWS PASS), views-install, the sign-off run with ``--record``, clock
+report and spare cover.
+
+.. code-block:: text
+
+   VIEWS PASS                                                    (make views REVISION=revb)
+   PASS  electrical   19 of 19 items passed; worst slew u_edge_store/_6578_/B 2.306 ns (at most 2.507)
+   PASS  slack        36 of 36 items passed
+   PASS  drc          ran 862 KLayout rules, 5,121 s
+   SIGNOFF PASS erodium_bin_revb: 31 passed; not applicable: levels, faults, record
+   CLOCK PASS                                                    (clock report)
+   largest distance to a complete group (um)         175.8  <= 200.0     pass
+
+The sign-off run passed every check that applies (rebuilt 10 of 10, frozen with 0 logic changes,
+equiv 104 of 104 outputs and 7,223 of 7,223 registers, DRC and LVS) and wrote the Rev B rows of
+runs/signoff.csv. It read setup +0.120 ns at slow, where the stage's own extraction had read
++0.166 ns, and hold +0.034 ns at fast, where it had read +0.023 ns. The figures against release
+1.1's Rev B are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Rev B of release 1.1
+     - Rev B of a26b530
+   * - Worst setup slack, slow (ns)
+     - +0.198
+     - +0.120
+   * - Worst hold slack, fast (ns)
+     - +0.042
+     - +0.034
+   * - Placed cells
+     - 69,743
+     - 69,908
+   * - Die (um2)
+     - 4,697,500
+     - 4,738,077
+   * - Core (um), rows
+     - 2772.48 x 1659.42, 439
+     - 2784.00 x 1666.98, 441
+   * - Utilization, final, with and without spares
+     - 56.6%, 55.9%
+     - 56.8%, 56.1%
+   * - gclk insertion and skew at slow (ns)
+     - 1.988 to 2.449, 0.461
+     - 2.222 to 2.633, 0.411
+   * - fclk skew at slow (ns)
+     - 0.165
+     - 0.032
+   * - Static IR drop, worst rail
+     - 0.11% (1.33 mV) at 43.73 mW
+     - 0.12% (1.46 mV) at 43.66 mW
+   * - Wire length (m)
+     - 3.637
+     - 3.709
+   * - Timed endpoints
+     - 32,527
+     - 31,931
+   * - Spare cover (um)
+     - 173.8
+     - 175.8
+   * - Hold cells
+     - 1,946
+     - 1,885
+
+The worst setup path of the signed-off Rev B runs from the port rd_req_valid to the enable of the
+list reader's clock gate (u_list_reader/u_clock_gate.u_cell/GATE), with 1.45 ns in a nand2_2
+driving 0.382 pF (sign-off report setup.rpt at slow); the stage left it, since it acts only below
++0.05 ns. The slowest slew left in the design, 2.306 ns at u_edge_store/_6578_/B, is 92% of the
+limit, since the stage mends only what misses. The Rev B views, its rows of runs/signoff.csv and
+runs/routed_revb.png (``make route-image-revb`` on this GDS) were copied from the clone.

@@ -52,3 +52,5 @@ release,0.078,0.000,0.079,0,0,1066806,70021,4e8156d,release 1.1 base: signoff --
 release,0.198,0.000,0.042,0,0,1064632,69743,4e8156d,release 1.1 Rev B: signoff --release SIGNOFF PASS 32 passed (rebuilt 10 of 10; record 18 of 18; frozen; pending empty) on the release build; figures equal to its --record run
 place,,,,,,,,b283087,place-check of the working tree with the two-port link table at BLOCK_UTILIZATION 0.50: floorplan check passes; die would be 4957697 um2 (over the 4950000 bar) so the utilization became 0.5015
 route,0.096,0.000,0.067,0,0,1050020,69086,a26b530,base of the layout build of a26b530 (fresh clone; make signoff steps run one by one with views installed before the sign-off run; clone at efc2a55 for feed points): SIGNOFF PASS 30 passed (rebuilt 10 of 10); DRC 4292 s and LVS pass; IR 0.18% at 42.83 mW; gclk skew 0.440 ns slow; fclk skew 0.162 ns; 54.4% final (53.7% without spares); 50.2% start; die 4939472 um2; scan flush four-state check clock report floorplan check spare cover (174.3 um) and views check pass; post-route repair one round
+route,-0.048,-0.049,0.034,0,,,69903,a26b530,"Rev B of the layout build of a26b530 (make signoff-revb steps from that base in the same clone): post-route repair 4 rounds left setup -0.048 ns (table_odd to bank 6 A_WEN) and 5 slew pins on two nand3_1 nets; signoff --only parasitics,slack,electrical,clocks in its own folder: slack and electrical fail on the same figures; pin check (334 pins) and floorplan check pass (56.8% final)"
+route,0.120,0.000,0.034,0,0,1053375,69908,a26b530,"Rev B of the layout build of a26b530 after the route_fix stage (af675ce; copied into the clone at efc2a55): one round of 6 changes; stage extraction setup 0.166 hold fast 0.023; views check pass; --record run SIGNOFF PASS 31 passed (rebuilt 10 of 10; frozen 0 changes; equiv 104 of 104); DRC 5121 s and LVS pass; IR 0.12% at 43.66 mW; gclk skew 0.411 ns slow; fclk skew 0.032 ns; 56.8% final (56.1% without spares); pin check floorplan check clock report and spare cover (175.8 um) pass; the stage on a copy of the base changed nothing; make route-fix-fault caught"

@@ -8,18 +8,17 @@ and the rasterizer reads the lists one tile at a time. The block is one flat lev
 clocked at 115 MHz, with an AHB-Lite port on an asynchronous 80 MHz fabric clock. Two outlines
 ship: the base and Rev B, 4% lower along the north edge.
 
-<img src="runs/routed_base.png" width="400" alt="Routed base layout of commit a26b530"> <img src="runs/routed_revb_1.1.png" width="400" alt="Routed Rev B layout of release 1.1">
+<img src="runs/routed_base.png" width="400" alt="Routed base layout of commit a26b530"> <img src="runs/routed_revb.png" width="400" alt="Routed Rev B layout of commit a26b530">
 
-The pictures show the final GDS of the base of commit a26b530 (runs/rtl_faults.rst) and, until
-its Rev B is drawn, the Rev B of release 1.1 (runs/release-1.1.rst): the edge-store banks and the
-link table in the north band (the two-port link table of a26b530 is taller than a bank and hangs
+The pictures show the final GDS of the base and of Rev B of commit a26b530 (runs/rtl_faults.rst):
+the edge-store banks and the link table in the north band (the two-port link table of a26b530 is taller than a bank and hangs
 below row N3), the lane's two stack SRAMs west of the middle and the two tile-table banks south.
 The design is documented in doc/specification.rst, its ports and registers in doc/interface.rst,
 its review in doc/design_review.rst and the hand-off to the top level in doc/integration.rst.
 
 ## 1. Status
 
-**The base of the RTL of commit a26b530 is signed off. Its Rev B is not yet.** Commits
+**The RTL of commit a26b530 is signed off in both revisions.** Commits
 b283087 and a26b530 mend four faults of the RTL of release 1.1, and the RTL freeze was declared
 again at a26b530 (runs/rtl_faults.rst): the first status refresh after a fabric reset brought the
 snapshot taken when the reset began; swapping the two interrupt enables could drop irq for one
@@ -33,27 +32,33 @@ fault has a test that fails on the 1.1 RTL and passes on a26b530.
 
 The layout was built once, in a fresh clone of a26b530 with an empty build folder. The clone was
 brought to commit efc2a55 for the feed points of the new outline before any sign-off run read
-them; no flow file changed. The steps of `make signoff` built the base and installed its views
+them; no flow file changed for the base. The steps of `make signoff` built the base and installed its views
 before the sign-off run, which ended in `SIGNOFF PASS erodium_bin: 30 passed; not applicable:
 frozen, levels, faults, record` in the func and shift modes at every corner (DRC with the kit's
 862 rules in 4,292 s). In the same clone the project's scripts passed on the base: views check
 with the hand-off SDC comparison, scan flush, four-state check, clock report, floorplan check and
-spare cover. The base figures of sections 1 and 2 come from these runs. The steps of
-`make signoff-revb` started from that base in the same clone at 20:15 UTC. When this work
-landed, Rev B's flow was in its post-route repair (second round: setup -0.109 ns, hold at fast
--0.088 ns, five slew misses, gclk skew 0.481 ns), so it has no sign-off run yet, and the Rev B
-figures below are release 1.1's, of the earlier RTL. The Rev B feed points of the new outline are
-already in its sign-off configuration. No ECO or metal-change script of an earlier
-layout is kept in the tree, because every layout so far was built by the flow alone.
+spare cover. The steps of `make signoff-revb` then built Rev B from that base in the same clone.
+Its post-route repair left setup at -0.048 ns and five slew misses, which sign-off's timing checks
+read alike. A new flow stage after that repair, flow/route_fix.tcl (commit af675ce), mended them
+on the routed database in one round of six changes judged on a fresh extraction; it was copied
+into the clone, and the Rev B steps ran on from it (section 3 says which commits of the stage
+ran): `SIGNOFF PASS erodium_bin_revb: 31 passed;
+not applicable: levels, faults, record` (DRC in 5,121 s), with the pin check, floorplan check,
+views check, clock report and spare cover passing. On a copy of the base's routed database the
+stage changed nothing. The figures of sections 1 and 2 come from these runs. No ECO or
+metal-change script of an earlier layout is kept in the tree, because every layout so far was
+built by the flow alone; the route_fix stage is part of the flow's route step in both
+revisions.
 
 | Item | State |
 |---|---|
 | Four RTL faults | closed at their causes (commits b283087, a26b530), each with a test that fails on the 1.1 RTL: bench runs resets (status after a fabric reset), cases (transform_rate) and append_protocol (link_burst), and the clock crossing unit bench (interrupt enables, status snapshot through a graphics reset) |
 | Review of the changes | closed: findings Q to V (doc/design_review.rst), two RTL faults mended in a26b530 and four text faults corrected |
 | Base layout of a26b530 | closed: SIGNOFF PASS, project scripts pass |
-| Rev B layout of a26b530 | open: its flow from the new base had not finished (post-route repair); no Rev B sign-off run, views or run rows of a26b530 yet |
+| Rev B layout of a26b530 | closed: SIGNOFF PASS, project scripts pass; views and run rows committed (d71cc31) |
+| Misses left by the post-route repair | closed by the flow stage flow/route_fix.tcl (commit af675ce): it sizes up or buffers the drivers of slew and capacitance misses and the slow drivers of paths under +0.05 ns, judged on extraction, and fails unless every limit is met; `make route-fix-fault` shows it failing on a start it may not change; the repair's blind spot (below, section 3) remains |
 | Binner back-pressure | closed: since link writes stopped stalling, only the frame case binner_backpressure (in the append_protocol run) makes line_binner wait for append-queue space; mutants 98 and 106 of that logic are caught; sign-off function checks at commit 0c951d8: coverage 99.37% lines and 98.62% branches, mutants 28 of 30 and 20 of 20 control |
-| Open | Rev B sign-off; the weaknesses of section 3 |
+| Open | the weaknesses of section 3 |
 
 ### Release 1.1
 
@@ -143,23 +148,23 @@ build (runs/rtl_faults.rst).
 | Coverage | 90% lines and branches | 99.37% lines, 98.62% branches | sign-off `coverage` |
 | DRC, LVS | clean | pass (SRAMs are black boxes; density not checked) | sign-off decks |
 
-The following table sets the targets against the measured figures of Rev B of release 1.1, from
-the `make signoff-revb` built from the base of 1.1 in its release build (runs/release-1.1.rst),
-until the sign-off run of Rev B of a26b530 ends. The function figures are the base's, since the
-RTL of a revision is that of its base.
+The following table sets the targets against the measured figures of Rev B of commit a26b530,
+from the steps of `make signoff-revb` built from that base in the same layout build, with the
+route_fix stage (runs/rtl_faults.rst, section Rev B). The function figures are the base's, since
+the RTL of a revision is that of its base.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Outline | base width, 4% lower, south edge and origin kept; die at most 4,950,000 um2 | core 2772.48 x 1659.42 um, 439 rows (4.15% lower), die 4,697,500 um2 | sign-off `size`, `goals`, pin check |
+| Outline | base width, 4% lower, south edge and origin kept; die at most 4,950,000 um2 | core 2784.00 x 1666.98 um, 441 rows (4.13% lower), die 4,738,077 um2 | sign-off `size`, `goals`, pin check |
 | Pins | west, south, east kept; north in order at the same x on the same layer | 334 pins compared, none broken (pin check on floorplan and final layout) | flow/check_pins_revb.tcl |
-| Netlist | base's logic, only buffers and sizes changed; equivalent | frozen logic: 0 changes; equiv: 104 of 104 outputs equal | sign-off `frozen`, `equiv` |
-| Utilization | near 55% | 56.6% final (55.9% without spares), tree, repair and spare cells and macros included | floorplan check |
-| gclk, fclk | 8.695 ns, 12.5 ns | setup met at every corner in both modes, worst slack +0.198 ns | sign-off `slack` |
-| Hold | no negative slack | met, worst +0.042 ns | same |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | no miss | sign-off `electrical` |
-| Clock insertion, skew | 3.0 ns, 0.6 ns | gclk 1.988 to 2.449 ns, skew 0.461 ns at slow (0.271 typical, 0.177 fast), SRAM pins included, both modes; fclk skew 0.165 ns at slow, set by one register on a level-3 buffer (doc/integration.rst, section 3.2) | clock report |
-| IR drop | 3% per rail | 0.11% (1.33 mV, VSS; VDD 0.10%) at 43.73 mW, 289 and 296 feed points | sign-off `ir` |
-| Spare cells | as the base, with the base's counts | 105 groups, 2,100 cells, largest distance 173.8 um | spare cover |
+| Netlist | base's logic, only buffers and sizes changed; equivalent | frozen logic: 0 changes; equiv: 104 of 104 outputs and 7,223 of 7,223 registers equal | sign-off `frozen`, `equiv` |
+| Utilization | near 55% | 56.8% final (56.1% without spares), tree, repair and spare cells and macros included | floorplan check |
+| gclk, fclk | 8.695 ns, 12.5 ns | setup met at every corner in both modes, worst slack +0.120 ns | sign-off `slack` |
+| Hold | no negative slack | met, worst +0.034 ns | same |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no miss; worst slew 2.306 ns against 2.507 ns | sign-off `electrical` |
+| Clock insertion, skew | 3.0 ns, 0.6 ns | gclk 2.222 to 2.633 ns, skew 0.411 ns at slow (0.320 typical, 0.261 fast), SRAM pins included, both modes; fclk skew 0.032 ns at slow | clock report |
+| IR drop | 3% per rail | 0.12% (1.46 mV, VSS; VDD 0.11%) at 43.66 mW, 296 and 296 feed points | sign-off `ir` |
+| Spare cells | as the base, with the base's counts | 105 groups, 2,100 cells, largest distance 175.8 um | spare cover |
 | DRC, LVS | clean | pass (SRAMs are black boxes; density not checked) | sign-off decks |
 
 `NUM_LANES` is 1. The first synthesis of the whole top gave 69,032 cells with two lanes and
@@ -175,12 +180,27 @@ correction is given in doc/specification.rst, section 1.1.
   long wires (1.6 ns in four sg13g2_buf_1 placement buffers, 1.5 ns in two nand2_2 gates driving
   0.12 and 0.25 pF) and a clock skew of -0.31 ns between the list reader's gated clock and the
   bank's. The post-route repair stopped after one round of changes with this margin (sign-off
-  report setup.rpt at slow; the path was read, its drivers were not resized by hand).
-- The base of a26b530 has an fclk skew of 0.162 ns at slow (earliest sink 0.627 ns against a mean
-  of 0.767 ns), under the 0.6 ns limit; which register arrives early was not read. In the Rev B
-  layout of 1.1 the same kind of skew (0.165 ns) came from u_ahb_registers/tolerance[3] hanging on
-  the net of a level-3 fclk buffer instead of a leaf buffer. Nothing in the flow prevents such a
-  placement of fclk sinks; the clock report shows it.
+  report setup.rpt at slow; the path was read, its drivers were not resized by hand), and the
+  route_fix stage acts only on paths under +0.05 ns. Rev B's worst path at sign-off (+0.120 ns)
+  runs from the port rd_req_valid to the enable of the list reader's clock gate, with 1.45 ns in a
+  nand2_2 driving 0.382 pF.
+- The base of a26b530 has an fclk skew of 0.162 ns at slow, under the 0.6 ns limit: two
+  registers, u_ahb_registers/hrdata[7] and u_clock_crossing/status_lane_cycles[2], hang on the nets
+  of level-3 fclk buffers instead of leaf buffers, as u_ahb_registers/tolerance[3] did in the Rev B
+  of 1.1 (doc/integration.rst, section 3.2). Its Rev B has 0.032 ns. Nothing in the flow prevents
+  such a placement of fclk sinks; the clock report shows it.
+- The post-route repair times every net that it changes by wire-load models once it has read
+  extracted parasitics (EST-0027), and the kit's Liberty names no default model. In the Rev B of
+  a26b530 it counted five slew misses as repaired without a change and judged a pin swap at
+  +0.165 ns that the next extraction read at -0.048 ns; that changed nets are timed without wire
+  is inferred from these figures, not traced in the tool. The route_fix stage catches what the
+  repair leaves, but its rule (four times the load, paths under +0.05 ns, output slews over
+  0.5 ns) was set from this one layout and has run on no other with misses.
+- The route_fix stage judges with the flow's SDC and extraction, which on Rev B read the port path
+  rd_req_valid to the list reader's clock gate at about +0.16 ns where sign-off read +0.120 ns.
+  A port path that sign-off reads more than 0.05 ns below the flow is outside the stage's reach.
+  The stage mends only misses: Rev B's slowest slew is 2.306 ns, 92% of the 2.507 ns limit, and
+  its hold margin at fast is +0.034 ns.
 - The extraction split the routed Rev B tie net spare_g046_lo2 of the first release build of 1.1
   into a driver stub and its loads, although its wire landed a via on all nine pins and LVS of
   the same GDS passed. Why the extractor reads this wire as split was not traced. The repair
@@ -192,9 +212,9 @@ correction is given in doc/specification.rst, section 1.1.
 - The chain correction adds delay cells after routing (32 added and 2 removed on 29 branches in
   the base of a26b530) and rounds to whole cells, so it can overshoot a branch by about half a
   cell (0.06 ns).
-- The slowest tree pin is the input of an SRAM feed buffer at the end of a long wire: 0.289 ns at
-  typical at gclk_sram_feed_1 in the base of a26b530, against the 0.150 ns clock-pin limit; it is
-  not a clock pin and is not judged.
+- The slowest tree pin is the input of a buffer at the end of a long wire: 0.289 ns at typical at
+  gclk_sram_feed_1 in the base of a26b530 and 0.415 ns at clock_local_94/A in its Rev B, against
+  the 0.150 ns clock-pin limit; neither is a clock pin, so neither is judged.
 - Two mutation survivors stay: FRAME_COUNT bit 28 (2^28 frames are out of reach) and the reset
   of the read FIFO count (the minimum reset length always clears it, so no legal test shows it).
   The mutation bars are met.
@@ -210,7 +230,7 @@ correction is given in doc/specification.rst, section 1.1.
 - The trunk runs at minimum width in both revisions. The GRT-0183 handler is kept for the
   branch rule, which it takes off if the router stops on a branch net.
 - The views check notes 2,112 drivers without parasitics in each corner of the base of a26b530
-  (2,104 in the base of 1.1). In the base of 1.1 they were read one by one: the open outputs of
+  and 2,123 in its Rev B (2,104 in the base of 1.1). In the base of 1.1 they were read one by one: the open outputs of
   the spare cells, the clock tree's dummy load cells, unused SRAM read-data outputs and input
   ports that the logic does not read, each a driver without a load. The new set was not read one
   by one; the two-port link table adds unused read-data outputs on its port B.
@@ -229,9 +249,13 @@ correction is given in doc/specification.rst, section 1.1.
   a new port group must be added there as well.
 - The base of a26b530 was built by the steps of `make signoff` run one by one, with the views
   installed before the sign-off run: the `make signoff` started first was stopped during the tree
-  stage and its steps were continued from there, so the flow stages ran once. `make route-image-revb`
-  writes runs/routed_revb.png, which still shows release 1.0's Rev B until the Rev B of a26b530
-  is drawn.
+  stage and its steps were continued from there, so the flow stages ran once. Its base was routed
+  before the route_fix stage existed; the stage, run afterwards on a copy of the base's routed
+  database, changed nothing, so the base's layout is what the flow makes now. Rev B was routed in
+  a clone at commit efc2a55 with the stage's two files of commit af675ce copied in; the later
+  corrections to the stage (commits 094a779 and 823c508) change a log line and a comment
+  only. Neither revision of a26b530 was built by one uninterrupted `make signoff` and
+  `make signoff-revb`.
 
 ## 4. Tools
 
@@ -253,7 +277,8 @@ Debian's rumur.
 | `make synth`, `make floorplan`, `make place` | flow stages into build/flow |
 | `make place-check`, `make early` | flow through global placement with its checks, early sign-off |
 | `make scan-sim` | flush every scan chain of the newest stitched database |
-| `make cts`, `make route`, `make finish` | clock tree, routing with the post-route repair stage, and GDS |
+| `make cts`, `make route`, `make finish` | clock tree, routing with the post-route repair and route_fix stages, and GDS |
+| `make route-fix-fault` | the route_fix stage on a start with misses and every cell dont_touch: it must fail and write no database |
 | `make signoff` | clean rebuild to GDS, the hand-off views, every sign-off check and the project's own scripts |
 | `make views`, `make views REVISION=revb` | hand-off views of a revision, with the hand-off SDC per mode and corner, and their read-back check |
 | `make spare-cover`, `make spare-cover-faults`, `make spare-scan-faults` | spare cover of the final layout, and the faults that it and the scan checks must catch |
