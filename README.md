@@ -198,8 +198,9 @@ correction is given in doc/specification.rst, section 1.1.
   0.5 ns) was set from this one layout and has run on no other with misses.
 - The route_fix stage judges with the flow's SDC and extraction, which on Rev B read the port path
   rd_req_valid to the list reader's clock gate at about +0.16 ns where sign-off read +0.120 ns
-  (read before the stage ran; the cause of the difference was not traced). A port path that sign-off reads more than 0.05 ns below the flow is outside the stage's reach.
-  The stage mends only misses: Rev B's slowest slew is 2.306 ns, 92% of the 2.507 ns limit, and
+  (read before the stage ran; the cause of the difference was not traced). A port path that
+  sign-off reads more than 0.05 ns below the flow is outside the stage's reach. The stage mends
+  only misses: Rev B's slowest slew is 2.306 ns, 92% of the 2.507 ns limit, and
   its hold margin at fast is +0.034 ns.
 - The extraction split the routed Rev B tie net spare_g046_lo2 of the first release build of 1.1
   into a driver stub and its loads, although its wire landed a via on all nine pins and LVS of
